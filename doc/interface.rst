@@ -1,0 +1,212 @@
+.. ==========================================================================
+.. interface.rst
+.. Ports, registers and access rules of antigua_rsmp
+.. ==========================================================================
+
+=======================
+Antigua-RSMP interface
+=======================
+
+1. Ports
+========
+
+1.1 Port list
+-------------
+
+The block's ports are listed below by interface. All are plain CMOS
+signals at 1.8 V. Each is driven or loaded through a buffer at the pin.
+
+=================  =====  =====  ========  ================================================
+Port               Dir    Width  Clock     Description
+=================  =====  =====  ========  ================================================
+clk_oct            in     1      n/a       80 MHz sample clock, OCT mode
+clk_lid            in     1      n/a       50 MHz sample clock, lidar mode
+adc_ref            in     14     active    Reference interferometer sample
+adc_beat0          in     14     active    Beat channel 0 sample
+adc_beat1          in     14     active    Beat channel 1 sample
+adc_sweep_start    in     1      active    Marks the first sample of a sweep
+out_clk            out    1      n/a       clk_core, forwarded to the FFT engine
+out_data           out    32     out_clk   Output pair, beat 0 in bits 15 to 0
+out_valid          out    1      out_clk   out_data holds a pair
+out_sweep_end      out    1      out_clk   Last cycle of a sweep
+hclk               in     1      n/a       40 MHz AHB clock
+hsel               in     1      hclk      Slave select
+haddr              in     12     hclk      Byte address
+htrans             in     2      hclk      Transfer type
+hwrite             in     1      hclk      Write
+hsize              in     3      hclk      Transfer size, must be 2 (word)
+hburst             in     3      hclk      Not used
+hprot              in     4      hclk      Not used
+hwdata             in     32     hclk      Write data
+hready             in     1      hclk      Bus ready
+hreadyout          out    1      hclk      Slave ready
+hrdata             out    32     hclk      Read data
+hresp              out    1      hclk      ERROR when set
+rst_n              in     1      async     Core reset, active low
+hresetn            in     1      hclk      AHB reset, active low, released on hclk
+scan_clk           in     1      n/a       25 MHz shift clock
+scan_mode          in     1      static    Scan mode, selects scan_clk everywhere
+scan_en            in     1      scan_clk  Shift enable
+scan_in            in     6      scan_clk  Chain inputs
+scan_out           out    6      scan_clk  Chain outputs, low until chains are stitched
+=================  =====  =====  ========  ================================================
+
+"active" is the source clock of the active mode, ``clk_oct`` or
+``clk_lid``.
+
+1.2 Port timing
+---------------
+
+The budgets below are the specification's. Input and output delays count
+from the mean clock arrival at the port registers, except the east outputs,
+which count from the ``out_clk`` pin. The ADC inputs are also timed from
+the source clock pin, with the tree propagated, because the ADC interface
+counts its delay from that pin.
+
+====================  ======  ===================================================
+Ports                 Mode    Budget
+====================  ======  ===================================================
+adc_*                 oct     input delay 0 to 5.0 ns, from clk_oct
+adc_*                 lidar   input delay 0 to 8.0 ns, from clk_lid
+h*                    both    input and output delay 0 to 12.5 ns, from hclk
+out_data, out_valid,  oct     valid from 0 to 5.625 ns after the out_clk edge
+out_sweep_end
+out_*                 lidar   valid from 0 to 9.0 ns after the out_clk edge
+out_*                 both    all 34 bits change within a 1.0 ns window
+scan_*                shift   input and output delay 16 ns, from scan_clk
+====================  ======  ===================================================
+
+The FFT engine captures the output bits on the falling edge of ``out_clk``
+or later, after 45% of the period.
+
+2. Output stream
+================
+
+Every cycle of ``out_clk`` carries one of these patterns.
+
+=========  =============  ===============================================
+out_valid  out_sweep_end  Meaning
+=========  =============  ===============================================
+0          0              No output
+1          0              An output pair of the open sweep
+1          1              The last pair of a sweep with POINTS pairs
+0          1              A sweep closed short, with no pair in this cycle
+=========  =============  ===============================================
+
+``out_data`` is zero in every cycle without a pair. Pairs of a sweep
+appear in the order of their targets. Gaps between pairs
+are normal, since one pair is sent for each target crossed. Every sweep
+that sent a pair ends with exactly one ``out_sweep_end``. A sweep that was
+accepted and sent no pair is closed the same way.
+
+3. Registers
+============
+
+3.1 Map
+-------
+
+The slave decodes ``haddr[11:0]``. Every transfer must be a word
+(``hsize`` = 2), or it gets ERROR. ``hburst`` and ``hprot`` are ignored.
+
+===========  =========  ======  ======================================
+Address      Name       Access  Description
+===========  =========  ======  ======================================
+0x000        CTRL       RW      Enable, mode, coefficient set, apply
+0x004        STATUS     RO/W1C  State and sticky flags
+0x008        STEP       RW      Target step, bits 30 to 0
+0x00C        START      RW      First target, bits 30 to 0
+0x010        POINTS     RW      Pairs per sweep, bits 15 to 0
+0x014-0x7FC  n/a        RAZ/WI  Reads zero, writes ignored, OKAY
+0x800-0xBFC  COEF0      RW      Coefficient RAM 0, 256 words
+0xC00-0xFFC  COEF1      RW      Coefficient RAM 1, 256 words
+===========  =========  ======  ======================================
+
+Every register resets to zero with ``hresetn``.
+
+3.2 CTRL
+--------
+
+======  ======  =============================================================
+Bits    Name    Description
+======  ======  =============================================================
+0       EN      1 runs the resampler, 0 stops it and closes the open sweep
+1       MODE    Requested mode, 0 for OCT and 1 for lidar
+3:2     SET     Coefficient set for the next applied settings
+8       APPLY   Write 1 to apply STEP, START, POINTS and SET. Reads 0
+======  ======  =============================================================
+
+A write with APPLY = 1 while STATUS.APPLY_PENDING is set gets ERROR and
+changes nothing.
+
+3.3 STATUS
+----------
+
+======  ==============  ======  =====================================================
+Bits    Name            Access  Description
+======  ==============  ======  =====================================================
+0       STOPPED         RO      The core is stopped and its pipeline is empty
+1       MODE_REQ        RO      CTRL.MODE
+2       MODE_ACT        RO      Active mode of the clock mux
+3       APPLY_PENDING   RO      A settings transfer waits for the core
+4       CORE_RESET      RO      The core is in reset, as seen on hclk
+8       OVERRUN         W1C     A sweep was closed by an overrun
+9       SHORT           W1C     A sweep was closed short, for any reason
+======  ==============  ======  =====================================================
+
+A switch is in progress while MODE_REQ and MODE_ACT differ.
+
+3.4 STEP, START and POINTS
+--------------------------
+
+STEP and START are in units of 2^-16 turn of the reference phase. Bit 31
+of each reads zero. POINTS is the number of pairs in a full sweep, and 0
+stands for 65,536. All three take effect through CTRL.APPLY.
+
+3.5 Coefficient window
+----------------------
+
+The word at 0x800 + 4 w, for w = 0 to 511, is word w mod 256 of RAM
+floor(w / 256). Word {set, f} of RAM 0 holds taps 0 (bits 15 to 0) and 1
+of phase f of coefficient set ``set``. RAM 1 holds taps 2 and 3. A
+coefficient is 16-bit two's complement with 14 fraction bits. Accesses take
+wait states while the request crosses to clk_core and back.
+
+4. Requests that meet
+=====================
+
+The table gives the outcome wherever two requests can meet on one address
+or resource.
+
+==========================================  ===========================================================
+Case                                        Outcome
+==========================================  ===========================================================
+Coefficient access while STOPPED is clear   ERROR, nothing read or written
+Coefficient access during a core reset      ERROR, until STATUS.CORE_RESET reads 0
+Core reset while a coefficient access       The access ends with ERROR. Both sides of the handshake
+waits                                       return to idle before another access is accepted
+AHB reset while a coefficient access        The access is dropped. A write in flight may or may not
+waits                                       reach the RAM. The core side returns to idle
+CTRL.EN = 0 while a sweep is open           The sweep is closed by a bare out_sweep_end, then STOPPED
+                                            is set once the pipeline is empty
+CTRL.APPLY near a sweep start               The order is free. Either that sweep or the next one takes
+                                            all new settings, never a mix
+CTRL.APPLY while APPLY_PENDING is set       ERROR, nothing changes
+STEP, START, POINTS or SET written while    Allowed. The pending transfer keeps the values of its
+APPLY_PENDING is set                        APPLY write
+CTRL.MODE written during a switch           The new request waits until the switch ends, then starts
+                                            a switch of its own if it differs
+hresetn during a switch                     MODE returns to OCT, which waits like a written request
+rst_n alone in any mode                     The clock mux is not touched. Outputs stop, and a bare
+                                            out_sweep_end follows the reset if a sweep was open
+rst_n and hresetn together                  Power-on. The mux moves to OCT without a short phase
+Sweep start in the first 32 samples after   Ignored
+a reset, switch or enable
+Sweep start while a sweep is open           The open sweep is closed in that cycle, and the new sweep
+                                            opens
+Two targets in one sample interval          The first is sent, the sweep is closed and OVERRUN is set
+AHB access in the first cycle after         Accepted and completed normally for registers. A
+hresetn rises                               coefficient access follows the rows above
+AHB access in the first cycle after         Registers work. A coefficient access gets ERROR until
+rst_n rises                                 CORE_RESET reads 0, two clk_core and at most three hclk
+                                            cycles after the core's synchronizer releases
+==========================================  ===========================================================

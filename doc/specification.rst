@@ -1,0 +1,469 @@
+.. ==========================================================================
+.. specification.rst
+.. Antigua-RSMP resampler specification and plan
+.. ==========================================================================
+
+==========================================
+Antigua-RSMP chirp-linearization resampler
+==========================================
+
+1. Design
+=========
+
+Antigua-RSMP resamples the two beat channels of a swept-source OCT or FMCW
+lidar receiver onto uniform steps of the reference interferometer's phase.
+It is one flat sky130hd block, ``antigua_rsmp``, with ten
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. The sample clock is 80 MHz in
+OCT mode and 50 MHz in lidar mode. The block takes one input set in every
+clk_core cycle and emits at most one output pair per cycle, without
+backpressure.
+
+The block is flat. Its 38,000 cells and ten macros are placed and routed in
+minutes, and a partition would only add boundary budgets to the two hardest
+paths, the memory gather and the clock insertion. Flat timing across levels
+and a split of the IR-drop limit therefore do not arise.
+
+The ports, registers and the outcome of every collision between requests
+are given in the interface document (*Antigua-RSMP interface*). This
+document gives the function, exactly enough for the reference model in
+``model/``, and the implementation plan.
+
+2. Data path
+============
+
+2.1 Units and latency
+---------------------
+
+The units follow the data from west to east. The table gives each unit's
+latency in clk_core cycles, from its input register to its output register.
+
+=================  ===============  =======  ===============================================
+Unit               Module           Latency  Function
+=================  ===============  =======  ===============================================
+Capture            rsmp_capture     2        ADC pin registers and a second stage
+Hilbert FIR        rsmp_hilbert     18       31-tap Hilbert FIR, 15 samples of look-ahead
+CORDIC             rsmp_cordic      18       Vectoring arctangent, 16 iterations
+Unwrap and search  rsmp_search      10       Unwrapped phase, target loop, fraction divider
+Beat history       rsmp_history     2        Eight history banks and their addressing
+Interpolator       rsmp_interp      7        Coefficient fetch, multiply, sum, round
+Output             rsmp_output      1        Output registers and sweep closing
+AHB slave          rsmp_ahb         n/a      Registers, coefficient port, crossings
+Clock and reset    rsmp_clkmux,     n/a      Three-leg clock mux, reset synchronizers
+                   rsmp_rstsync
+=================  ===============  =======  ===============================================
+
+A reference sample therefore reaches the ``out_data`` pins as part of an
+output pair after at most 2 + 18 + 18 + 10 + 2 + 7 + 1 = 58 cycles, against
+the specification's limit of 64. The Hilbert latency of 18 holds 15 cycles
+of look-ahead, since the analytic signal of sample s needs sample s + 15.
+
+2.2 Sample numbering
+--------------------
+
+Samples are numbered s = 0, 1, 2 and so on in the order in which they are
+captured. Only s modulo 2,048 is kept in hardware. A sample is the set
+(``adc_ref``, ``adc_beat0``, ``adc_beat1``, ``adc_sweep_start``) at one
+rising edge of the active source clock. All ADC words are 14-bit two's
+complement.
+
+2.3 Analytic signal
+-------------------
+
+The Hilbert FIR has 31 taps. Its even taps are zero and its odd taps are
+antisymmetric, so eight constants define it. They are a Blackman-windowed
+ideal transformer, 2/(pi m), scaled by 4,096 and rounded.
+
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+m      1    3    5    7    9    11   13   15
+c(m)   2567 753  348  165  72   26   7    1
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+
+With r(s) the reference sample, the analytic signal of sample s is::
+
+    acc(s) = sum over m of c(m) * (r(s - m) - r(s + m))      exact integer
+    Q(s)   = floor((acc(s) + 2048) / 4096)                   16-bit signed
+    I(s)   = r(s)                                           sign-extended to 16 bits
+
+The sum of the constants is 3,939, so Q(s) stays within plus or minus
+15,755 and needs no saturation. The pass band is flat within 0.03% from
+0.1 to 0.4 of the sample rate. The reference fringe must lie in that band.
+
+2.4 Phase
+---------
+
+The CORDIC works on 18-bit two's complement x and y and a 16-bit angle z,
+in units of 2^-16 turn, which wraps. It starts with x = I(s) and y = Q(s).
+If x is negative, x and y are negated and z starts at 32,768 (half a turn),
+else z starts at 0. Then, for i = 0 to 15::
+
+    if y >= 0:  x' = x + (y >>> i)   y' = y - (x >>> i)   z' = z + A(i)
+    else:       x' = x - (y >>> i)   y' = y + (x >>> i)   z' = z - A(i)
+
+Here >>> is an arithmetic right shift, and both updates use the old x and
+y. The angle constants are atan(2^-i) in 2^-16 turn, rounded.
+
+====  ====  ====  ====  ====  ===  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==  ==
+i     0     1     2     3     4    5    6    7    8   9   10  11  12  13  14  15
+A(i)  8192  4836  2555  1297  651  326  163  81   41  20  10  5   3   1   1   0
+====  ====  ====  ====  ====  ===  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==  ==
+
+The wrapped phase phi(s) is the final z. The CORDIC gain of 1.647 keeps x
+and y below 2^17.
+
+2.5 Unwrap and sweep origin
+---------------------------
+
+A sweep starts at a sample s0 whose ``adc_sweep_start`` is set and whose
+flag is accepted (section 2.8). The unwrapped phase is 32-bit two's
+complement and starts at zero on the marked sample::
+
+    p(s0) = 0
+    d(n)  = phi(n) - phi(n - 1), taken modulo 2^16 as a signed 16-bit number
+    p(n)  = p(n - 1) + d(n)                     for n > s0, modulo 2^32
+
+Software must keep START + POINTS x STEP below 2^31, so that no target
+wraps.
+
+2.6 Target search
+-----------------
+
+The search holds the next target T and the one after it, T + STEP. At the
+start sample, T = START and the output count is zero. For every later
+sample n of the sweep it tests the interval from n - 1 to n::
+
+    crossing  = p(n) >= T
+    overrun   = crossing and p(n) >= T + STEP and the count after it is below POINTS
+
+On a crossing the search emits a crossing event with index n - 1 and the
+fraction below, increments the count and moves T to T + STEP. Because
+START is at least zero and p(s0) is zero, a target equal to p(s0), START =
+0 included, is found in the first interval with fraction 0. In every later
+interval the invariant p(n - 1) < T holds, so at most one target can be
+emitted a sample. A second target in the same interval is an overrun. The
+crossing of T is still emitted, the sweep is then closed and the sticky
+STATUS.OVERRUN is set, so that no output is placed at a wrong position.
+
+The fraction uses N = T - p(n - 1) and D = p(n) - p(n - 1). On a crossing
+0 <= N <= D < 2^15. The 6-bit fraction f is the quotient of a restoring
+division::
+
+    r = N
+    for i = 5 down to 0:
+        r = 2 r
+        if r >= D:  f[i] = 1  and  r = r - D
+        else:       f[i] = 0
+
+This gives floor(64 N / D) for N < D, and 63 for N = D, D = 0 included.
+The output position is n - 1 + (f + 0.5) / 64.
+
+2.7 Sweep end
+-------------
+
+A sweep ends normally with its POINTS-th crossing, whose output pair
+carries ``out_sweep_end``. A POINTS value of 0 stands for 65,536. A sweep
+that closes with fewer pairs is closed by a cycle with ``out_sweep_end``
+set and ``out_valid`` clear, so the FFT engine sees exactly one end for
+every sweep that sent a pair or was opened. These events close a sweep
+short:
+
+* an overrun (the close follows the overrun's pair by one cycle),
+* an accepted sweep start while a sweep is open (the close takes the start
+  sample's cycle, since the new sweep's first interval ends one sample later),
+* a stop by CTRL.EN = 0,
+* a completed mode switch,
+* a core reset (the output stage sends the close once the reset ends; see
+  section 4.4).
+
+2.8 Sweep start acceptance
+--------------------------
+
+A sweep-start flag on sample s0 is accepted when all of these hold at the
+search:
+
+* the core is enabled, as seen through CTRL.EN's synchronizer,
+* at least 32 samples have been captured since the last core reset release,
+  completed mode switch or rising enable, counting s0 as the 33rd or later,
+  and s0 itself was captured after that event,
+* the core holds settings, or a settings transfer is pending (section 5.2).
+
+Otherwise the flag is ignored. The 32 samples fill the FIR's delay line
+and the history window with data of the current mode. In hardware the
+search counts cycles since the event and accepts a flag once 68 cycles
+(36 of phase latency and 32 samples) have passed.
+
+2.9 Interpolation
+-----------------
+
+A crossing event with index s and fraction f forms each output channel c
+from the eight beat samples s - 3 to s + 4, which are taps j = 0 to 7::
+
+    acc(c)  = sum over j of k(set, f, j) * x(c, s - 3 + j)       exact integer
+    y(c)    = saturate16(floor((acc(c) + 8192) / 16384))
+
+The coefficients k are 16-bit two's complement with 14 fraction bits. The
+samples x are the 14-bit beat samples. saturate16 limits to -32,768 and
+32,767. The output word is ``out_data = {y(1), y(0)}``, beat 0 in bits 15
+to 0.
+
+The kernels are symmetric, k(set, f, j) = k(set, 63 - f, 7 - j), so only
+taps 0 to 3 are stored (section 3.2). TAPS, a parameter of the top, may be
+6, 7 or 8. With fewer than 8 taps, only taps j0 to j0 + TAPS - 1 are used,
+where j0 = 4 - ceil(TAPS / 2), and the stored layout is unchanged. The
+design is built with TAPS = 8.
+
+3. Memories
+===========
+
+3.1 Macros
+----------
+
+The ten macros are the kit's dual-port 256 x 32 SRAM (479.78 um by
+397.5 um). Port 0 reads and writes, port 1 only reads. Both ports are
+clocked by clk_core. An address is registered at a rising edge and read
+data appears after the following falling edge, so it has half a cycle to
+reach its capturing register at the next rising edge. The kit gives a
+typical view only, so every memory timing figure is an estimate and is
+derated by 10%.
+
+=====================  ==============================  ===================================
+Instances              Port 0                          Port 1
+=====================  ==============================  ===================================
+u_hist_bank0 to 7      write of the newest sample      read of one window sample
+u_coef_ram0, 1         read at {set, f}, host access   read at {set, 63 - f}
+=====================  ==============================  ===================================
+
+Every macro stands behind the wrapper ``rsmp_sram``. Its write mask is
+always all ones.
+
+3.2 History banks
+-----------------
+
+Sample s is written to bank s mod 8 at address floor(s / 8) mod 256, so
+the banks hold the last 2,048 samples. Each word holds both beat channels,
+beat 0 sign-extended in bits 15 to 0 and beat 1 in bits 31 to 16. A crossing
+with index s reads the eight samples s - 3 to s + 4, one from each bank.
+Bank b returns tap j = (b - s + 3) mod 8 and keeps its data local, feeding
+its own multiplier pair. The eight coefficients are rotated by the same
+amount instead, so only 128 coefficient bits cross the macro field.
+
+The read of sample s + 4 happens at least 36 cycles after it was written,
+and the write pointer is then at least 40 samples ahead of every read, so
+no bank reads and writes one address in a cycle.
+
+3.3 Coefficient RAMs
+--------------------
+
+Word {set, f} (set in address bits 7 and 6) of RAM 0 holds taps 0 and 1
+of phase f, tap 0 in bits 15 to 0. RAM 1 holds taps 2 and 3 the same way.
+Port 0 reads {set, f} and returns taps 0 to 3. Port 1 reads {set, 63 - f},
+and by symmetry its RAM 0 word gives taps 7 and 6 and its RAM 1 word taps
+5 and 4. Both ports' data are registered beside the RAMs and broadcast to
+the banks in the next full cycle, because port 0 faces the outer channel
+and its data would otherwise travel about 2.2 mm in half a cycle.
+
+4. Clocks, modes and resets
+===========================
+
+4.1 Clocks
+----------
+
+The clocks are listed below. Setup uncertainty is 3% of each period and
+hold uncertainty is 50 ps in every mode.
+
+==========  ======================  =========  ==================  =============
+Clock       Source                  Period     Setup uncertainty   Modes
+==========  ======================  =========  ==================  =============
+clk_oct     port, west              12.5 ns    0.375 ns            oct, lidar
+clk_lid     port, west              20.0 ns    0.600 ns            oct, lidar
+hclk        port, north             25.0 ns    0.750 ns            oct, lidar
+scan_clk    port, south             40.0 ns    1.200 ns            shift
+out_clk     output port, generated  as master  as master           all
+==========  ======================  =========  ==================  =============
+
+clk_core is the output net of ``rsmp_clkmux``, not a constraint clock. It
+clocks the whole data path, the ten macros, the core side of every
+crossing and the output registers, and is driven out east on ``out_clk``.
+
+4.2 Clock mux
+-------------
+
+The mux has three legs, ``clk_oct``, ``clk_lid`` and ``scan_clk``, each
+with one clock-gate cell, and a three-input OR combines them. Only these
+two cells stand between a source pin and the clock tree.
+
+The mode request is CTRL.MODE. The mux takes a new request only when no
+switch is in progress, and a switch runs in this order:
+
+1. The open leg's enable, on a two-stage synchronizer in its own clock,
+   falls while that clock is low. The gate closes.
+2. The closed state reaches the new leg's synchronizer, which opens the new
+   gate while the new clock is low.
+3. The active mode changes, and the core sees it through a two-stage
+   synchronizer on clk_core.
+
+No high or low phase at the mux output is therefore shorter than 6.25 ns.
+Both source clocks must run during a switch. A request that reverses a
+switch in progress waits for it to end, then starts a switch of its own.
+
+The mux state is reset only by power-on, when ``rst_n`` and ``hresetn`` are
+low together. That reset is synchronized into each leg and acts as a
+request for OCT mode, which runs through the same close-then-open order.
+A reset of one domain alone never touches the mux. ``scan_mode`` closes
+both functional legs and opens the scan leg. A second clock mux gives the
+hclk registers ``scan_clk`` while ``scan_mode`` is set.
+
+4.3 Modes
+---------
+
+The three sign-off modes share one layout.
+
+======  =====================================  =========================
+Mode    Case analysis                          Clocks timed
+======  =====================================  =========================
+oct     scan_mode = 0, scan_en = 0, MODE = 0   clk_oct, hclk, out_clk
+lidar   scan_mode = 0, scan_en = 0, MODE = 1   clk_lid, hclk, out_clk
+shift   scan_mode = 1, scan_en = 1             scan_clk on every register
+======  =====================================  =========================
+
+4.4 Resets
+----------
+
+``rst_n`` resets the clk_core domain. It is asserted asynchronously and
+released through a two-stage synchronizer on clk_core. ``hresetn`` resets
+the hclk domain. The system releases it synchronously to hclk, as AHB
+requires, so it is used directly, and its recovery and removal are timed
+from the port. In scan mode each domain's reset comes from its pin through
+a mux after the synchronizer, so shifting never resets a domain.
+
+A core reset alone keeps the register file and the applied settings.
+During it the ADC inputs are ignored, ``out_valid`` and ``out_sweep_end``
+stay low, and a coefficient access gets ERROR. After it, the settings last
+applied are reloaded before any sweep start is accepted. A sweep-open flag
+in the output stage, which only power-on clears, records whether a sweep
+had sent pairs without its end. If it is set when the core reset ends, the
+output stage sends one bare ``out_sweep_end`` in the first cycle after the
+reset.
+
+An AHB reset alone returns CTRL and the other registers to their reset
+values, which stops the resampler and requests OCT mode. The core side of
+every crossing returns to idle by itself.
+
+5. Control
+==========
+
+5.1 Enable and stop
+-------------------
+
+CTRL.EN reaches the core through a two-stage synchronizer. When it falls,
+the search closes the open sweep in the next cycle and accepts no more
+flags. Once the close and every output ahead of it have passed the
+coefficient read, the core reports itself stopped, and STATUS.STOPPED is
+set through a synchronizer. Coefficient accesses are accepted only while
+STOPPED is set, because port 0 of each coefficient RAM is then idle.
+
+5.2 Settings transfer
+---------------------
+
+STEP, START, POINTS and CTRL.SET are written freely. A write of
+CTRL.APPLY = 1 copies them into an applied set on hclk and raises a
+four-phase request to the core. The applied set stays stable until the
+core has taken it. The core takes it at the next accepted sweep start, and
+that sweep and every later one use the new settings, so two writes can
+never straddle a sweep start. STATUS.APPLY_PENDING shows the request.
+
+After a core reset the hclk side raises the request again with the applied
+set, so the core never runs on settings that software cannot read back.
+
+5.3 Mode switch
+---------------
+
+When the core sees a completed switch, the search closes the open sweep
+and restarts the count of section 2.8. Outputs already past the search
+are still sent. The bench and the model compare every sweep from the
+first full one after the switch.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+Utilization is taken as standard-cell plus macro area over the core area
+at the floorplan stage, as CORE_UTILIZATION defines it. The placeable-area
+reading, cells over the core less the macros, gives a core only 0.89 mm
+tall at 45% and four to one, which leaves two macro rows under 100 um for
+the 384-bit gather and the clock.
+
+===============================  =============  ==============
+Quantity                         At 32,000      At 38,000
+===============================  =============  ==============
+Standard-cell area (12 um2)      0.384 mm2      0.456 mm2
+Macro area (10 x 0.1907 mm2)     1.907 mm2      1.907 mm2
+Core at 45%                      5.09 mm2       5.25 mm2
+Core at 4 : 1                    4.51 x 1.13    4.58 x 1.15 mm
+===============================  =============  ==============
+
+The outline is fixed from the first synthesis and recorded in the run
+records.
+
+6.2 Macro field
+---------------
+
+The macros form two rows of five at the east end, with the coefficient
+RAMs in the middle column::
+
+    north row (FS):   bank0  bank1  coef0  bank2  bank3
+    central channel:  multiplier pairs, rotation, adder tree, output stage
+    south row (N):    bank4  bank5  coef1  bank6  bank7
+
+Each macro turns port 1 toward the central channel. Port 0 faces an outer
+channel of 40 um between the row and the core edge, which carries the
+write bus and the port-0 clock branches. Columns are 60 um apart, and the
+last column stands at least 50 um from the east core edge. The field is
+about 2.64 mm long, and the front end fills the 1.9 mm to its west.
+
+6.3 Pins
+--------
+
+=========  ================================================
+Edge       Ports
+=========  ================================================
+west       clk_oct, clk_lid, adc_*
+east       out_clk, out_data, out_valid, out_sweep_end
+north      hclk, h* (AHB)
+south      rst_n, hresetn, scan_*
+=========  ================================================
+
+6.4 Layers and grid
+-------------------
+
+Signals route on met1 to met4. The grid is met1 rails, met4 vertical
+straps and met5 horizontal straps, which are the block's supply pins and
+meet the chip straps. The met5 straps cross the macros and drop to their
+met4 rings. Static IR drop must stay under 3% on each rail with 6 mW in
+each macro, fed at the met5 straps.
+
+7. Clock tree
+=============
+
+The mux sits at the west edge between the ``clk_oct`` and ``clk_lid``
+pins. From it a buffered spine runs east along the core's center line to
+the output registers and the ``out_clk`` driver, with branches to the
+front end, each macro column and the output stage, each delayed to match
+the farthest. The budget at ss, 1.60 V and 100 C is 0.5 ns for the mux,
+1.85 ns for a 4.5 mm spine of clkbuf_16 at 0.41 ns per mm, and 0.9 ns for
+branches and leaves, 3.25 ns against the limit of 3.5 ns. The legs must
+match within 0.3 ns and all clk_core sinks, memory clock pins included,
+within 0.6 ns. Clock cells have matched rise and fall, because the falling
+edge times every memory read.
+
+8. Test
+=======
+
+Six scan chains within 10% of each other cover every register but the
+synchronizers' first stages and the clock mux's own flops, which run on
+the source clocks. Lockup latches stand where a chain crosses between the
+clk_core and hclk trees, and no chain ends on a synchronizer's first stage.
+Flops are swapped after the floorplan and stitched by location after the
+first global placement. The memories are outside the chains. Until the
+chains are stitched, ``scan_out`` is driven low.
