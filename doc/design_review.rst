@@ -1,0 +1,194 @@
+.. ==========================================================================
+.. design_review.rst
+.. Review findings against the plan, with their fixes
+.. ==========================================================================
+
+=========================
+Antigua-RSMP design review
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and each finding was worked through as a
+concrete failing case. A second reading of the plan added R17 to R22. The
+table gives each case, its severity, the fix that the specification now
+carries and the test or run that covers it. Testbench runs are named by
+their plusargs (``test=NAME``).
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - CTRL.EN cleared and a kernel word loaded at once. The enable was
+       sampled only at a sweep start, so port 0 of a coefficient RAM was
+       still read and the load corrupted an output or waited a sweep.
+     - serious
+     - EN = 0 stops the core within a few cycles and closes the sweep.
+       The core sets STOPPED, and coefficient accesses get ERROR while it
+       is clear.
+     - ``test=registers``
+   * - R2
+     - At six taps the window falls on any six of eight banks, so
+       bank-local pairs need all sixteen multipliers.
+     - moderate
+     - Eight taps keep bank-local pairs with rotated coefficients. Six or
+       seven taps give each multiplier a bank selector. The first
+       synthesis sets TAPS.
+     - First synthesis, cell counts at 6, 7 and 8 taps in runs/
+   * - R3
+     - An overrun at output 600 of 1,024, or a sweep start before POINTS
+       outputs, stopped a sweep without ``out_sweep_end``.
+     - moderate
+     - Every short sweep is closed by ``out_sweep_end`` without
+       ``out_valid``.
+     - ``test=overrun``
+   * - R4
+     - CTRL.MODE written to lidar and 40 ns later back to OCT, or
+       hresetn during the switch. Both legs opened and clk_core had a
+       0.75 ns low phase.
+     - serious
+     - The mux takes a new request only when no switch is in progress.
+       STATUS shows the requested and the active mode.
+     - ``test=switch`` on RTL and on the netlist, with the out_clk phase
+       monitor
+   * - R5
+     - ``rst_n`` alone in lidar mode forced the clk_oct leg open while
+       clk_lid was high, giving a 1.0 ns low phase.
+     - serious
+     - Only power-on resets the mux. A reset of one domain never
+       touches it.
+     - ``test=core_reset`` with the phase monitor
+   * - R6
+     - hresetn released and a transfer started at once. A release
+       synchronizer kept the slave in reset, so two transfers completed
+       with no effect.
+     - serious
+     - hresetn is released synchronously by the system and used
+       directly, with recovery and removal timed from the port.
+     - ``test=ahb_reset`` and ``test=core_reset``
+   * - R7
+     - During shift the second stage of a reset synchronizer is a scan
+       flop, and the first 0 through it resets the domain.
+     - serious
+     - In scan mode each domain's reset comes from its pin through a mux
+       after the synchronizer.
+     - Scan shift simulation through every chain
+   * - R8
+     - STEP and START written one hclk cycle apart with a sweep start
+       between them. A sweep ran with the new step and the old start.
+     - moderate
+     - Settings go to an applied set by CTRL.APPLY and are taken at the
+       next accepted sweep start.
+     - ``test=apply``
+   * - R9
+     - The clock mux's select synchronizers run on source clocks that
+       shift mode does not define, yet were in the chains.
+     - moderate
+     - The mux's own flops stay out of the chains and are listed.
+     - Scan shift simulation and the chain report
+   * - R10
+     - The 6.25 ns phase limit leaves no room for duty distortion. An
+       sdlclkp_4 gives a 6.14 ns high phase at ss.
+     - moderate
+     - The acceptance check is the zero-delay netlist simulation at
+       ``out_clk``. Distortion is held by the pulse-width checks and by
+       clock cells with matched rise and fall.
+     - Gate-level ``test=switch``, sign-off pulse-width slack
+   * - R11
+     - A sweep start just after reset reads FIR taps and history never
+       written in this mode.
+     - moderate
+     - Sweep starts are ignored until 32 samples have been captured since
+       a reset release, a switch or an enable.
+     - ``test=warmup``
+   * - R12
+     - Insertion from clk_oct to out_clk through a gate, an OR, a scan
+       mux and a 4.5 mm spine was about 4.6 ns against 3.5 ns.
+     - serious
+     - scan_clk is the mux's third leg, and the spine is clkbuf_16 on
+       double-width met3 at 1.5 mm spacing, 3.25 ns in all.
+     - Clock-tree trial on the placed design, then the insertion script at
+       every corner
+   * - R13
+     - The half-cycle read uses the memory's 25 C typical view. A sibling
+       memory's 100 C view would not fit 5.875 ns.
+     - serious
+     - No change to the memory organization. Every memory figure is an
+       estimate, read data is captured within 200 um, and the falling-edge
+       lag is budgeted.
+     - Half-cycle slack of every port at ss in the run records, as
+       estimates
+   * - R14
+     - Port 0 of each coefficient RAM faces the outer channel, so its data
+       travels about 2.2 mm.
+     - moderate
+     - Both ports' data are registered beside the RAMs and broadcast in a
+       full cycle.
+     - Placed timing of the broadcast paths at ss
+   * - R15
+     - The unit estimates added up to 32,000 cells, not 38,000, so the
+       outline and channel heights disagreed.
+     - moderate
+     - Outline stated at both sizes, with the central channel's height as
+       the margin.
+     - First synthesis count and the outline in the specification
+   * - R16
+     - Macros flush with the core edge removed the outer channels for the
+       write bus and the port-0 clocks.
+     - moderate
+     - Both rows stand 40 um inside the core edge, with at least 50 um at
+       the east end.
+     - Floorplan check in CI
+   * - R17
+     - The unwrapped phase had no origin. Zeroed at the start sample with
+       START = 0, the test p(n-1) < T never held, and no pair was sent.
+     - serious
+     - p(s0) = 0 at the accepted start sample, START is at least zero, and
+       the crossing test is p(n) >= T, so a target equal to p(s0) is found
+       in the first interval with fraction 0.
+     - ``test=warmup`` (start0 case)
+   * - R18
+     - A core reset while an accepted coefficient access waited for
+       clk_core left hreadyout low until hresetn.
+     - serious
+     - A waiting access ends with ERROR when the core resets, and both
+       sides return to idle before another access.
+     - ``test=core_reset``
+   * - R19
+     - The ADC owner counts the input delay from the clk_oct pin. Against
+       the pin, capture registers clocked 3 ns later fail hold, while the
+       mean-arrival budget hides it.
+     - serious
+     - The ADC inputs are also constrained from the source clock pins with
+       the tree propagated. Data inputs get delay until both references
+       pass at every corner.
+     - Sign-off timing (input hold and setup in oct and lidar)
+   * - R20
+     - After a core reset alone the active settings were zero while the
+       register file kept STEP, so every later sweep overran.
+     - serious
+     - The last applied set is kept on hclk and reloaded through the
+       handshake after a core reset, before any sweep start is accepted.
+     - ``test=core_reset``
+   * - R21
+     - A core reset after 300 of 1,024 pairs cleared the record of the
+       open sweep, so the FFT engine saw 1,324 pairs before one end.
+     - moderate
+     - A sweep-open flag cleared only by power-on makes the output stage
+       send one bare ``out_sweep_end`` after the core reset.
+     - ``test=core_reset``
+   * - R22
+     - Both resets asserted in lidar mode sent the mux straight to its
+       reset state, cutting a 1 ns low phase onto out_clk.
+     - serious
+     - Power-on is synchronized into each leg and acts as an OCT request
+       through the close-then-open order.
+     - ``test=power_on`` with the phase monitor
