@@ -61,7 +61,8 @@ of look-ahead, since the analytic signal of sample s needs sample s + 15.
 --------------------
 
 Samples are numbered s = 0, 1, 2 and so on in the order in which they are
-captured. Only s modulo 2,048 is kept in hardware. A sample is the set
+captured. Only s modulo 2,048 is kept in hardware, and its count may start
+at any value after a reset, since only differences between indices matter. A sample is the set
 (``adc_ref``, ``adc_beat0``, ``adc_beat1``, ``adc_sweep_start``) at one
 rising edge of the active source clock. All ADC words are 14-bit two's
 complement.
@@ -108,7 +109,9 @@ A(i)  8192  4836  2555  1297  651  326  163  81   41  20  10  5   3   1   1   0
 ====  ====  ====  ====  ====  ===  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==  ==
 
 The wrapped phase phi(s) is the final z. The CORDIC gain of 1.647 keeps x
-and y below 2^17.
+and y below 2^17. The CORDIC has no guard bits, so its angle error is about
+5 LSB at a fringe amplitude of 8,000 and grows as the amplitude falls. The
+reference fringe should therefore stay above a quarter of full scale.
 
 2.5 Unwrap and sweep origin
 ---------------------------
@@ -131,7 +134,7 @@ The search holds the next target T and the one after it, T + STEP. At the
 start sample, T = START and the output count is zero. For every later
 sample n of the sweep it tests the interval from n - 1 to n::
 
-    crossing  = p(n) >= T
+    crossing  = p(n) >= T                       (signed 32-bit compare)
     overrun   = crossing and p(n) >= T + STEP and the count after it is below POINTS
 
 On a crossing the search emits a crossing event with index n - 1 and the
@@ -173,6 +176,9 @@ short:
 * a completed mode switch,
 * a core reset (the output stage sends the close once the reset ends; see
   section 4.4).
+
+When an overrun's close falls on the slot of an accepted start, that one
+close ends the old sweep and the new sweep opens.
 
 2.8 Sweep start acceptance
 --------------------------
