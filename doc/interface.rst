@@ -197,7 +197,7 @@ CTRL.MODE written during a switch           The new request waits until the swit
                                             a switch of its own if it differs
 hresetn during a switch                     MODE returns to OCT, which waits like a written request
 rst_n alone in any mode                     The clock mux is not touched. Outputs stop, and a bare
-                                            out_sweep_end follows the reset if a sweep was open
+                                            out_sweep_end follows the reset if a sweep had sent pairs
 rst_n and hresetn together                  Power-on. The mux moves to OCT without a short phase
 Sweep start in the first 32 samples after   Ignored
 a reset, switch or enable

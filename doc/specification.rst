@@ -44,17 +44,18 @@ Capture            rsmp_capture     2        ADC pin registers and a second stag
 Hilbert FIR        rsmp_hilbert     18       31-tap Hilbert FIR, 15 samples of look-ahead
 CORDIC             rsmp_cordic      18       Vectoring arctangent, 16 iterations
 Unwrap and search  rsmp_search      10       Unwrapped phase, target loop, fraction divider
-Beat history       rsmp_history     2        Eight history banks and their addressing
-Interpolator       rsmp_interp      7        Coefficient fetch, multiply, sum, round
+Beat history       rsmp_history     (2)      Eight history banks and their addressing
+Interpolator       rsmp_interp      9        Coefficient fetch, multiply, sum, round
 Output             rsmp_output      1        Output registers and sweep closing
 AHB slave          rsmp_ahb         n/a      Registers, coefficient port, crossings
 Clock and reset    rsmp_clkmux,     n/a      Three-leg clock mux, reset synchronizers
                    rsmp_rstsync
 =================  ===============  =======  ===============================================
 
-A reference sample therefore reaches the ``out_data`` pins as part of an
-output pair after at most 2 + 18 + 18 + 10 + 2 + 7 + 1 = 58 cycles, against
-the specification's limit of 64. The Hilbert latency of 18 holds 15 cycles
+The history read runs inside the interpolator's nine cycles. A reference
+sample therefore reaches the ``out_data`` pins as part of an output pair
+after at most 2 + 18 + 18 + 10 + 9 + 1 = 58 cycles, against the
+specification's limit of 64. The Hilbert latency of 18 holds 15 cycles
 of look-ahead, since the analytic signal of sample s needs sample s + 15.
 
 2.2 Sample numbering
@@ -194,8 +195,8 @@ search:
 
 Otherwise the flag is ignored. The 32 samples fill the FIR's delay line
 and the history window with data of the current mode. In hardware the
-search counts cycles since the event and accepts a flag once 68 cycles
-(36 of phase latency and 32 samples) have passed.
+search counts cycles since the event and accepts a flag once 70 cycles
+(2 of capture, 36 of phase latency and 32 samples) have passed.
 
 2.9 Interpolation
 -----------------
@@ -346,7 +347,9 @@ During it the ADC inputs are ignored, ``out_valid`` and ``out_sweep_end``
 stay low, and a coefficient access gets ERROR. After it, the settings last
 applied are reloaded before any sweep start is accepted. A sweep-open flag
 in the output stage, which only power-on clears, records whether a sweep
-had sent pairs without its end. If it is set when the core reset ends, the
+had sent at least one pair without its end. A sweep that was accepted and
+had sent no pair when the reset came sends nothing, and the FFT engine
+never saw it begin. If it is set when the core reset ends, the
 output stage sends one bare ``out_sweep_end`` in the first cycle after the
 reset.
 
