@@ -52,7 +52,10 @@ scan_out           out    6      scan_clk  Chain outputs, low until chains are s
 =================  =====  =====  ========  ================================================
 
 "active" is the source clock of the active mode, ``clk_oct`` or
-``clk_lid``.
+``clk_lid``. ``rst_n`` must stay low for at least two hclk cycles, so that
+the AHB side sees every core reset. In scan mode ``clk_oct`` and
+``clk_lid`` must be held low or keep running, because a functional leg
+stopped high would hold clk_core high.
 
 1.2 Port timing
 ---------------
@@ -107,6 +110,11 @@ accepted and sent no pair is closed the same way.
 
 The slave decodes ``haddr[11:0]``. Every transfer must be a word
 (``hsize`` = 2), or it gets ERROR. ``hburst`` and ``hprot`` are ignored.
+Register accesses have zero wait states, except a write to CTRL while
+APPLY_PENDING is set or right after an APPLY write, which takes one wait
+state so that the slave can answer ERROR once ``hwdata`` is known.
+Coefficient accesses take wait states, and their ERROR also comes after
+one or more wait states.
 
 ===========  =========  ======  ======================================
 Address      Name       Access  Description
@@ -136,7 +144,8 @@ Bits    Name    Description
 ======  ======  =============================================================
 
 A write with APPLY = 1 while STATUS.APPLY_PENDING is set gets ERROR and
-changes nothing.
+changes nothing. The core accepts no sweep start until settings have been
+applied once since power-on.
 
 3.3 STATUS
 ----------
@@ -153,7 +162,9 @@ Bits    Name            Access  Description
 9       SHORT           W1C     A sweep was closed short, for any reason
 ======  ==============  ======  =====================================================
 
-A switch is in progress while MODE_REQ and MODE_ACT differ.
+A switch is in progress while MODE_REQ and MODE_ACT differ. STOPPED,
+CORE_RESET and MODE_ACT come through synchronizers and read zero for two
+hclk cycles after hresetn rises.
 
 3.4 STEP, START and POINTS
 --------------------------

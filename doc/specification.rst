@@ -311,6 +311,8 @@ switch is in progress, and a switch runs in this order:
 No high or low phase at the mux output is therefore shorter than 6.25 ns.
 Both source clocks must run during a switch. A request that reverses a
 switch in progress waits for it to end, then starts a switch of its own.
+A newly opened leg stays open for four of its edges before it acts on
+another request, so that the core always sees the switch.
 
 The mux state is reset only by power-on, when ``rst_n`` and ``hresetn`` are
 low together. That reset is synchronized into each leg and acts as a
@@ -382,6 +384,8 @@ never straddle a sweep start. STATUS.APPLY_PENDING shows the request.
 
 After a core reset the hclk side raises the request again with the applied
 set, so the core never runs on settings that software cannot read back.
+Until the first APPLY after power-on the core holds no settings and accepts
+no sweep start.
 
 5.3 Mode switch
 ---------------

@@ -1,0 +1,20 @@
+// ============================================================================
+// rsmp_clock_mux2.sv
+// Static two-input clock mux
+// ============================================================================
+
+module rsmp_clock_mux2 (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic sel,
+  output logic clk_out
+);
+
+  sky130_fd_sc_hd__mux2_2 u_cell (
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (sel),
+    .X  (clk_out)
+  );
+
+endmodule
