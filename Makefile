@@ -1,0 +1,95 @@
+# ============================================================================
+# Makefile
+# Antigua-RSMP build, test and sign-off targets
+# ============================================================================
+
+SHELL       := /bin/bash
+TOP         := antigua_rsmp
+BUILD       := build
+PDK_ROOT    ?= /opt/pdk
+FLOW_HOME   ?= /opt/orfs/flow
+SIGNOFF_CFG := signoff/$(TOP).toml
+
+RTL_FILES   := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+TB_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+TESTS       := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+               $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+               $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+
+.PHONY: all test bench lint cases model-test signoff signoff-early clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp changes only when the content of its inputs changes, so a stage is
+# redone on a real edit and never on a touched date.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@cat $^ | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/stamps/rtl.sha: FORCE
+	@mkdir -p $(dir $@)
+	@cat design.json $(RTL_FILES) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Reference model and test cases
+# ----------------------------------------------------------------------------
+
+model-test:
+	python3 model/test_model.py
+
+cases:
+	python3 model/gen_cases.py
+
+# ----------------------------------------------------------------------------
+# RTL testbench
+# ----------------------------------------------------------------------------
+
+BENCH_DIR := $(BUILD)/bench
+
+$(BENCH_DIR)/Vtb: $(BUILD)/stamps/rtl.sha $(TB_FILES)
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  -DFUNCTIONAL -DUNIT_DELAY= --top-module $(TOP)_tb -Itb \
+	  -Mdir $(BENCH_DIR)/obj -o ../Vtb $(CELL_MODELS) $(RTL_FILES) $(TB_FILES) \
+	  > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+
+bench: $(BENCH_DIR)/Vtb
+	@fail=0; for t in $(TESTS); do \
+	  $(BENCH_DIR)/Vtb +test=$$t +period_ns=12.5 > $(BENCH_DIR)/$$t.log 2>&1; \
+	  last=$$(tail -n 1 $(BENCH_DIR)/$$t.log); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$t.log; then \
+	    echo "pass  $$t"; else echo "FAIL  $$t ($$last)"; fail=1; fi; \
+	done; exit $$fail
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+	  -DFUNCTIONAL -DUNIT_DELAY= --top-module $(TOP) $(CELL_MODELS) $(RTL_FILES)
+
+# ----------------------------------------------------------------------------
+# Synthesis, layout and their checks
+# ----------------------------------------------------------------------------
+
+-include tools/synth.mk
+-include tools/pnr.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff-function:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(BUILD)/signoff-function
+
+clean:
+	rm -rf $(BUILD)/*
