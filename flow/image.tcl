@@ -1,0 +1,22 @@
+# ============================================================================
+# image.tcl
+# Layout picture from a stage's DEF
+# ============================================================================
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/$::env(IMAGE_STAGE).def
+
+# Supply straps would hide the cells and the channels
+proc draw_layout {} {
+  gui::fit
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  save_image -resolution 2 $::env(REPORTS_DIR)/$::env(IMAGE_STAGE).png
+}
+
+gui::show draw_layout false

@@ -1,0 +1,458 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py
+# Floorplan, pin and scan rules of a placed DEF
+# ============================================================================
+"""Check the floorplan rules of a placed antigua_rsmp DEF.
+
+Usage: check_floorplan.py [--def PLACED.def] [--config flow/config.mk]
+"""
+
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+DEFAULT_DEF = ROOT / "build/flow/results/sky130hd/antigua_rsmp/base/3_place.def"
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
+CELL_LEF = FLOW_HOME / "platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"
+SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
+SRAM_LEF = PDK_ROOT / f"sky130A/libs.ref/sky130_sram_macros/lef/{SRAM}.lef"
+
+# ----------------------------------------------------------------------------
+# Floorplan rules
+# ----------------------------------------------------------------------------
+
+NORTH_ROW = ["u_history.u_hist_bank0", "u_history.u_hist_bank1", "u_interp.u_coef_ram0",
+             "u_history.u_hist_bank2", "u_history.u_hist_bank3"]
+SOUTH_ROW = ["u_history.u_hist_bank4", "u_history.u_hist_bank5", "u_interp.u_coef_ram1",
+             "u_history.u_hist_bank6", "u_history.u_hist_bank7"]
+
+OUTER_CHANNEL = 40.0
+COLUMN_CHANNEL = 60.0
+EAST_CHANNEL = 50.0
+CELL_GRID = 6.9
+ROW_HEIGHT = 2.72
+EDGE_OFFSET = 0.8
+GRID_TOLERANCE = 0.05
+MANUFACTURING_GRID = 0.005
+ASPECT_RANGE = (3.6, 4.2)
+PLACED_UTILIZATION_MARGIN = (-2.0, 10.0)
+CLOCK_PIN_GAP = 10.0
+CLOCK_PIN_FROM_MIDDLE = 20.0
+SIGNAL_PIN_LAYERS = {"met2", "met3"}
+SUPPLY_PIN_LAYER = "met5"
+SCAN_CHAINS = 6
+CHAIN_SPREAD = 0.10
+PLAIN_FLOP_PATTERNS = [re.compile(r"(^|\.)mux_"), re.compile(r"\.meta_q")]
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, name, ok, detail=""):
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+        print(f"{'PASS' if ok else 'FAIL'}  {name}" + (f"  ({detail})" if detail else ""))
+
+
+# ----------------------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------------------
+
+def read_config(path):
+    settings = {}
+    for line in path.read_text().splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    classes = {}
+    for path in paths:
+        name = None
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+            elif name and words[0] == "CLASS":
+                classes[name] = " ".join(words[1:]).rstrip(" ;")
+            elif name and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes, classes
+
+
+def read_def(path):
+    text = path.read_text()
+    design = {"components": {}, "pins": {}, "soft": [], "nets": {}, "rows": []}
+    design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(value) for value in die.groups())
+
+    for row in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
+        x, y, count, step = (int(value) for value in row.groups())
+        design["rows"].append((x, y, x + count * step))
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for entry in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                          entry, re.S)
+        if match:
+            name, master, status, x, y, orient = match.groups()
+            design["components"][name.replace("\\", "")] = (master, status, int(x), int(y), orient)
+        elif re.search(r"-\s+\S+\s+\S+", entry):
+            name = re.search(r"-\s+(\S+)", entry).group(1)
+            design["components"][name.replace("\\", "")] = (None, "UNPLACED", 0, 0, "N")
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+    for entry in re.split(r"\n\s*-\s+", "\n" + section):
+        words = entry.split()
+        if not words:
+            continue
+        name = words[0]
+        layers = re.findall(r"LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        place = re.search(r"(PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        special = "SPECIAL" in words
+        box = None
+        if place and layers:
+            x, y = int(place.group(2)), int(place.group(3))
+            box = (min(x + int(layer[1]) for layer in layers), min(y + int(layer[2]) for layer in layers),
+                   max(x + int(layer[3]) for layer in layers), max(y + int(layer[4]) for layer in layers))
+        design["pins"][name.replace("\\", "")] = {
+            "layers": {layer[0] for layer in layers},
+            "at": (int(place.group(2)), int(place.group(3))) if place else None,
+            "box": box,
+            "special": special,
+            "net": re.search(r"\+ NET (\S+)", entry).group(1) if "+ NET" in entry else name,
+        }
+
+    blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if blockages:
+        for line in blockages.group(1).splitlines():
+            if "PLACEMENT" in line and "SOFT" in line:
+                rect = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+                if rect:
+                    design["soft"].append(tuple(int(value) for value in rect.groups()))
+
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    design["routed_layers"] = {}
+    if nets:
+        for entry in re.split(r"\n\s*-\s+", "\n" + nets.group(1)):
+            words = entry.split()
+            if not words:
+                continue
+            name = words[0].replace("\\", "")
+            head = entry.split("+")[0]
+            design["nets"][name] = [(inst.replace("\\", ""), pin)
+                                    for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+            design["routed_layers"][name] = set(re.findall(r"(?:ROUTED|NEW)\s+(met\d|li1)", entry))
+    return design
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+def box_of(component, sizes, dbu):
+    master, _, x, y, orient = component
+    width, height = sizes.get(master, (0.0, 0.0))
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x / dbu, y / dbu, x / dbu + width, y / dbu + height)
+
+
+def core_box(design):
+    dbu = design["dbu"]
+    rows = design["rows"]
+    return (min(row[0] for row in rows) / dbu, min(row[1] for row in rows) / dbu,
+            max(row[2] for row in rows) / dbu,
+            max(row[1] for row in rows) / dbu + ROW_HEIGHT)
+
+
+def check_outline(report, design, sizes, classes, settings, core):
+    dbu = design["dbu"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cell_area = 0.0
+    macro_area = 0.0
+    for component in design["components"].values():
+        master = component[0]
+        if master not in sizes:
+            continue
+        width, height = sizes[master]
+        if classes.get(master, "").startswith("BLOCK"):
+            macro_area += width * height
+        elif "WELLTAP" not in classes.get(master, ""):
+            cell_area += width * height
+    target = float(settings.get("CORE_UTILIZATION", "nan"))
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    low, high = target + PLACED_UTILIZATION_MARGIN[0], target + PLACED_UTILIZATION_MARGIN[1]
+    report.check("utilization of cells and macros over the core", low <= utilization <= high,
+                 f"{utilization:.1f}% against {low:.0f} to {high:.0f}%")
+    aspect = (core[2] - core[0]) / (core[3] - core[1])
+    report.check("core aspect ratio", ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
+                 f"{aspect:.2f} to one, core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um")
+
+
+def find_macros(design):
+    macros = {}
+    for name, component in design["components"].items():
+        if component[0] == SRAM:
+            unit = name.rsplit(".u_macro", 1)[0]
+            macros[unit] = (name, component)
+    return macros
+
+
+def check_macros(report, design, sizes, settings, core):
+    dbu = design["dbu"]
+    macros = find_macros(design)
+    wanted = NORTH_ROW + SOUTH_ROW
+    report.check("ten SRAM macros by name", sorted(macros) == sorted(wanted),
+                 f"found {len(macros)}: {', '.join(sorted(macros))}")
+    if any(unit not in macros for unit in wanted):
+        return
+
+    boxes = {unit: box_of(component, sizes, dbu) for unit, (_, component) in macros.items()}
+    for unit, (name, component) in macros.items():
+        _, status, x, y, orient = component
+        on_grid = x % round(MANUFACTURING_GRID * dbu) == 0 and y % round(MANUFACTURING_GRID * dbu) == 0
+        report.check(f"{unit} fixed on the manufacturing grid", status == "FIXED" and on_grid,
+                     f"{status} at ({x / dbu:.3f}, {y / dbu:.3f})")
+
+    for row, orient, name in ((NORTH_ROW, "FS", "north"), (SOUTH_ROW, "N", "south")):
+        orients = [macros[unit][1][4] for unit in row]
+        report.check(f"{name} row orientation {orient}, port 1 to the central channel",
+                     all(value == orient for value in orients), ", ".join(orients))
+        bottoms = {round(boxes[unit][1], 3) for unit in row}
+        report.check(f"{name} row aligned", len(bottoms) == 1, f"bottom edges {sorted(bottoms)}")
+        for unit in row:
+            top = boxes[unit][3]
+            offset = (top - EDGE_OFFSET) % CELL_GRID
+            offset = min(offset, CELL_GRID - offset)
+            report.check(f"{unit} top edge {EDGE_OFFSET} um above the {CELL_GRID} um grid",
+                         offset <= GRID_TOLERANCE, f"top {top:.3f} um")
+        for west, east in zip(row, row[1:]):
+            gap = boxes[east][0] - boxes[west][2]
+            report.check(f"channel {west} to {east}", COLUMN_CHANNEL <= gap < COLUMN_CHANNEL + 1.0,
+                         f"{gap:.2f} um")
+        east_gap = core[2] - boxes[row[-1]][2]
+        report.check(f"{name} row east channel", east_gap >= EAST_CHANNEL, f"{east_gap:.2f} um")
+
+    north_gap = core[3] - boxes[NORTH_ROW[0]][3]
+    south_gap = boxes[SOUTH_ROW[0]][1] - core[1]
+    for name, gap in (("north", north_gap), ("south", south_gap)):
+        report.check(f"{name} outer channel", OUTER_CHANNEL <= gap < OUTER_CHANNEL + CELL_GRID,
+                     f"{gap:.2f} um")
+    for north, south in zip(NORTH_ROW, SOUTH_ROW):
+        report.check(f"{north} above {south}", abs(boxes[north][0] - boxes[south][0]) < 1e-3
+                     and boxes[north][1] > boxes[south][3])
+
+    # Keep-outs: no cell inside a macro halo, soft blockages in the channels
+    halo_x, halo_y = (float(value) for value in settings.get("MACRO_PLACE_HALO", "0 0").split())
+    intruders = []
+    macro_names = {name for name, _ in macros.values()}
+    for name, component in design["components"].items():
+        if name in macro_names or component[0] not in sizes or component[1] == "UNPLACED":
+            continue
+        x1, y1, x2, y2 = box_of(component, sizes, dbu)
+        for box in boxes.values():
+            if (x1 < box[2] + halo_x and x2 > box[0] - halo_x
+                    and y1 < box[3] + halo_y and y2 > box[1] - halo_y):
+                intruders.append(name)
+                break
+    report.check(f"no cell within the {halo_x:g} x {halo_y:g} um macro halo", not intruders,
+                 f"{len(intruders)} cells, such as {intruders[0]}" if intruders else "")
+
+    soft = [tuple(value / dbu for value in rect) for rect in design["soft"]]
+    for row in (NORTH_ROW, SOUTH_ROW):
+        for west, east in zip(row, row[1:]):
+            x1, x2 = boxes[west][2], boxes[east][0]
+            y1, y2 = boxes[west][1], boxes[west][3]
+            covered = any(rect[0] <= x1 + 1e-3 and rect[2] >= x2 - 1e-3
+                          and rect[1] <= y1 + 1e-3 and rect[3] >= y2 - 1e-3 for rect in soft)
+            report.check(f"soft blockage between {west} and {east}", covered)
+
+
+def pin_edge(pin, die):
+    x1, y1, x2, y2 = pin["box"]
+    if x1 == die[0]:
+        return "west"
+    if x2 == die[2]:
+        return "east"
+    if y2 == die[3]:
+        return "north"
+    if y1 == die[1]:
+        return "south"
+    return "inside"
+
+
+def wanted_edge(name):
+    if name in ("clk_oct", "clk_lid") or name.startswith("adc_"):
+        return "west"
+    if name.startswith("out_"):
+        return "east"
+    if name in ("rst_n", "hresetn") or name.startswith("scan_"):
+        return "south"
+    if name.startswith("h"):
+        return "north"
+    return None
+
+
+def check_pins(report, design):
+    dbu = design["dbu"]
+    die = design["die"]
+    misplaced = []
+    wrong_layer = []
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            continue
+        base = name.split("[")[0]
+        if pin["box"] is None or pin_edge(pin, die) != wanted_edge(base):
+            misplaced.append(name)
+        if not pin["layers"] <= SIGNAL_PIN_LAYERS:
+            wrong_layer.append(name)
+    signals = [name for name, pin in design["pins"].items() if not pin["special"]]
+    report.check("every port on its edge", signals and not misplaced,
+                 f"{len(misplaced)} off, such as {misplaced[0]}" if misplaced else f"{len(signals)} ports")
+    report.check("signal pins on met2 or met3", not wrong_layer,
+                 f"{len(wrong_layer)}, such as {wrong_layer[0]}" if wrong_layer else "")
+
+    oct_pin = design["pins"].get("clk_oct", {}).get("at")
+    lid_pin = design["pins"].get("clk_lid", {}).get("at")
+    if oct_pin and lid_pin:
+        middle = (die[1] + die[3]) / 2 / dbu
+        gap = abs(oct_pin[1] - lid_pin[1]) / dbu
+        away = max(abs(oct_pin[1] / dbu - middle), abs(lid_pin[1] / dbu - middle))
+        report.check("clk_oct and clk_lid side by side at mid-height",
+                     gap <= CLOCK_PIN_GAP and away <= CLOCK_PIN_FROM_MIDDLE,
+                     f"{gap:.2f} um apart, {away:.1f} um from the middle")
+    else:
+        report.check("clk_oct and clk_lid placed", False)
+
+    supplies = [pin for pin in design["pins"].values() if pin["special"]]
+    report.check("supply pins on met5", supplies and all(pin["layers"] == {SUPPLY_PIN_LAYER} for pin in supplies),
+                 ", ".join(sorted({pin["net"] for pin in supplies})))
+
+
+def check_layers(report, design, settings):
+    report.check("routing layers met1 to met4 in the flow settings",
+                 settings.get("MIN_ROUTING_LAYER") == "met1" and settings.get("MAX_ROUTING_LAYER") == "met4",
+                 f"{settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')}")
+    high = [name for name, layers in design["routed_layers"].items() if "met5" in layers]
+    report.check("no signal wire on met5", not high,
+                 f"{len(high)} nets, such as {high[0]}" if high else "")
+
+
+def check_scan(report, design):
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = net
+    scan_enable = pin_net.get(("PIN", "scan_en"))
+    report.check("scan_en has a net", scan_enable is not None)
+
+    scan_flops = []
+    plain = []
+    for name, component in design["components"].items():
+        master = component[0] or ""
+        if re.match(r"sky130_fd_sc_hd__s(e?)df", master):
+            scan_flops.append(name)
+        elif re.match(r"sky130_fd_sc_hd__(e?)df", master):
+            plain.append(name)
+    stray = [name for name in plain if not any(pattern.search(name) for pattern in PLAIN_FLOP_PATTERNS)]
+    report.check("every flop but the mux's and first stages is a scan flop", scan_flops and not stray,
+                 f"{len(scan_flops)} scan, {len(plain)} plain" + (f", such as {stray[0]}" if stray else ""))
+    # Port buffers and the repaired fanout tree, with inverter pairs, sit
+    # between scan_en and SCE
+    drivers = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            master = design["components"].get(inst, ("",))[0] or ""
+            match = re.match(r"sky130_fd_sc_hd__(clkbuf|buf|dlygate\w*|bufinv|clkinv|inv)_", master)
+            if match and pin in ("X", "Y"):
+                drivers[net] = (inst, match.group(1) in ("bufinv", "clkinv", "inv"))
+
+    def source(net):
+        inverted = False
+        while net in drivers:
+            inst, inverting = drivers[net]
+            inverted ^= inverting
+            net = pin_net.get((inst, "A"))
+        return net, inverted
+
+    wrong_enable = [name for name in scan_flops if source(pin_net.get((name, "SCE"))) != (scan_enable, False)]
+    report.check("SCE of every scan flop on scan_en", not wrong_enable,
+                 f"{len(wrong_enable)}, such as {wrong_enable[0]}" if wrong_enable else "")
+
+    # Chains: none yet (SCD on the flop's own output), or six from scan_in to scan_out
+    def output_net(name):
+        return pin_net.get((name, "Q")) or pin_net.get((name, "Q_N"))
+
+    loops = [name for name in scan_flops if source(pin_net.get((name, "SCD"))) == (output_net(name), False)]
+    if len(loops) == len(scan_flops):
+        print(f"NOTE  chains not stitched yet: all {len(loops)} scan flops hold SCD on their own output")
+        return
+    scd_loads = {}
+    for name in scan_flops:
+        scd_loads.setdefault(pin_net.get((name, "SCD")), []).append(name)
+    lengths = []
+    for index in range(SCAN_CHAINS):
+        net = pin_net.get(("PIN", f"scan_in[{index}]"))
+        length = 0
+        seen = set()
+        while net in scd_loads and len(scd_loads[net]) == 1 and scd_loads[net][0] not in seen:
+            flop = scd_loads[net][0]
+            seen.add(flop)
+            length += 1
+            net = output_net(flop)
+        ends_out = any(inst == "PIN" and pin == f"scan_out[{index}]" for inst, pin in design["nets"].get(net, []))
+        report.check(f"chain {index} from scan_in to scan_out", length > 0 and ends_out, f"{length} flops")
+        lengths.append(length)
+    if lengths and min(lengths) > 0:
+        report.check("chains within 10% of each other", max(lengths) <= (1 + CHAIN_SPREAD) * min(lengths),
+                     f"{min(lengths)} to {max(lengths)} flops")
+        report.check("every scan flop in a chain", sum(lengths) == len(scan_flops),
+                     f"{sum(lengths)} of {len(scan_flops)}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_path", type=Path, default=DEFAULT_DEF)
+    parser.add_argument("--config", type=Path, default=ROOT / "flow/config.mk")
+    arguments = parser.parse_args()
+
+    for path in (arguments.def_path, arguments.config, CELL_LEF, SRAM_LEF):
+        if not path.is_file():
+            print(f"FAIL  cannot read {path}")
+            print("0 passed, 1 failed")
+            return 1
+
+    settings = read_config(arguments.config)
+    sizes, classes = read_lef_sizes([CELL_LEF, SRAM_LEF])
+    design = read_def(arguments.def_path)
+    core = core_box(design)
+    print(f"Checking {arguments.def_path}")
+
+    report = Report()
+    check_outline(report, design, sizes, classes, settings, core)
+    check_macros(report, design, sizes, settings, core)
+    check_pins(report, design)
+    check_layers(report, design, settings)
+    check_scan(report, design)
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
