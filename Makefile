@@ -67,8 +67,8 @@ $(BENCH_DIR)/Vtb: $(BUILD)/stamps/rtl.sha $(TB_FILES)
 
 bench: $(BENCH_DIR)/Vtb
 	@fail=0; for t in $(TESTS); do \
-	  $(BENCH_DIR)/Vtb +test=$$t +period_ns=12.5 > $(BENCH_DIR)/$$t.log 2>&1; \
-	  last=$$(tail -n 1 $(BENCH_DIR)/$$t.log); \
+	  $(BENCH_DIR)/Vtb +test=$$t +period_ns=12.5 +verilator+quiet > $(BENCH_DIR)/$$t.log 2>&1; \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$t.log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$t.log; then \
 	    echo "pass  $$t"; else echo "FAIL  $$t ($$last)"; fail=1; fi; \
 	done; exit $$fail

@@ -255,6 +255,9 @@ module antigua_rsmp #(
   // Output stage
   // --------------------------------------------------------------------------
 
+  logic reset_close;
+  logic short_any;
+
   rsmp_output u_output (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
@@ -264,8 +267,12 @@ module antigua_rsmp #(
     .y_data        (y_data),
     .out_valid     (out_valid),
     .out_sweep_end (out_sweep_end),
-    .out_data      (out_data)
+    .out_data      (out_data),
+    .reset_close   (reset_close)
   );
+
+  // A sweep closed after a core reset counts as short too
+  assign short_any = short_pulse | reset_close;
 
   // --------------------------------------------------------------------------
   // AHB slave and crossings
@@ -298,7 +305,7 @@ module antigua_rsmp #(
     .apply_take    (apply_take),
     .core_stopped  (core_stopped),
     .overrun_pulse (overrun_pulse),
-    .short_pulse   (short_pulse),
+    .short_pulse   (short_any),
     .host_req      (host_req),
     .host_write    (host_write),
     .host_addr     (host_addr),

@@ -12,7 +12,8 @@ module rsmp_output (
   input  logic [31:0] y_data,
   output logic        out_valid,
   output logic        out_sweep_end,
-  output logic [31:0] out_data
+  output logic [31:0] out_data,
+  output logic        reset_close
 );
 
   logic running;
@@ -28,11 +29,13 @@ module rsmp_output (
       out_valid     <= 1'b0;
       out_sweep_end <= 1'b0;
       out_data      <= '0;
+      reset_close   <= 1'b0;
     end else begin
       running       <= 1'b1;
       out_valid     <= y_valid;
       out_sweep_end <= y_end | (sweep_open & ~running);
       out_data      <= y_valid ? y_data : '0;
+      reset_close   <= sweep_open & ~running;
     end
   end
 
