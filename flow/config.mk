@@ -56,6 +56,14 @@ export PRE_GLOBAL_PLACE_TCL   = $(DESIGN_DIR)/regions.tcl
 export PRE_DETAIL_PLACE_TCL   = $(DESIGN_DIR)/padding.tcl
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The pins are placed with the floorplan, so the flow skips its placement
+# without pins, and the chains are stitched after the first real one
+export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 

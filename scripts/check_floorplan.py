@@ -47,6 +47,8 @@ SIGNAL_PIN_LAYERS = {"met2", "met3"}
 SUPPLY_PIN_LAYER = "met5"
 SCAN_CHAINS = 6
 CHAIN_SPREAD = 0.10
+LOCKUP_MASTER = r"sky130_fd_sc_hd__dlxtn_"
+SCAN_ENABLE_FANOUT = 64
 PLAIN_FLOP_PATTERNS = [re.compile(r"(^|\.)mux_"), re.compile(r"\.meta_q")]
 
 
@@ -395,35 +397,140 @@ def check_scan(report, design):
     report.check("SCE of every scan flop on scan_en", not wrong_enable,
                  f"{len(wrong_enable)}, such as {wrong_enable[0]}" if wrong_enable else "")
 
-    # Chains: none yet (SCD on the flop's own output), or six from scan_in to scan_out
+    # Chains from scan_in to scan_out, through buffers and lockup latches
+    def master_of(name):
+        return design["components"].get(name, ("",))[0] or ""
+
     def output_net(name):
         return pin_net.get((name, "Q")) or pin_net.get((name, "Q_N"))
 
+    buffers = {inst: inverting for inst, inverting in drivers.values()}
+
+    def successors(net):
+        found = []
+        pending = [(net, False)]
+        visited = set()
+        while pending:
+            net, inverted = pending.pop()
+            if net is None or net in visited:
+                continue
+            visited.add(net)
+            for inst, pin in design["nets"].get(net, []):
+                master = master_of(inst)
+                if inst == "PIN" and pin.startswith("scan_out"):
+                    found.append(("port", pin, inverted))
+                elif pin == "SCD" and inst in scan_set:
+                    found.append(("flop", inst, inverted))
+                elif pin == "D" and re.match(LOCKUP_MASTER, master):
+                    found.append(("lockup", inst, inverted))
+                elif pin == "A" and inst in buffers:
+                    output = pin_net.get((inst, "X")) or pin_net.get((inst, "Y"))
+                    pending.append((output, inverted ^ buffers[inst]))
+        return found
+
+    # Clock tree of a flop, from its clock pin back to the mux that roots it
+    net_driver = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst != "PIN" and pin in ("X", "Y", "GCLK"):
+                net_driver[net] = inst
+
+    def tree_of(name):
+        net = pin_net.get((name, "CLK"))
+        for _ in range(64):
+            inst = net_driver.get(net)
+            if inst is None:
+                return None
+            master = master_of(inst)
+            if inst.startswith("u_clkmux.") and "__or3_" in master:
+                return "core"
+            if inst.startswith("u_hclk_mux.") and "__mux2_" in master:
+                return "hclk"
+            net = pin_net.get((inst, "CLK" if re.search(r"__s?dlclkp_", master) else "A"))
+        return None
+
+    scan_set = set(scan_flops)
     loops = [name for name in scan_flops if source(pin_net.get((name, "SCD"))) == (output_net(name), False)]
-    if len(loops) == len(scan_flops):
-        print(f"NOTE  chains not stitched yet: all {len(loops)} scan flops hold SCD on their own output")
-        return
-    scd_loads = {}
-    for name in scan_flops:
-        scd_loads.setdefault(pin_net.get((name, "SCD")), []).append(name)
+    report.check("chains stitched", len(loops) < len(scan_flops),
+                 f"{len(loops)} of {len(scan_flops)} scan flops hold SCD on their own output")
+    trees = {name: tree_of(name) for name in scan_flops}
+    stray_trees = [name for name, tree in trees.items() if tree is None]
+    report.check("every scan flop on the clk_core or hclk tree", not stray_trees,
+                 f"{len(stray_trees)}, such as {stray_trees[0]}" if stray_trees else
+                 f"{sum(tree == 'hclk' for tree in trees.values())} on hclk")
+
+    chained = set()
     lengths = []
+    lockups = 0
+    unguarded = []
+    last_flops = []
     for index in range(SCAN_CHAINS):
         net = pin_net.get(("PIN", f"scan_in[{index}]"))
-        length = 0
-        seen = set()
-        while net in scd_loads and len(scd_loads[net]) == 1 and scd_loads[net][0] not in seen:
-            flop = scd_loads[net][0]
-            seen.add(flop)
-            length += 1
-            net = output_net(flop)
-        ends_out = any(inst == "PIN" and pin == f"scan_out[{index}]" for inst, pin in design["nets"].get(net, []))
-        report.check(f"chain {index} from scan_in to scan_out", length > 0 and ends_out, f"{length} flops")
-        lengths.append(length)
-    if lengths and min(lengths) > 0:
+        flops = []
+        problem = ""
+        previous_tree = None
+        guarded = False
+        while True:
+            found = successors(net)
+            after = flops[-1] if flops else f"scan_in[{index}]"
+            if len(found) != 1:
+                problem = f"{len(found)} successors after {after}"
+                break
+            kind, name, inverted = found[0]
+            if inverted:
+                problem = f"inverted after {after}"
+                break
+            if kind == "port":
+                if name != f"scan_out[{index}]":
+                    problem = f"ends on {name}"
+                break
+            if kind == "lockup":
+                lockups += 1
+                guarded = True
+                net = pin_net.get((name, "Q"))
+                continue
+            if name in chained:
+                problem = f"{name} reached twice"
+                break
+            chained.add(name)
+            flops.append(name)
+            if previous_tree is not None and trees[name] != previous_tree and not guarded:
+                unguarded.append(name)
+            previous_tree = trees[name]
+            guarded = False
+            net = output_net(name)
+        report.check(f"chain {index} from scan_in to scan_out", flops and not problem,
+                     problem or f"{len(flops)} flops, ends on {flops[-1]}")
+        lengths.append(len(flops))
+        if flops:
+            last_flops.append(flops[-1])
+
+    if min(lengths) > 0:
         report.check("chains within 10% of each other", max(lengths) <= (1 + CHAIN_SPREAD) * min(lengths),
                      f"{min(lengths)} to {max(lengths)} flops")
-        report.check("every scan flop in a chain", sum(lengths) == len(scan_flops),
-                     f"{sum(lengths)} of {len(scan_flops)}")
+    report.check("every scan flop in a chain", len(chained) == len(scan_flops),
+                 f"{len(chained)} of {len(scan_flops)}")
+    report.check("a lockup latch wherever a chain changes clock tree", not unguarded,
+                 f"{len(unguarded)} without, such as before {unguarded[0]}" if unguarded
+                 else f"{lockups} lockup {'latch' if lockups == 1 else 'latches'}")
+    first_stages = [name for name in last_flops if PLAIN_FLOP_PATTERNS[1].search(name)]
+    report.check("no chain ends on a synchronizer's first stage", not first_stages, ", ".join(first_stages))
+
+    # scan_en through a buffer tree, as the flow's repair builds it
+    tree_nets = [scan_enable]
+    largest = 0
+    direct = 0
+    for net in tree_nets:
+        loads = [(inst, pin) for inst, pin in design["nets"].get(net, []) if inst != "PIN" and pin not in ("X", "Y")]
+        largest = max(largest, len(loads))
+        for inst, pin in loads:
+            if inst in buffers and pin == "A":
+                tree_nets.append(pin_net.get((inst, "X")) or pin_net.get((inst, "Y")))
+            elif net == scan_enable:
+                direct += 1
+    report.check("scan_en through a buffer tree", direct == 0 and largest <= SCAN_ENABLE_FANOUT,
+                 f"{len(tree_nets) - 1} buffers and inverters, largest fanout {largest}, "
+                 f"{direct} cells on the port net")
 
 
 def main():
