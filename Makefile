@@ -18,7 +18,7 @@ CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
                $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
                $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
-.PHONY: all test bench lint cases model-test signoff signoff-early clean
+.PHONY: all ci bench lint cases model-test signoff-function clean
 
 all: place
 
@@ -83,10 +83,14 @@ lint:
 
 -include tools/synth.mk
 -include tools/pnr.mk
+-include tools/scan.mk
 
 # ----------------------------------------------------------------------------
-# Sign-off
+# Sign-off and CI
 # ----------------------------------------------------------------------------
+
+ci:
+	scripts/ci.sh
 
 signoff-function:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(BUILD)/signoff-function

@@ -118,6 +118,22 @@ set_output_delay {*}$outside -max 12.5 $ahb_outputs
 set_output_delay {*}$outside -min 0.0  $ahb_outputs
 
 # ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# The chains' ports carry no function in these modes, since scan_en holds
+# every flop on its functional input. They get the ADC budget against the
+# core clock so that every port stays timed once the chains are stitched.
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+set outside [at_mean_arrival $core_clock]
+set_input_delay  {*}$outside -max $adc_input_ns $scan_inputs
+set_input_delay  {*}$outside -min 0.0 $scan_inputs
+set_output_delay {*}$outside -max $adc_input_ns $scan_outputs
+set_output_delay {*}$outside -min 0.0 $scan_outputs
+
+# ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
 

@@ -372,3 +372,11 @@ foreach row [lsort -index 0 $plain] {
 close $report
 
 puts "scan_stitch: $chain_count chains of [join $lengths {, }] flops, [llength $lockup_rows] lockup latches"
+
+# ----------------------------------------------------------------------------
+# Supplies of the new cells
+# ----------------------------------------------------------------------------
+
+# The port buffers and lockup latches are created after the grid, so their
+# supply pins are joined to the rails here.
+global_connect

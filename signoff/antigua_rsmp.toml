@@ -56,6 +56,11 @@ reason = "Scan flops are swapped and the six chains stitched in layout, which re
 # ----------------------------------------------------------------------------
 
 [[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "Lockup latch where chain 5 passes from the hclk tree to the clk_core tree, so that shift holds across the two trees' insertion"
+
+[[allow]]
 what   = "unread_input"
 names  = ["hburst", "hprot"]
 reason = "AHB-Lite inputs that the slave ignores, as the interface document states"
