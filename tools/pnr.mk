@@ -33,10 +33,11 @@ PNR_HOOKS_FLOORPLAN = $(addprefix $(PNR_ROOT)/flow/,config.mk floorplan.tcl pins
 PNR_HOOKS_PLACE     = $(addprefix $(PNR_ROOT)/flow/,regions.tcl padding.tcl)
 PNR_HOOKS_CTS       = $(addprefix $(PNR_ROOT)/flow/,padding.tcl cts.tcl)
 
-.PHONY: floorplan place cts-trial pnr-clean
+.PHONY: floorplan place place-check cts-trial pnr-clean
 
 floorplan: $(PNR_RESULTS)/2_floorplan.odb
 place: $(PNR_REPORTS)/place_$(firstword $(PNR_MODES)).rpt
+place-check: $(PNR_REPORTS)/check_placed.ok
 cts-trial: $(PNR_REPORTS)/cts_trial.rpt
 
 # ----------------------------------------------------------------------------
@@ -96,3 +97,18 @@ endef
 
 pnr-clean:
 	rm -rf $(PNR_WORK)
+
+# ----------------------------------------------------------------------------
+# Placement checks
+# ----------------------------------------------------------------------------
+
+# Stops on a constraint that matches nothing, an unconstrained endpoint, an
+# illegal macro or an unconnected supply, in each functional mode.
+$(PNR_REPORTS)/check_placed.ok: $(PNR_RESULTS)/3_place.odb $(PNR_ROOT)/flow/check_placed.tcl $(PNR_SDC_FILES)
+	rm -f $@
+	for mode in $(PNR_MODES); do \
+	  $(PNR_FLOW) run RUN_SCRIPT=$(PNR_ROOT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_check_$$mode \
+	    CHECK_SDC=$(PNR_SDC_DIR)/$$mode.sdc || exit 1; \
+	done
+	touch $@
+
