@@ -129,7 +129,9 @@ Address      Name       Access  Description
 0xC00-0xFFC  COEF1      RW      Coefficient RAM 1, 256 words
 ===========  =========  ======  ======================================
 
-Every register resets to zero with ``hresetn``.
+CTRL, STEP, START and POINTS reset to zero with ``hresetn``. STATUS
+shows state and sticky flags, which the core sets. Bits that the tables
+below do not list read zero and ignore writes.
 
 3.2 CTRL
 --------
@@ -140,7 +142,7 @@ Bits    Name    Description
 0       EN      1 runs the resampler, 0 stops it and closes the open sweep
 1       MODE    Requested mode, 0 for OCT and 1 for lidar
 3:2     SET     Coefficient set for the next applied settings
-8       APPLY   Write 1 to apply STEP, START, POINTS and SET. Reads 0
+8       APPLY   Write 1 to apply STEP, START, POINTS and the SET of this write. Reads 0
 ======  ======  =============================================================
 
 A write with APPLY = 1 while STATUS.APPLY_PENDING is set gets ERROR and

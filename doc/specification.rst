@@ -167,7 +167,8 @@ A sweep ends normally with its POINTS-th crossing, whose output pair
 carries ``out_sweep_end``. A POINTS value of 0 stands for 65,536. A sweep
 that closes with fewer pairs is closed by a cycle with ``out_sweep_end``
 set and ``out_valid`` clear, so the FFT engine sees exactly one end for
-every sweep that sent a pair or was opened. These events close a sweep
+every sweep that was opened. The one exception is a sweep cut by a core
+reset before its first pair (section 4.4). These events close a sweep
 short:
 
 * an overrun (the close follows the overrun's pair by one cycle),
@@ -194,7 +195,9 @@ search:
 * the core holds settings, or a settings transfer is pending (section 5.2).
 
 Otherwise the flag is ignored. The 32 samples fill the FIR's delay line
-and the history window with data of the current mode. In hardware the
+and the history window with data of the current mode. After a rising
+enable the event itself passes a synchronizer, so the boundary can fall
+up to two samples either way as seen at the pins. In hardware the
 search counts cycles since the event and accepts a flag once 70 cycles
 (2 of capture, 36 of phase latency and 32 samples) have passed.
 
@@ -384,6 +387,9 @@ never straddle a sweep start. STATUS.APPLY_PENDING shows the request.
 
 After a core reset the hclk side raises the request again with the applied
 set, so the core never runs on settings that software cannot read back.
+An AHB reset alone clears the registers but leaves the core's settings
+and the applied set as they were. A core reset after it reloads nothing
+until the next APPLY, so the core then accepts no sweep start.
 Until the first APPLY after power-on the core holds no settings and accepts
 no sweep start.
 
