@@ -67,12 +67,37 @@ export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/scan_stitch.tcl
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
+# The trunk runs along the centre line with an inverter at each x, and each
+# vertical slice gets a tap on it. The clock gates hang on lines of their
+# own from the end of the first segment, each with a branch of its own.
+export CTS_TRUNK_X            = 20 1750 3400
+export CTS_TRUNK_CELL         = sky130_fd_sc_hd__clkinv_16
+export CTS_TAP_PITCH          = 400
+export CTS_TAP_CELLS          = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8
+export CTS_GATE_LINE_X        = 1750
+export CTS_GATE_LINES         = 2
+export CTS_GATE_CELL          = sky130_fd_sc_hd__sdlclkp_4
+export CTS_GATE_CELLS         = sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8
+export CTS_GATE_CLUSTER       = 16 200
+export CTS_PORT_BUFFER        = sky130_fd_sc_hd__clkbuf_8
+
+# The tree builder fills in below the taps
 export CTS_BUF_LIST           = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_CLUSTER_SIZE       = 20
+export CTS_CLUSTER_DIAMETER   = 300
+export CTS_MAX_SLEW           = 0.13
+
+# Early branches are delayed into a window below the latest sink at ss
+export CTS_BALANCE_WINDOW     = 0.4
+export CTS_BALANCE_CELLS      = sky130_fd_sc_hd__clkdlybuf4s25_1 0.60 \
+                                sky130_fd_sc_hd__clkdlybuf4s15_1 0.45 \
+                                sky130_fd_sc_hd__clkbuf_2        0.22
+
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.0
 
-export PRE_CTS_TCL            = $(DESIGN_DIR)/padding.tcl
+export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_trunk.tcl
 export POST_CTS_TCL           = $(DESIGN_DIR)/cts.tcl
 
 # ----------------------------------------------------------------------------
@@ -80,3 +105,15 @@ export POST_CTS_TCL           = $(DESIGN_DIR)/cts.tcl
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL   = $(DESIGN_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/route_antennas.tcl
+
+# The hook repairs antennas on the global routes with a margin, in place of
+# the stock repair without one
+export SKIP_ANTENNA_REPAIR    = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+export USE_FILL               = 1

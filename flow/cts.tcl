@@ -1,6 +1,6 @@
 # ============================================================================
 # cts.tcl
-# Leg repair and timing repair after the clock tree
+# Leg repair, branch balance and timing repair after the tree
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -9,9 +9,9 @@ set block [ord::get_db_block]
 # Mux legs straight from the pins
 # ----------------------------------------------------------------------------
 
-# The tree builder buffers each source port net for the mux's own flops and
-# puts the leg gates behind those buffers too, a different number on each
-# leg. Each gate is put back on its port net so that the legs match.
+# The legs match only with each leg gate on its port net. A tree builder
+# given a port net puts the gate behind its buffers, a different number on
+# each leg, so any such buffer is bypassed here.
 foreach inst [$block getInsts] {
   if {![string match u_clkmux.* [$inst getName]]} continue
   if {![regexp {__s?dlclkp_} [[$inst getMaster] getName]]} continue
@@ -37,14 +37,22 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Timing repair
+# Branch balance
 # ----------------------------------------------------------------------------
 
 # Port budgets count from the mean clock arrival once the tree exists, so the
-# mode SDC is read again before repair. SDC_FILE is gone by this stage.
+# mode SDC is read again before the balance and repair. SDC_FILE is gone by
+# this stage.
 set ::clock_tree_built 1
 read_sdc [lindex $::env(MODE_SDC_FILES) 0]
 estimate_parasitics -placement
+
+source [file join [file dirname [info script]] clock_balance.tcl]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
 
 repair_timing_helper
 detailed_placement
