@@ -3,9 +3,9 @@
 .. Review findings against the plan, with their fixes
 .. ==========================================================================
 
-=========================
+==========================
 Antigua-RSMP design review
-=========================
+==========================
 
 1. Findings
 ===========

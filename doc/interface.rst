@@ -3,9 +3,9 @@
 .. Ports, registers and access rules of antigua_rsmp
 .. ==========================================================================
 
-=======================
+======================
 Antigua-RSMP interface
-=======================
+======================
 
 1. Ports
 ========

@@ -75,10 +75,10 @@ The Hilbert FIR has 31 taps. Its even taps are zero and its odd taps are
 antisymmetric, so eight constants define it. They are a Blackman-windowed
 ideal transformer, 2/(pi m), scaled by 4,096 and rounded.
 
-=====  ===  ===  ===  ===  ===  ===  ===  ===
-m      1    3    5    7    9    11   13   15
-c(m)   2567 753  348  165  72   26   7    1
-=====  ===  ===  ===  ===  ===  ===  ===  ===
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+m      1     3     5     7     9     11    13    15
+c(m)   2567  753   348   165   72    26    7     1
+=====  ====  ====  ====  ====  ====  ====  ====  ====
 
 With r(s) the reference sample, the analytic signal of sample s is::
 
@@ -413,17 +413,25 @@ reading, cells over the core less the macros, gives a core only 0.89 mm
 tall at 45% and four to one, which leaves two macro rows under 100 um for
 the 384-bit gather and the clock.
 
-===============================  =============  ==============
-Quantity                         At 32,000      At 38,000
-===============================  =============  ==============
-Standard-cell area (12 um2)      0.384 mm2      0.456 mm2
-Macro area (10 x 0.1907 mm2)     1.907 mm2      1.907 mm2
-Core at 45%                      5.09 mm2       5.25 mm2
-Core at 4 : 1                    4.51 x 1.13    4.58 x 1.15 mm
-===============================  =============  ==============
+The outline is computed by the floorplan script from the synthesized
+netlist, with each flop counted at its scan twin's area. The table gives
+the plan's estimate and the figures of the synthesized netlist at eight
+taps.
 
-The outline is fixed from the first synthesis and recorded in the run
-records.
+===============================  ==============  ===================
+Quantity                         Plan, 38,000    Netlist, 21,588
+===============================  ==============  ===================
+Standard-cell area               0.456 mm2       0.292 mm2
+Macro area (10 x 0.1907 mm2)     1.907 mm2       1.907 mm2
+Core at 45%                      5.25 mm2        4.888 mm2
+Core at 4 : 1                    4.58 x 1.15 mm  4421.52 x 1104.32 um
+Die, with a 10 um margin         n/a             4441.76 x 1126.08 um
+===============================  ==============  ===================
+
+The core width is snapped to the 0.46 um site and its height to the
+2.72 um row. The smaller netlist lowers the central channel from the
+planned 250 to 290 um to 223.5 um. The outline joins the sign-off goals
+once the RTL is frozen.
 
 6.2 Macro field
 ---------------
@@ -466,15 +474,40 @@ each macro, fed at the met5 straps.
 =============
 
 The mux sits at the west edge between the ``clk_oct`` and ``clk_lid``
-pins. From it a buffered spine runs east along the core's center line to
-the output registers and the ``out_clk`` driver, with branches to the
-front end, each macro column and the output stage, each delayed to match
-the farthest. The budget at ss, 1.60 V and 100 C is 0.5 ns for the mux,
-1.85 ns for a 4.5 mm spine of clkbuf_16 at 0.41 ns per mm, and 0.9 ns for
-branches and leaves, 3.25 ns against the limit of 3.5 ns. The legs must
-match within 0.3 ns and all clk_core sinks, memory clock pins included,
-within 0.6 ns. Clock cells have matched rise and fall, because the falling
-edge times every memory read.
+pins, and every clk_core sink must be reached within 3.5 ns at ss, 1.60 V
+and 100 C, the out_clk port and the memory clock pins included. The legs
+must match within 0.3 ns and all sinks within 0.6 ns. The tree builder's
+own H-tree spent nine clkbuf levels of 0.37 to 0.58 ns each and reached
+the east sinks at 4.86 ns, so the tree is built by the flow's scripts in
+four parts:
+
+* a trunk of three clkinv_16 along the core's center line, at x = 20,
+  1,750 and 3,400 um, on met3 and met4 with double width and spacing,
+* a tap for each 400 um slice of the die, with two or three levels of
+  clkbuf below it built by the tree builder (clusters of 20 sinks within
+  300 um, 0.13 ns slew),
+* two gate lines of clkinv_16 for the 37 interpolator clock gates, each
+  gate (sdlclkp_4) placed at the median of its registers and driving an
+  inverter branch of its own,
+* delay cells that bring early branches into a 0.4 ns window below the
+  latest sink.
+
+The measured budget at ss differs from the plan's. The table gives both.
+
+=============================  ========  =========================
+Part                           Plan      Clock-tree stage, ss
+=============================  ========  =========================
+Port, leg gate and OR3         0.5 ns    0.75 ns
+Trunk, per mm                  0.41 ns   about 0.3 ns
+Branches and leaves            0.9 ns    1.1 ns (gated branches)
+Latest sink                    3.25 ns   3.23 ns (3.39 ns late)
+=============================  ========  =========================
+
+Clock cells are inverters and buffers with matched rise and fall, because
+the falling edge times every memory read. The mux's or3_4 is the
+exception. It delays the falling edge by about 0.5 ns more than the
+rising one at ss, which shortens each memory read's half cycle by as
+much and is counted in the timing.
 
 8. Test
 =======

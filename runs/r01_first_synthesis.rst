@@ -3,9 +3,9 @@
 .. First synthesis of the full RTL, TAPS chosen
 .. ==========================================================================
 
-==================================
+===================================
 R01 First synthesis and TAPS choice
-==================================
+===================================
 
 1. Run
 ======

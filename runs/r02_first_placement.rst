@@ -3,9 +3,9 @@
 .. First placement of the full netlist, oct and lidar timing
 .. ==========================================================================
 
-=========================
+========================
 R02 First full placement
-=========================
+========================
 
 1. Run
 ======
