@@ -11,7 +11,7 @@ R04 Placement with stitched chains
 ======
 
 The netlist of R01 was placed again by ``make place`` with the chains
-stitched after the first global placement (commit b17eda7), then held to
+stitched after the first global placement (commit 47025c3), then held to
 the placement checks (``make place-check``), the floorplan check and the
 sign-off's early check on the placed DEF.
 

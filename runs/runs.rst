@@ -17,7 +17,7 @@ Run    Commit     Stage reached   WNS (ns)   TNS (ns)  Hold (ns)  Overflow   DRC
 R01    43e2c2b    synthesis       +0.18 est  0         -          -          -      2,167,628   r01_first_synthesis
 R02    9c24c46    placement       +0.507     0         -          52 edges   -      -           r02_first_placement
 R03    9c24c46    clock tree      -          -         -          -          -      -           r03_clock_tree_trial
-R04    b17eda7    placement       +0.473     0         -          -          -      -           r04_scan_placement
+R04    47025c3    placement       +0.473     0         -          -          -      -           r04_scan_placement
 =====  =========  ==============  =========  ========  =========  =========  =====  ==========  =====================
 
 The area of R01 is the synthesized cell and macro area. Utilization at
