@@ -18,7 +18,10 @@ R01    43e2c2b    synthesis       +0.18 est  0         -          -          -  
 R02    9c24c46    placement       +0.507     0         -          52 edges   -      -           r02_first_placement
 R03    9c24c46    clock tree      -          -         -          -          -      -           r03_clock_tree_trial
 R04    47025c3    placement       +0.473     0         -          -          -      -           r04_scan_placement
+R05    47025c3*   sign-off        +0.253     0         -2.849     0          0      5,001,777   r05_first_signoff
 =====  =========  ==============  =========  ========  =========  =========  =====  ==========  =====================
 
-The area of R01 is the synthesized cell and macro area. Utilization at
+The area of R01 is the synthesized cell and macro area, and that of R05
+the die. The run marked * used that commit's files with routing hooks
+that had not yet landed. Utilization at
 placement was 45.7% of a 4,882,000 um2 core.
