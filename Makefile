@@ -58,7 +58,7 @@ cases:
 
 BENCH_DIR := $(BUILD)/bench
 
-$(BENCH_DIR)/Vtb: $(BUILD)/stamps/rtl.sha $(TB_FILES)
+$(BENCH_DIR)/Vtb: $(BUILD)/stamps/rtl.sha $(TB_FILES) $(wildcard tb/*.svh)
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 	  -DFUNCTIONAL -DUNIT_DELAY= --top-module $(TOP)_tb -Itb \

@@ -39,7 +39,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -78,7 +78,9 @@
       "+test=overrun",
       "+test=apply",
       "+test=warmup",
-      "+test=power_on"
+      "+test=power_on",
+      "+test=falling",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -126,7 +126,9 @@ complement and starts at zero on the marked sample::
     p(n)  = p(n - 1) + d(n)                     for n > s0, modulo 2^32
 
 Software must keep START + POINTS x STEP below 2^31, so that no target
-wraps.
+wraps. A real fringe in the pass band gives a rising phase, but d(n) may
+be negative, for example where an offset larger than the fringe makes
+the phase swing back, and p(n) may then fall below zero.
 
 2.6 Target search
 -----------------
@@ -336,6 +338,11 @@ oct     scan_mode = 0, scan_en = 0, MODE = 0   clk_oct, hclk, out_clk
 lidar   scan_mode = 0, scan_en = 0, MODE = 1   clk_lid, hclk, out_clk
 shift   scan_mode = 1, scan_en = 1             scan_clk on every register
 ======  =====================================  =========================
+
+With ``scan_mode`` = 1 and ``scan_en`` = 0 the block runs its normal
+function on ``scan_clk``, the hclk registers included, with each
+domain's reset taken from its pin. This capture setting is simulated but
+not a sign-off mode.
 
 4.4 Resets
 ----------

@@ -147,6 +147,22 @@ def signals(steps, reflectors, rng, ref_amplitude=6000, ref_noise=2.5,
     return ref, beats[0], beats[1]
 
 
+def offset_stretches(ref, stretches, ramp=24, fade=0.5):
+    """Reference with stretches where the fringe rides on an offset.
+
+    Where the offset exceeds the faded fringe, the analytic signal circles a
+    point off the origin and its phase swings back once a fringe.
+    """
+    out = list(ref)
+    for first, length, offset in stretches:
+        for k in range(length):
+            edge = min(k, length - 1 - k)
+            weight = 1.0 if edge >= ramp else 0.5 - 0.5 * math.cos(math.pi * edge / ramp)
+            out[first + k] = clamp14(round(ref[first + k] * (1 - fade * weight)
+                                           + offset * weight))
+    return out
+
+
 def random_reflectors(rng, amplitudes):
     channels = []
     for _ in range(2):
@@ -169,16 +185,20 @@ def period_starts(lead, periods):
     return starts
 
 
-def assemble(seed, lead, periods, tail, settings, reflectors, extra_flags=()):
+def assemble(seed, lead, periods, tail, settings, reflectors, extra_flags=(),
+             reference=None):
     """Stream and settings of one case.
 
     The tail is one more sweep of the source whose start carries no flag.
-    Settings entries name their first sweep by period number.
+    Settings entries name their first sweep by period number. reference, if
+    given, reshapes the reference samples.
     """
     rng = random.Random(seed)
     steps = phase_steps(list(periods) + [tail], lead, rng)
     starts = period_starts(lead, periods)
     ref, beat0, beat1 = signals(steps, reflectors(rng), rng)
+    if reference is not None:
+        ref = reference(ref)
 
     flags = set(starts) | set(extra_flags)
     stream = [model.Sample(int(n in flags), ref[n], beat0[n], beat1[n])
@@ -254,12 +274,28 @@ def case_start0():
         extra_flags=[24])
 
 
+def case_falling():
+    # One offset stretch in every sweep. The third one begins 30 samples
+    # ahead of its sweep start, so p(n) falls below zero.
+    periods = [400] * 6
+    starts = period_starts(48, periods)
+    leads = [100, 120, -30, 140, 90, 160]
+    stretches = [(start + lead, 80, 4500 if k % 2 == 0 else -4500)
+                 for k, (start, lead) in enumerate(zip(starts, leads))]
+    return assemble(
+        6, 48, periods, 160,
+        [(None, 36000, 40000, 100, 1)],
+        lambda r: random_reflectors(r, [2500, 1200, 600]),
+        reference=lambda ref: offset_stretches(ref, stretches))
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "short":    case_short,
     "overrun":  case_overrun,
     "apply":    case_apply,
     "start0":   case_start0,
+    "falling":  case_falling,
 }
 
 

@@ -87,6 +87,7 @@ module antigua_rsmp_tb;
 
   localparam real LidPeriod  = 20.0;
   localparam real HclkPeriod = 25.0;
+  localparam real ScanPeriod = 40.0;
   localparam real MinPhase   = 6.25;
 
   real   oct_period = 12.5;
@@ -116,11 +117,15 @@ module antigua_rsmp_tb;
   // --------------------------------------------------------------------------
 
   // The source clocks start at unrelated offsets, since they are
-  // asynchronous to each other. scan_clk stays low, as shift mode is not run.
+  // asynchronous to each other. scan_clk runs only in the scan run, and there
+  // the hclk pin carries the same wave, so that the bus tasks stay in step
+  // with the scan_clk that the slave's registers then run on.
   initial begin
+    string run;
     $timeformat(-9, 2, " ns", 12);
     if (!$value$plusargs("period_ns=%f", oct_period))
       oct_period = 12.5;
+    void'($value$plusargs("test=%s", run));
     fork
       forever #(oct_period / 2.0) clk_oct = ~clk_oct;
       begin
@@ -129,7 +134,15 @@ module antigua_rsmp_tb;
       end
       begin
         #1.9;
-        forever #(HclkPeriod / 2.0) hclk = ~hclk;
+        if (run == "scan") begin
+          forever begin
+            #(ScanPeriod / 2.0);
+            scan_clk = ~scan_clk;
+            hclk = scan_clk;
+          end
+        end else begin
+          forever #(HclkPeriod / 2.0) hclk = ~hclk;
+        end
       end
     join_none
   end
@@ -175,6 +188,8 @@ module antigua_rsmp_tb;
       "apply":      fork test_apply();      join
       "warmup":     fork test_warmup();     join
       "power_on":   fork test_power_on();   join
+      "falling":    fork test_falling();    join
+      "scan":       fork test_scan();       join
       default:      fail($sformatf("unknown test '%s'", test_name));
     endcase
 

@@ -32,7 +32,7 @@
   // Transfer list
   // --------------------------------------------------------------------------
 
-  localparam int BusListSize = 8;
+  localparam int BusListSize = 32;
 
   bit          bus_busy = 1'b0;
   bit          bus_judge = 1'b0;
@@ -47,6 +47,16 @@
 
   // CTRL as last written, without APPLY
   logic [31:0] ctrl_value = '0;
+
+  function automatic void bus_put(int i, bit write, logic [11:0] addr,
+                                  logic [31:0] wdata = '0, logic [2:0] size = 3'd2);
+    bus_write_q[i] = write;
+    bus_addr_q[i]  = addr;
+    bus_wdata_q[i] = wdata;
+    bus_size_q[i]  = size;
+    bus_rdata_q[i] = '0;
+    bus_error_q[i] = 1'b0;
+  endfunction
 
   task automatic bus_lock();
     while (bus_busy)

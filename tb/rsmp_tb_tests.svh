@@ -8,6 +8,7 @@
   localparam string CaseOverrun  = "overrun";
   localparam string CaseApply    = "apply";
   localparam string CaseStart    = "start0";
+  localparam string CaseFalling  = "falling";
 
   // --------------------------------------------------------------------------
   // Common steps
@@ -256,10 +257,10 @@
   // --------------------------------------------------------------------------
 
   // A switch is taken to be under way once out_clk has missed an edge
-  task automatic wait_switch_started(input string what);
+  task automatic wait_switch_started(input real period, input string what);
     realtime limit;
     limit = $realtime + 2000.0;
-    while ($realtime - clock_last_rise < oct_period + 1.0) begin
+    while ($realtime - clock_last_rise < period + 1.0) begin
       #1;
       if ($realtime > limit) begin
         fail($sformatf("%s: out_clk never paused", what));
@@ -282,6 +283,8 @@
 
   task automatic test_switch();
     int      lidar_before;
+    int      oct_before;
+    int      changes_before;
     realtime reversal_time;
 
     bring_up(CaseShort, 1'b0);
@@ -316,7 +319,7 @@
     clock_expect = 0.0;
     lidar_before = lid_cycles;
     set_mode(1'b1);
-    wait_switch_started("reversal by CTRL.MODE");
+    wait_switch_started(oct_period, "reversal by CTRL.MODE");
     set_mode(1'b0);
     reg_expect(AddrStatus, 1 << StatusModeReq, '0, "MODE_REQ after the reversal");
     #500;
@@ -330,7 +333,7 @@
     clock_expect = 0.0;
     lidar_before = lid_cycles;
     set_mode(1'b1);
-    wait_switch_started("reversal by hresetn");
+    wait_switch_started(oct_period, "reversal by hresetn");
     @(posedge hclk);
     #1;
     hresetn = 1'b0;
@@ -354,6 +357,30 @@
     write_settings(0, 1'b1);
     resume_sweeps();
     wait_sweeps(2);
+
+    // Reversal from lidar, written while the OCT leg opens
+    switch_mid_sweep(1'b1);
+    wait_mid_sweep(60, 140, 5);
+    clock_expect = 0.0;
+    oct_before = oct_cycles;
+    changes_before = mode_changes;
+    reversal_time = $realtime;
+    set_mode(1'b0);
+    wait_switch_started(LidPeriod, "reversal from lidar");
+    set_mode(1'b1);
+    #500;
+    settle_mode(1'b1, "reversal from lidar");
+    if (last_bare_end_time < reversal_time)
+      fail("the sweep open at the reversal from lidar was not closed");
+    if (mode_changes - changes_before != 2)
+      fail($sformatf("%0d mode changes on out_clk for the reversal from lidar, expected 2",
+                     mode_changes - changes_before));
+    if (oct_cycles - oct_before < 3)
+      fail($sformatf("%0d OCT periods on out_clk between the two switches, expected at least 3",
+                     oct_cycles - oct_before));
+    note($sformatf("reversal from lidar done, %0d OCT periods between", oct_cycles - oct_before));
+
+    wait_sweeps(1);
     final_stop("after the switches");
     note($sformatf("%0d switches seen on out_clk, shortest phase %.3f ns", mode_changes, shortest_phase));
   endtask
@@ -736,6 +763,26 @@
     reg_read(coef_addr(probe), data);
     if (data !== ~coef_mem[probe])
       fail($sformatf("coefficient write behind an ERROR left 0x%08h", data));
+
+    // Coefficient accesses back to back, so that each one waits for the
+    // handshake of the one before to return to idle
+    bus_lock();
+    bus_count = 4;
+    bus_put(0, 1'b0, coef_addr(probe + 1));
+    bus_put(1, 1'b1, coef_addr(probe + 2), ~coef_mem[probe + 2]);
+    bus_put(2, 1'b1, coef_addr(probe - 256), ~coef_mem[probe - 256]);
+    bus_put(3, 1'b0, coef_addr(probe + 2));
+    bus_run();
+    bus_unlock();
+    if (bus_error_q[0] || bus_error_q[1] || bus_error_q[2] || bus_error_q[3])
+      fail("coefficient accesses back to back got ERROR");
+    if (bus_rdata_q[0] !== coef_mem[probe + 1])
+      fail($sformatf("coefficient read back to back returned 0x%08h", bus_rdata_q[0]));
+    if (bus_rdata_q[3] !== ~coef_mem[probe + 2])
+      fail($sformatf("coefficient write back to back left 0x%08h", bus_rdata_q[3]));
+    reg_read(coef_addr(probe - 256), data);
+    if (data !== ~coef_mem[probe - 256])
+      fail($sformatf("coefficient write back to back left 0x%08h in RAM 0", data));
     coef_load(4'hF);
     coef_verify(4'hF);
 
@@ -811,14 +858,46 @@
   // apply
   // --------------------------------------------------------------------------
 
+  localparam int TrainLength = 24;
+
+  // Back-to-back CTRL writes with APPLY, from the capture of the sweep start
+  // at index on. The transfer pending at that start refuses them until the
+  // core takes it, and the one accepted then refuses the rest.
+  task automatic apply_train(input int index, input int delay);
+    int accepted = 0;
+    int first = -1;
+
+    wait_index(index);
+    bus_lock();
+    repeat (delay + 1) @(posedge hclk);
+    #1;
+    bus_count = TrainLength;
+    for (int i = 0; i < TrainLength; i++)
+      bus_put(i, 1'b1, AddrCtrl, ctrl_value | (1 << CtrlApply));
+    bus_run(1'b1);
+    bus_unlock();
+
+    for (int i = 0; i < TrainLength; i++) begin
+      if (!bus_error_q[i]) begin
+        accepted++;
+        if (first < 0)
+          first = i;
+      end
+    end
+    if (first == 0)
+      fail($sformatf("APPLY train at %0d: the first write was accepted, so nothing was pending", index));
+    if (accepted != 1)
+      fail($sformatf("APPLY train at %0d: %0d writes accepted, expected one", index, accepted));
+    reg_expect(AddrStatus, 1 << StatusApplyPending, 1 << StatusApplyPending,
+               $sformatf("APPLY_PENDING after the train at %0d", index));
+    note($sformatf("APPLY train at %0d: write %0d of %0d accepted", index, first, TrainLength));
+  endtask
 
   task automatic test_apply();
     logic [31:0] value;
-    logic [31:0] rdata;
-    bit          error;
     int          first;
     int          previous;
-    int          attempts;
+    int          delay;
 
     start_up();
     load_case(CaseApply);
@@ -862,17 +941,17 @@
       note($sformatf("settings record %0d applied for sweep %0d", r, first));
     end
 
-    // The same settings again, applied in the first cycles after the last
-    // transfer is taken. The attempts refused before that are expected.
-    attempts = 0;
-    do begin
-      bus_access(1'b1, AddrCtrl, ctrl_value | (1 << CtrlApply), 3'd2, rdata, error);
-      attempts++;
-    end while (error && attempts < 3000);
-    if (error)
-      fail("APPLY still refused long after the last sweep start");
-    reg_expect(AddrStatus, 1 << StatusApplyPending, 1 << StatusApplyPending, "APPLY_PENDING after a quick APPLY");
-    wait_status(1 << StatusApplyPending, '0, 30000.0, "quick APPLY taken");
+    // The same settings again, from a train across each later sweep start.
+    // The trains start one hclk cycle apart in phase, so that one of them
+    // lands its APPLY while the handshake of the last transfer still returns
+    // to idle.
+    delay = 0;
+    foreach (group_start[g]) begin
+      if (group_start[g] >= first) begin
+        apply_train(group_start[g], delay);
+        delay++;
+      end
+    end
     finish_stream();
   endtask
 
@@ -984,4 +1063,74 @@
     wait_sweeps(2);
     final_stop("after power-on");
     note($sformatf("shortest out_clk phase %.3f ns", shortest_phase));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // falling
+  // --------------------------------------------------------------------------
+
+  task automatic test_falling();
+    bring_up(CaseFalling, 1'b0);
+    finish_stream();
+    expect_short_flag("STATUS.SHORT after the falling phase");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // scan
+  // --------------------------------------------------------------------------
+
+  // Scan mode with scan_en low runs the function on scan_clk, with both
+  // resets taken straight from their pins
+  task automatic test_scan();
+    int count;
+
+    scan_mode = 1'b1;
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    core_in_reset = 1'b1;
+    #60;
+    judge_outputs = 1'b1;
+    #140;
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    bus_judge = 1'b1;
+    wait_cycles(4);
+    clock_expect = ScanPeriod;
+    clock_judge = 1'b1;
+
+    load_case(CaseShort);
+    wait_status(1 << StatusStopped, 1 << StatusStopped, 3000.0, "stopped in scan mode");
+    coef_load(sets_used);
+    write_settings(0, 1'b1);
+    begin_sweeps();
+    wait_sweeps(1);
+
+    // rst_n alone mid-sweep, closed by one bare end
+    reg_write(AddrStatus, 1 << StatusShort);
+    wait_mid_sweep(60, 80, 5);
+    rst_n = 1'b0;
+    mark_reset(stream_pos, 1'b0, "core reset in scan mode");
+    if (!reset_end_pending)
+      fail("bench: core reset was not taken with a sweep open");
+    wait_status(1 << StatusCoreReset, 1 << StatusCoreReset, 500.0, "CORE_RESET in scan mode");
+    count = 0;
+    while (!quiet(stream_pos + 20, stream_pos + 60) && count < 5000) begin
+      @(posedge out_clk);
+      #2;
+      count++;
+    end
+    @(posedge hclk);
+    #1;
+    rst_n = 1'b1;
+    mark_reset_release(stream_pos, "core reset in scan mode");
+    wait_status(1 << StatusCoreReset, '0, 500.0, "CORE_RESET after rst_n in scan mode");
+    wait_status(1 << StatusShort, 1 << StatusShort, 1000.0, "SHORT after the core reset in scan mode");
+
+    // Sweeps go on with the reloaded settings
+    wait_sweeps(2);
+    final_stop("scan mode");
   endtask
