@@ -209,14 +209,21 @@ close $output
 
 source $::env(DESIGN_DIR)/route.tcl
 set congestion $::env(REPORTS_DIR)/place_congestion.rpt
+file delete -force $congestion
 global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $congestion
 
 # Overflowing routing cells, from the router's congestion report
 set edges 0
 set tracks 0
 set places {}
-set channel [open $congestion r]
-foreach row [split [read $channel] \n] {
+# The router writes no report when nothing overflows
+set rows {}
+if {[file exists $congestion]} {
+  set channel [open $congestion r]
+  set rows [split [read $channel] \n]
+  close $channel
+}
+foreach row $rows {
   if {[regexp {congestion:(\d+)} $row -> excess]} {
     incr edges
     incr tracks $excess
@@ -225,7 +232,6 @@ foreach row [split [read $channel] \n] {
     dict incr places [format "%.0f %.0f" [expr {round($x / 50) * 50}] [expr {round($y / 50) * 50}]]
   }
 }
-close $channel
 set output [open $report a]
 rule "Global routing estimate on met1 to met4"
 line "%-34s %12d" "overflowing routing-cell edges" $edges
