@@ -33,7 +33,7 @@ mkdir -p build/ci
 
 # Reference model and function
 step model     python3 model/test_model.py
-step function  signoff run signoff/antigua_rsmp.toml --only lock,design,bench,mutants -j 8 --out build/signoff-ci
+step function  signoff run signoff/antigua_rsmp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
 
 # Synthesis and equivalence
 step synth     make synth
