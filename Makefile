@@ -84,6 +84,7 @@ lint:
 -include tools/synth.mk
 -include tools/pnr.mk
 -include tools/scan.mk
+-include tools/xcheck.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off and CI

@@ -53,7 +53,10 @@ scan_out           out    6      scan_clk  Chain outputs, low until chains are s
 
 "active" is the source clock of the active mode, ``clk_oct`` or
 ``clk_lid``. ``rst_n`` must stay low for at least two hclk cycles, so that
-the AHB side sees every core reset. In scan mode ``clk_oct`` and
+the AHB side sees every core reset. At power-on both resets must stay low
+together for at least 100 ns with both source clocks running, so that the
+clock mux's flops, which have no reset, settle before the core's reset
+synchronizer is released. In scan mode ``clk_oct`` and
 ``clk_lid`` must be held low or keep running, because a functional leg
 stopped high would hold clk_core high.
 
