@@ -85,6 +85,7 @@ lint:
 -include tools/pnr.mk
 -include tools/scan.mk
 -include tools/xcheck.mk
+-include tools/views.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off and CI
