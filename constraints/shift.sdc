@@ -26,6 +26,11 @@ set_case_analysis 1 [get_ports scan_en]
 # shifting, so the clock mux's own registers, which run on the sample clocks,
 # stand still.
 set_case_analysis 0 [get_ports {clk_oct clk_lid hclk}]
+# Mode case analysis: the tester holds rst_n and hresetn high while shifting.
+# In scan mode both domains take their reset straight from these pins, past
+# the synchronizers, so a low level would clear the chains. Both resets stay
+# timed in oct and lidar.
+set_case_analysis 1 [get_ports {rst_n hresetn}]
 
 # ----------------------------------------------------------------------------
 # Forwarded clock
@@ -47,10 +52,10 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 
 # The tester drives and samples every data port against scan_clk while
-# shifting, the resets included.
+# shifting.
 set test_inputs [get_ports {adc_ref[*] adc_beat0[*] adc_beat1[*] adc_sweep_start
                             hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready
-                            rst_n hresetn scan_in[*]}]
+                            scan_in[*]}]
 set test_outputs [get_ports {out_data[*] out_valid out_sweep_end hreadyout hrdata[*] hresp scan_out[*]}]
 
 set outside [at_mean_arrival scan_clk]

@@ -121,6 +121,11 @@ proc tap_on {segments x cells} {
 # of the first segment. Each gate moves onto its line at the median x of its
 # registers, so that its branch starts midway along them. The gates split
 # into lines by x, because one line over the whole field is too slow.
+#
+# The lines keep CTS_GATE_LINE_SPACING from the trunk and each other, two
+# global-route cells. Next to the trunk in the central channel, the wide
+# lines left met3 no room, and one was routed on met1 for 2 mm, with
+# 0.78 ns of slew at its far gates.
 set line_x [expr {round($::env(CTS_GATE_LINE_X) * $dbu)}]
 set feed   ""
 foreach segment $segments {
@@ -153,7 +158,7 @@ set lines    $::env(CTS_GATE_LINES)
 set placed   [lsort -integer -index 1 $placed]
 set per_line [expr {int(ceil([llength $placed] / double($lines)))}]
 for {set line 0} {$line < $lines} {incr line} {
-  set y   [expr {round($trunk_y + (2 * $line - $lines + 1) * [$gate_master getHeight])}]
+  set y   [expr {round($trunk_y + ($line % 2 ? 1 : -1) * ($line / 2 + 1) * $::env(CTS_GATE_LINE_SPACING) * $dbu)}]
   set net [clock_cell clk_gate_line_$line $::env(CTS_TRUNK_CELL) $feed $line_x $y]
   foreach entry [lrange $placed [expr {$line * $per_line}] [expr {($line + 1) * $per_line - 1}]] {
     lassign $entry gate x
@@ -163,7 +168,6 @@ for {set line 0} {$line < $lines} {incr line} {
     $clock_pin disconnect
     $clock_pin connect $net
   }
-  lappend trunk $net
 }
 
 # ----------------------------------------------------------------------------
@@ -279,15 +283,53 @@ foreach name {u_clkmux.u_oct_gate u_clkmux.u_lid_gate} {
   }
 }
 
+# hclk and scan_clk get a buffer just inside the core at the pin
+set port_cells [list hclk $::env(CTS_PORT_BUFFER) scan_clk $::env(CTS_SCAN_BUFFER)]
+set port_xy    {}
+foreach {name cell} $port_cells {
+  set port  [[$block findBTerm $name] getNet]
+  set loads {}
+  foreach iterm [$port getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set box [[$block findBTerm $name] getBBox]
+  set x   [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y   [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set net [clock_cell clk_${name}_port $cell $port $x $y]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  dict set port_xy $name [list $x $y]
+}
+
+# scan_clk runs about 2.3 mm from its pin to the scan leg at the west edge.
+# A repeater halfway and a buffer beside the leg gate keep its edge within
+# the slew limit.
+set leg     [$block findInst u_clkmux.u_scan_gate]
+set leg_pin [$leg findITerm CLK]
+lassign [dict get $port_xy scan_clk] pin_x pin_y
+lassign [pin_location $leg_pin] leg_x leg_y
+set net [clock_cell clk_scan_repeater $::env(CTS_SCAN_BUFFER) [$leg_pin getNet] \
+           [expr {($pin_x + $leg_x) / 2}] [expr {($pin_y + $leg_y) / 2}]]
+set net [clock_cell clk_scan_leg $::env(CTS_SCAN_BUFFER) $net [[$leg getBBox] xMax] [[$leg getBBox] yMax]]
+$leg_pin disconnect
+$leg_pin connect $net
+
 # hclk behind the scan mux
-lappend tree_nets [[[[$block findInst u_hclk_mux.u_cell] findITerm X] getNet] getName]
+set hclk_mux [$block findInst u_hclk_mux.u_cell]
+lappend tree_nets [[[$hclk_mux findITerm X] getNet] getName]
 
 # Repair would resize or remove these, and the flow's inverter clones
-# would copy the taps that drive registers
-set_dont_touch [get_cells {clk_trunk_* clk_gate_line_* clk_gated_* clk_out_tap clk_tap_* clk_*_flops}]
+# would copy the taps that drive registers. Timing repair once cloned the
+# hclk mux, which splits the hclk tree at its root.
+set_dont_touch [get_cells {clk_trunk_* clk_gate_line_* clk_gated_* clk_out_tap clk_tap_* clk_*_flops clk_*_port clk_scan_*}]
+set_dont_touch [get_cells [$hclk_mux getName]]
 
 # ----------------------------------------------------------------------------
-# Wide rule on the trunk and gate lines
+# Wide rule on the trunk
 # ----------------------------------------------------------------------------
 
 create_ndr -name clock_trunk -width {li1:met2 *1 met3:met4 *2 met5 *1} -spacing {li1:met2 *1 met3:met4 *2 met5 *1}

@@ -76,10 +76,12 @@ export CTS_TAP_PITCH          = 400
 export CTS_TAP_CELLS          = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8
 export CTS_GATE_LINE_X        = 1750
 export CTS_GATE_LINES         = 2
+export CTS_GATE_LINE_SPACING  = 13.6
 export CTS_GATE_CELL          = sky130_fd_sc_hd__sdlclkp_4
 export CTS_GATE_CELLS         = sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8
 export CTS_GATE_CLUSTER       = 16 200
 export CTS_PORT_BUFFER        = sky130_fd_sc_hd__clkbuf_8
+export CTS_SCAN_BUFFER        = sky130_fd_sc_hd__clkbuf_16
 
 # The tree builder fills in below the taps
 export CTS_BUF_LIST           = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
@@ -93,7 +95,18 @@ export CTS_BALANCE_CELLS      = sky130_fd_sc_hd__clkdlybuf4s25_1 0.60 \
                                 sky130_fd_sc_hd__clkdlybuf4s15_1 0.45 \
                                 sky130_fd_sc_hd__clkbuf_2        0.22
 
+# The hclk tree is delayed after its mux to meet the core tree in shift. It
+# is aimed 0.1 ns ahead, which extraction of the core's scan_clk wires
+# takes back.
+export CTS_HCLK_CELLS         = sky130_fd_sc_hd__clkdlybuf4s50_1 0.80 \
+                                sky130_fd_sc_hd__clkdlybuf4s25_1 0.45 \
+                                sky130_fd_sc_hd__clkbuf_2        0.22 \
+                                sky130_fd_sc_hd__clkbuf_1        0.15
+export CTS_HCLK_LEAD          = 0.10
+
+# Repair after the tree times every sign-off mode, each from its own SDC
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_REPAIR_MODES       = oct lidar shift
 export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.0
 
@@ -117,3 +130,4 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # ----------------------------------------------------------------------------
 
 export USE_FILL               = 1
+export PRE_FINAL_REPORT_TCL   = $(DESIGN_DIR)/final_names.tcl

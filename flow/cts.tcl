@@ -1,6 +1,6 @@
 # ============================================================================
 # cts.tcl
-# Leg repair, branch balance and timing repair after the tree
+# Leg repair, tree balance and repair in every mode
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -9,12 +9,12 @@ set block [ord::get_db_block]
 # Mux legs straight from the pins
 # ----------------------------------------------------------------------------
 
-# The legs match only with each leg gate on its port net. A tree builder
-# given a port net puts the gate behind its buffers, a different number on
-# each leg, so any such buffer is bypassed here.
-foreach inst [$block getInsts] {
-  if {![string match u_clkmux.* [$inst getName]]} continue
-  if {![regexp {__s?dlclkp_} [[$inst getMaster] getName]]} continue
+# The functional legs match only with each leg gate on its port net. A tree
+# builder given a port net puts the gate behind its buffers, a different
+# number on each leg, so any such buffer is bypassed here. The scan leg keeps
+# the buffers that carry scan_clk across the die.
+foreach name {u_clkmux.u_oct_gate u_clkmux.u_lid_gate} {
+  set inst      [$block findInst $name]
   set clock_pin [$inst findITerm CLK]
   set net [$clock_pin getNet]
   while {[llength [$net getBTerms]] == 0} {
@@ -37,23 +37,50 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Branch balance
+# Modes
 # ----------------------------------------------------------------------------
 
 # Port budgets count from the mean clock arrival once the tree exists, so the
-# mode SDC is read again before the balance and repair. SDC_FILE is gone by
-# this stage.
+# SDCs are read again here. SDC_FILE is gone by this stage. The first mode
+# takes over the flow's own, which drops what that held. Every other mode
+# gets a scene at each corner, named MODE_CORNER, before its SDC is read, so
+# that its mean arrivals are found.
 set ::clock_tree_built 1
-read_sdc [lindex $::env(MODE_SDC_FILES) 0]
+set sdc_dir [file dirname [lindex $::env(MODE_SDC_FILES) 0]]
+set modes   $::env(CTS_REPAIR_MODES)
+read_sdc -mode [lindex $modes 0] $sdc_dir/[lindex $modes 0].sdc
+foreach mode [lrange $modes 1 end] {
+  set_mode $mode
+  foreach corner $::env(CORNERS) {
+    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
+  }
+  read_sdc -mode $mode $sdc_dir/$mode.sdc
+}
+set_mode [lindex $modes 0]
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Tree balance
+# ----------------------------------------------------------------------------
+
 source [file join [file dirname [info script]] clock_balance.tcl]
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] clock_hclk.tcl]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
+# Setup and hold are repaired in every scene of every mode at once
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Slack by scene
+estimate_parasitics -placement
+foreach scene [get_scenes *] {
+  puts [format "cts: %-12s setup %7.3f ns, hold %7.3f ns" [get_name $scene] \
+          [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}

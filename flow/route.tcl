@@ -19,7 +19,7 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # only met1 and met3 run east to west. Reserves of 0.45 and 0.10 on these two
 # overflowed some 300 gcell edges there, so they keep less, and the detailed
 # router still closes that area without violations.
-set_global_routing_layer_adjustment met1 0.20
+set_global_routing_layer_adjustment met1 0.15
 set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.00
 set_global_routing_layer_adjustment met4 0.10
