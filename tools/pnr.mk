@@ -31,7 +31,7 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PNR_HOOKS_FLOORPLAN = $(addprefix $(PNR_ROOT)/flow/,config.mk floorplan.tcl pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl)
 PNR_HOOKS_PLACE     = $(addprefix $(PNR_ROOT)/flow/,regions.tcl padding.tcl)
-PNR_HOOKS_CTS       = $(addprefix $(PNR_ROOT)/flow/,padding.tcl cts.tcl)
+PNR_HOOKS_CTS       = $(addprefix $(PNR_ROOT)/flow/,padding.tcl clock_trunk.tcl clock_balance.tcl clock_hclk.tcl cts.tcl)
 
 .PHONY: floorplan place place-check cts-trial pnr-clean
 
@@ -65,7 +65,8 @@ $(PNR_RESULTS)/2_floorplan.odb: $(PNR_RESULTS)/1_synth.odb $(PNR_HOOKS_FLOORPLAN
 $(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/2_floorplan.odb $(PNR_HOOKS_PLACE)
 	$(PNR_FLOW) do-place
 
-$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(PNR_HOOKS_CTS)
+# The repair after the tree reads every mode's SDC
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(PNR_HOOKS_CTS) $(wildcard $(PNR_SDC_DIR)/*.sdc)
 	$(PNR_FLOW) do-cts
 
 # ----------------------------------------------------------------------------
@@ -112,3 +113,67 @@ $(PNR_REPORTS)/check_placed.ok: $(PNR_RESULTS)/3_place.odb $(PNR_ROOT)/flow/chec
 	done
 	touch $@
 
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# clk_core in each mode at each corner, from the tree stage's database. Each
+# mode after the first is compared with the first for the legs. A report
+# over a limit stays as .part and stops the make.
+PNR_CLOCK_CORNERS = ss tt ff
+PNR_CLOCK_LIB_ss  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+PNR_CLOCK_LIB_tt  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+PNR_CLOCK_LIB_ff  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+PNR_CLOCK_SRAM    = $(PNR_WORK)/sram/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+PNR_CLOCK_FIRST   = $(firstword $(PNR_MODES))
+
+.PHONY: cts
+
+cts: $(foreach corner,$(PNR_CLOCK_CORNERS),$(foreach mode,$(PNR_MODES),$(PNR_REPORTS)/clock_$(mode)_$(corner).rpt))
+
+define pnr_clock_report
+$(PNR_REPORTS)/clock_$(1)_$(2).rpt: $(PNR_RESULTS)/4_cts.odb $(PNR_ROOT)/scripts/clock_report.tcl $(PNR_SDC_DIR)/$(1).sdc \
+    $(if $(filter-out $(PNR_CLOCK_FIRST),$(1)),$(PNR_REPORTS)/clock_$(PNR_CLOCK_FIRST)_$(2).rpt)
+	CLOCK_DESIGN=$(PNR_RESULTS)/4_cts.odb \
+	CLOCK_LIBERTY="$(PNR_CLOCK_LIB_$(2)) $(PNR_CLOCK_SRAM)" \
+	CLOCK_CORNER=$(2) \
+	CLOCK_SDC=$(PNR_SDC_DIR)/$(1).sdc \
+	CLOCK_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+	CLOCK_MODE=$(1) \
+	CLOCK_REPORT=$$@.part \
+	CLOCK_LISTING=$(PNR_REPORTS)/clock_$(1)_$(2).txt \
+	CLOCK_OTHER=$(if $(filter-out $(PNR_CLOCK_FIRST),$(1)),$(PNR_REPORTS)/clock_$(PNR_CLOCK_FIRST)_$(2).txt) \
+	$(PNR_EXE) -exit $(PNR_ROOT)/scripts/clock_report.tcl > $(PNR_REPORTS)/clock_$(1)_$(2).log 2>&1 \
+	  || { grep -h "clock_report" $(PNR_REPORTS)/clock_$(1)_$(2).log; exit 1; }
+	mv $$@.part $$@
+endef
+
+$(foreach corner,$(PNR_CLOCK_CORNERS),$(foreach mode,$(PNR_MODES),$(eval $(call pnr_clock_report,$(mode),$(corner)))))
+
+# ----------------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------------
+
+PNR_HOOKS_ROUTE = $(addprefix $(PNR_ROOT)/flow/,route.tcl route_antennas.tcl)
+PNR_HOOKS_FINAL = $(addprefix $(PNR_ROOT)/flow/,final_names.tcl)
+PNR_LAYERS      = $(PNR_WORK)/objects/sky130hd/antigua_rsmp/$(PNR_VARIANT)/final_layers.lyt
+
+.PHONY: route gds layout
+
+route: $(PNR_RESULTS)/5_route.odb
+gds: $(PNR_RESULTS)/6_final.gds
+layout: $(PNR_NETLIST) $(PNR_SRAM) $(PNR_RESULTS)/6_final.def $(PNR_RESULTS)/6_final.gds
+
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/4_cts.odb $(PNR_HOOKS_ROUTE)
+	$(PNR_FLOW) do-route
+
+# Fill, then the final database, DEF, netlist and parasitics
+$(PNR_RESULTS)/6_final.def: $(PNR_RESULTS)/5_route.odb $(PNR_HOOKS_FINAL)
+	$(PNR_FLOW) do-finish
+
+$(PNR_LAYERS): $(PNR_ROOT)/flow/final_layers.tcl
+	tclsh $< $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $@
+
+# Streamed from the results folder, where the layer map finds its LEFs
+$(PNR_RESULTS)/6_final.gds: $(PNR_RESULTS)/6_final.def $(PNR_LAYERS)
+	$(PNR_FLOW) do-gds KLAYOUT_TECH_FILE=$(PNR_LAYERS)
