@@ -18,6 +18,8 @@ CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
                $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
                $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
+.DEFAULT_GOAL := all
+
 .PHONY: all ci bench lint cases model-test signoff-function clean
 
 all: place
@@ -26,21 +28,21 @@ all: place
 # Content stamps
 # ----------------------------------------------------------------------------
 
-# A stamp changes only when the content of its inputs changes, so a stage is
-# redone on a real edit and never on a touched date.
-define content_stamp
-	@mkdir -p $(dir $@)
-	@cat $^ | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
-
-$(BUILD)/stamps/rtl.sha: FORCE
-	@mkdir -p $(dir $@)
-	@cat design.json $(RTL_FILES) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
+# $(call content,NAME,FILES) names a stamp whose date moves only when the
+# content of FILES changes, so a stage is redone on a real edit and never on
+# a touched date. The files stay prerequisites, so generated ones are made
+# first.
 .PHONY: FORCE
 FORCE:
+
+define content_rule
+$(BUILD)/stamps/$(1).sha: $(2) FORCE
+	@mkdir -p $$(dir $$@)
+	@cat $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+content = $(eval $(call content_rule,$(1),$(2)))$(BUILD)/stamps/$(1).sha
 
 # ----------------------------------------------------------------------------
 # Reference model and test cases
@@ -58,7 +60,7 @@ cases:
 
 BENCH_DIR := $(BUILD)/bench
 
-$(BENCH_DIR)/Vtb: $(BUILD)/stamps/rtl.sha $(TB_FILES) $(wildcard tb/*.svh)
+$(BENCH_DIR)/Vtb: $(call content,bench_inputs,design.json $(RTL_FILES) $(TB_FILES) $(wildcard tb/*.svh))
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 	  -DFUNCTIONAL -DUNIT_DELAY= --top-module $(TOP)_tb -Itb \

@@ -97,10 +97,14 @@ set out_ports [get_ports {out_data[*] out_valid out_sweep_end}]
 set_output_delay -clock $out_reference -max -$out_valid_ns $out_ports
 set_output_delay -clock $out_reference -min 0.0 $out_ports
 
-# Multicycle: the FFT engine samples on the same out_clk edge that launched
-# the data, so setup is checked on that edge and hold on it as well.
+# Multicycle: the specification bounds each output against the out_clk edge
+# that launched it (settled by 45% of the period after that edge, changed
+# no earlier than the edge), so setup is checked on the launching edge. The
+# output register and out_clk both take that edge from clk_core, so no
+# other edge can be meant.
 set_multicycle_path 0 -setup -to $out_ports
-# Multicycle: hold on the launching edge, paired with the setup line above.
+# Multicycle: hold on the launching edge too, paired with the line above,
+# which is the same-edge window of the specification.
 set_multicycle_path -1 -hold -to $out_ports
 
 # ----------------------------------------------------------------------------

@@ -336,7 +336,8 @@ Mode    Case analysis                          Clocks timed
 ======  =====================================  =========================
 oct     scan_mode = 0, scan_en = 0, MODE = 0   clk_oct, hclk, out_clk
 lidar   scan_mode = 0, scan_en = 0, MODE = 1   clk_lid, hclk, out_clk
-shift   scan_mode = 1, scan_en = 1             scan_clk on every register
+shift   scan_mode = 1, scan_en = 1, rst_n = 1  scan_clk on every register
+        and hresetn = 1
 ======  =====================================  =========================
 
 With ``scan_mode`` = 1 and ``scan_en`` = 0 the block runs its normal
@@ -498,6 +499,16 @@ four parts:
   inverter branch of its own,
 * delay cells that bring early branches into a 0.4 ns window below the
   latest sink.
+
+The gate lines run 13.6 um off the trunk, so that the trunk's wide wires
+leave met3 tracks for them in the central channel. The hclk tree gets
+delay cells after its mux, so that in shift mode, where scan_clk drives
+both trees, its mean arrival lies within 0.1 ns of the core tree's. In
+the functional modes this only delays hclk, whose port budgets count
+from its own mean arrival (about 4.2 ns at ss). The scan leg has a
+buffer at the scan_clk pin, a repeater and a buffer beside its gate,
+because its pin lies at the south edge, far from the mux. The two-cell
+rule of section 4.2 holds for the clk_oct and clk_lid legs.
 
 The measured budget at ss differs from the plan's. The table gives both.
 
