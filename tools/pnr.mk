@@ -49,7 +49,7 @@ $(PNR_SRAM): $(PNR_ROOT)/flow/sram_views.tcl
 
 # The netlist is taken as it is; the flow's own synthesis never runs.
 # The SDC is sourced from its folder so that its own sources resolve.
-$(PNR_RESULTS)/1_synth.odb: $(PNR_NETLIST) $(PNR_SDC_FILES) $(PNR_SRAM)
+$(PNR_RESULTS)/1_synth.odb: $(call content,pnr_netlist,$(PNR_NETLIST) $(PNR_SDC_FILES)) $(PNR_SRAM)
 	mkdir -p $(PNR_RESULTS)
 	cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
 	echo "source $(firstword $(PNR_SDC_FILES))" > $(PNR_RESULTS)/1_2_yosys.sdc
@@ -59,14 +59,14 @@ $(PNR_RESULTS)/1_synth.odb: $(PNR_NETLIST) $(PNR_SDC_FILES) $(PNR_SRAM)
 # Stages, each restarted from its own database
 # ----------------------------------------------------------------------------
 
-$(PNR_RESULTS)/2_floorplan.odb: $(PNR_RESULTS)/1_synth.odb $(PNR_HOOKS_FLOORPLAN)
+$(PNR_RESULTS)/2_floorplan.odb: $(PNR_RESULTS)/1_synth.odb $(call content,pnr_floorplan,$(PNR_HOOKS_FLOORPLAN))
 	$(PNR_FLOW) do-floorplan
 
-$(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/2_floorplan.odb $(PNR_HOOKS_PLACE)
+$(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/2_floorplan.odb $(call content,pnr_place,$(PNR_HOOKS_PLACE))
 	$(PNR_FLOW) do-place
 
 # The repair after the tree reads every mode's SDC
-$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(PNR_HOOKS_CTS) $(wildcard $(PNR_SDC_DIR)/*.sdc)
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(call content,pnr_cts,$(PNR_HOOKS_CTS) $(wildcard $(PNR_SDC_DIR)/*.sdc))
 	$(PNR_FLOW) do-cts
 
 # ----------------------------------------------------------------------------
@@ -164,11 +164,11 @@ route: $(PNR_RESULTS)/5_route.odb
 gds: $(PNR_RESULTS)/6_final.gds
 layout: $(PNR_NETLIST) $(PNR_SRAM) $(PNR_RESULTS)/6_final.def $(PNR_RESULTS)/6_final.gds
 
-$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/4_cts.odb $(PNR_HOOKS_ROUTE)
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/4_cts.odb $(call content,pnr_route,$(PNR_HOOKS_ROUTE))
 	$(PNR_FLOW) do-route
 
 # Fill, then the final database, DEF, netlist and parasitics
-$(PNR_RESULTS)/6_final.def: $(PNR_RESULTS)/5_route.odb $(PNR_HOOKS_FINAL)
+$(PNR_RESULTS)/6_final.def: $(PNR_RESULTS)/5_route.odb $(call content,pnr_final,$(PNR_HOOKS_FINAL))
 	$(PNR_FLOW) do-finish
 
 $(PNR_LAYERS): $(PNR_ROOT)/flow/final_layers.tcl

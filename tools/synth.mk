@@ -21,7 +21,7 @@ SRAM_MODEL := $(KIT_LIBS)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32
 
 synth: $(SYNTH_DIR)/antigua_rsmp.v
 
-$(SYNTH_DIR)/antigua_rsmp.v: tools/synth.tcl $(SYNTH_RTL) $(wildcard constraints/*.sdc)
+$(SYNTH_DIR)/antigua_rsmp.v: $(call content,synth_inputs,tools/synth.tcl $(SYNTH_RTL) $(wildcard constraints/*.sdc))
 	mkdir -p $(SYNTH_DIR)/sdc
 	cp constraints/*.sdc $(SYNTH_DIR)/sdc/
 	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_TAPS) $(SYNTH_SDC) $(SYNTH_RTL) \
