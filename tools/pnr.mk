@@ -1,6 +1,6 @@
 # ============================================================================
 # pnr.mk
-# Floorplan, placement and clock-tree trial with laypnr
+# Layout stages, checks and reports with laypnr
 # ============================================================================
 
 PNR_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
