@@ -20,7 +20,7 @@ CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci bench lint cases model-test signoff-function clean
+.PHONY: all ci bench lint cases model-test signoff-function signoff clean
 
 all: place
 
@@ -98,6 +98,17 @@ ci:
 
 signoff-function:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(BUILD)/signoff-function
+
+# Every result from the checkout to GDS, the whole sign-off, then the
+# project's own checks of what the sign-off does not measure. The verdict
+# is the sign-off's last line together with these checks.
+signoff:
+	$(MAKE) synth
+	$(MAKE) layout
+	signoff run $(SIGNOFF_CFG) -j 8 --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) -k clock-final CLOCK_SPEF_DIR=$(abspath $(BUILD))/signoff/$(TOP)/parasitics
+	$(MAKE) scan-sim
+	$(MAKE) xcheck
 
 clean:
 	rm -rf $(BUILD)/*

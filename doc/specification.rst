@@ -434,12 +434,13 @@ Macro area (10 x 0.1907 mm2)     1.907 mm2       1.907 mm2
 Core at 45%                      5.25 mm2        4.888 mm2
 Core at 4 : 1                    4.58 x 1.15 mm  4421.52 x 1104.32 um
 Die, with a 10 um margin         n/a             4441.76 x 1126.08 um
+Die area                         n/a             5,001,777 um2
 ===============================  ==============  ===================
 
 The core width is snapped to the 0.46 um site and its height to the
 2.72 um row. The smaller netlist lowers the central channel from the
-planned 250 to 290 um to 223.5 um. The outline joins the sign-off goals
-once the RTL is frozen.
+planned 250 to 290 um to 223.5 um. The RTL is frozen, and this outline
+is the one that joins the sign-off goals as die_area_um2.
 
 6.2 Macro field
 ---------------

@@ -19,6 +19,9 @@ R02    9c24c46    placement       +0.507     0         -          52 edges   -  
 R03    9c24c46    clock tree      -          -         -          -          -      -           r03_clock_tree_trial
 R04    47025c3    placement       +0.473     0         -          -          -      -           r04_scan_placement
 R05    47025c3*   sign-off        +0.253     0         -2.849     0          0      5,001,777   r05_first_signoff
+R06    c9a3747    bench           -          -         -          -          -      -           r06_mutant_survivors
+R07    06cfc55    sign-off        +0.283     0         +0.069     0          0      5,001,777   r07_signoff_pass
+R08    06cfc55    clock report    +0.283     0         +0.069     0          0      5,001,777   r08_insertion_attempts
 =====  =========  ==============  =========  ========  =========  =========  =====  ==========  =====================
 
 The area of R01 is the synthesized cell and macro area, and that of R05

@@ -10,68 +10,87 @@ one flat sky130hd block, `antigua_rsmp`, with ten
 (lidar) sample clock behind a glitch-free mux, an AHB-Lite slave on hclk
 and scan on scan_clk.
 
-![Placed layout](doc/images/antigua_rsmp_placed.png)
+![Routed layout](doc/images/antigua_rsmp_routed.png)
 
-**Status: not signed off.** The design is placed and its clock tree is
-being closed; no sign-off run has given SIGNOFF PASS.
+**Status: not signed off.** The whole sign-off gives SIGNOFF PASS in all
+three modes (oct, lidar, shift) on the routed layout (run R07), but the
+project's own clock report misses the clk_core insertion limit at ss by
+61 ps (run R08), so the item stands open in `signoff/pending`. The RTL is
+frozen (section "RTL freeze" below).
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measured figure and the run that made it (see `runs/runs.rst`).
+The table gives each target of the specification against the figure of
+the run named (records in `runs/`). Timing is from the sign-off's
+extracted parasitics with 5% OCV and the specification's uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at ss, oct mode, placed, ideal clock | within 5% of 12.5 ns (-0.63 ns) | +0.473 ns | R04 |
-| Setup at ss, lidar mode, placed, ideal clock | 0 ns | +8.07 ns | R04 |
-| Setup and hold in oct, lidar, shift, routed | 0 ns | not yet run | |
-| clk_core insertion from either source pin, ss | 3.5 ns | 4.86 ns (sinks), 5.08 ns (out_clk) | R03 |
-| Insertion legs matched | 0.3 ns | 0.06 ns | R03 |
-| clk_core skew | 0.6 ns | 0.375 ns | R03 |
-| Output window, 34 bits at the out_clk pin | 1.0 ns, settled by 45% | not yet measured | |
-| Reference to output latency | 64 cycles | 58 cycles (by construction) | |
-| Throughput, sustained workload | 1.0 sample a cycle | 1.0000 | bench, workload run |
-| Utilization at the floorplan | 45% | 45.7% | R02 |
-| Static IR drop, 6 mW a macro | 3% a rail | 0.49% VDD, 0.19% VSS (flow's analysis at placement) | R02 |
+| Setup, oct / lidar / shift, ss | 0 ns | +0.283 / +4.693 / +15.962 ns | R07 |
+| Hold, every mode and corner | 0 ns | +0.069 ns (ff) | R07 |
+| ADC inputs, from the mean clock and from the source pin | 5.0 ns oct, 8.0 ns lidar | met (slack above) | R07 |
+| AHB inputs and outputs | 12.5 ns | met | R07 |
+| East outputs settled after the out_clk edge, ss | 5.625 ns (oct) | 1.79 ns | R08 |
+| Output window, 34 bits at the pin, ss | 1.0 ns | 0.299 ns | R08 |
+| clk_core insertion from either source pin, ss | 3.5 ns | **3.561 ns** oct, 3.538 ns lidar (out_clk 3.02 ns) | R08 |
+| Insertion legs matched | 0.3 ns | 0.024 ns | R08 |
+| clk_core skew, memory clock pins included, ss | 0.6 ns | 0.472 ns | R08 |
+| Static IR drop, 6 mW a macro | 3% a rail | 0.53% | R07 |
 | Scan chains | 6, within 10% | 6 of 843 flops, 0% spread | R04 |
-| Cells | about 38,000 | 21,588 at TAPS = 8 | R01 |
+| Utilization at the floorplan | 45% | 45.7% (47.1% placed) | R02, R07 |
+| Reference to output latency | 64 cycles | 58 cycles (by construction) | |
+| Throughput, sustained workload | 1.0 sample a cycle | 1.0 | R07 |
+| Cells | about 38,000 | 21,329 at TAPS = 8 | R01, R07 |
+| DRC, LVS | clean | 0 markers, clean | R07 |
 
 Memory timing rests on the SRAM's typical view only, so every memory
 figure is an estimate.
 
 ## Use
 
-Tools this project needs: the `signoff` command (the project's sign-off),
-Verilator, Yosys, OpenROAD and OpenROAD-flow-scripts, KLayout, Python 3,
-the sky130A PDK with `sky130_sram_macros`, and the implementation tools
-listed in [tools/README.rst](tools/README.rst).
+Tools this project needs: the `signoff` command (the project's
+sign-off), Verilator, Yosys, OpenROAD and OpenROAD-flow-scripts, KLayout,
+Python 3, the sky130A PDK with `sky130_sram_macros`, and the
+implementation tools listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, bench and mutants under the sign-off, synthesis, equivalence, placement with its checks, the early sign-off check and the floorplan check |
+| `make ci` | The test command: model self-test, bench, coverage and mutants under the sign-off, synthesis, equivalence, placement with its checks, the early sign-off check and the floorplan check |
+| `make signoff` | Every result from the checkout to GDS, the whole sign-off, and the project's own clock report, scan shift and four-state reset simulations |
 | `make bench` | Every testbench run on the RTL |
 | `make synth`, `make eqcheck` | Synthesis at the slow corner and its equivalence to the RTL |
-| `make floorplan`, `make place`, `make place-check` | Layout stages and the placement checks |
-| `make cts-trial` | Clock tree and its insertion report |
-| `make scan-sim` | Shift simulation through all six chains, and its broken-chain run |
-| `make signoff-function` | Sign-off of lock, design and bench |
+| `make place`, `make place-check`, `make cts`, `make layout` | Layout stages and their checks, to GDS |
+| `make clock-final` | Clock report on the routed layout with extracted parasitics |
+| `make scan-sim`, `make xcheck` | Shift through all six chains; no control output unknown after reset |
+| `make views` | Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC |
 
-`build/` holds every result and may be a link to a folder elsewhere.
+`build/` holds every result and may be a link to a folder elsewhere. A
+stage is redone when the content of its inputs changes.
 
 ## Documents
 
 - `doc/specification.rst`: function, memories, clocks, modes, resets, floorplan and clock tree
 - `doc/interface.rst`: ports, registers and the outcome of requests that meet
 - `doc/design_review.rst`: review findings, their fixes and the runs that cover them
+- `doc/integration.rst`: hand-off views, power, clocks, resets and test for the chip
 - `runs/runs.rst`: the table of runs and a record of each run that decided something
+
+## RTL freeze
+
+The RTL is frozen at commit e45f6af: no run since has called for an RTL
+change. At 45% utilization the frozen netlist gives a core of
+4421.52 x 1104.32 um (4,882,773 um2) and a die of 4441.76 x 1126.08 um
+(5,001,777 um2), derived in the specification, section 6.1.
 
 ## Open items
 
-Misses stand in `signoff/pending` with their figures once the first full
-sign-off has run. This design is one flat level, so flat timing across a
-hierarchy and a split of the IR-drop limit do not arise.
+- `clock-insertion`: 3.561 ns against 3.5 ns at ss, after three tree
+  designs (runs/r08_insertion_attempts.rst).
+- `limits-cells`: the locked limits plan 76,000 cells, twice the
+  specification's figure of about 38,000 instances, so the size bar is
+  looser than the specification.
+- The netlist has 21,329 cells, 44% under the specification's figure;
+  nothing was added to reach it.
 
-The locked limits give `cells = 76000` as the planned size, twice the
-specification's figure of about 38,000 instances. The size check is
-therefore looser than the specification, and the row `limits-cells` in
-`signoff/pending` records it.
+This design is one flat level, so flat timing across a hierarchy and a
+split of the IR-drop limit do not arise.
