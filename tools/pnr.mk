@@ -177,3 +177,40 @@ $(PNR_LAYERS): $(PNR_ROOT)/flow/final_layers.tcl
 # Streamed from the results folder, where the layer map finds its LEFs
 $(PNR_RESULTS)/6_final.gds: $(PNR_RESULTS)/6_final.def $(PNR_LAYERS)
 	$(PNR_FLOW) do-gds KLAYOUT_TECH_FILE=$(PNR_LAYERS)
+
+# ----------------------------------------------------------------------------
+# Clock report on the routed layout
+# ----------------------------------------------------------------------------
+
+# The same report on the final database, with the sign-off's extracted
+# parasitics of each corner (CLOCK_SPEF_DIR, the parasitics folder of a
+# sign-off run).
+CLOCK_SPEF_DIR ?= $(PNR_ROOT)/build/signoff/antigua_rsmp/parasitics
+
+PNR_CLOCK_NAME_ss = ss_100C_1v60
+PNR_CLOCK_NAME_tt = tt_025C_1v80
+PNR_CLOCK_NAME_ff = ff_n40C_1v95
+
+.PHONY: clock-final
+
+clock-final: $(foreach corner,$(PNR_CLOCK_CORNERS),$(foreach mode,$(PNR_MODES),$(PNR_REPORTS)/clock_final_$(mode)_$(corner).rpt))
+
+define pnr_clock_final
+$(PNR_REPORTS)/clock_final_$(1)_$(2).rpt: $(PNR_RESULTS)/6_final.odb $(PNR_ROOT)/scripts/clock_report.tcl $(PNR_SDC_DIR)/$(1).sdc \
+    $(CLOCK_SPEF_DIR)/$(PNR_CLOCK_NAME_$(2)).spef
+	CLOCK_DESIGN=$(PNR_RESULTS)/6_final.odb \
+	CLOCK_LIBERTY="$(PNR_CLOCK_LIB_$(2)) $(PNR_CLOCK_SRAM)" \
+	CLOCK_CORNER=$(2) \
+	CLOCK_SDC=$(PNR_SDC_DIR)/$(1).sdc \
+	CLOCK_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+	CLOCK_SPEF=$(CLOCK_SPEF_DIR)/$(PNR_CLOCK_NAME_$(2)).spef \
+	CLOCK_MODE=$(1) \
+	CLOCK_REPORT=$$@.part \
+	CLOCK_LISTING=$(PNR_REPORTS)/clock_final_$(1)_$(2).txt \
+	CLOCK_OTHER=$(if $(filter-out $(PNR_CLOCK_FIRST),$(1)),$(PNR_REPORTS)/clock_final_$(PNR_CLOCK_FIRST)_$(2).txt) \
+	$(PNR_EXE) -exit $(PNR_ROOT)/scripts/clock_report.tcl > $(PNR_REPORTS)/clock_final_$(1)_$(2).log 2>&1 \
+	  || { grep -h "clock_report" $(PNR_REPORTS)/clock_final_$(1)_$(2).log; exit 1; }
+	mv $$@.part $$@
+endef
+
+$(foreach corner,$(PNR_CLOCK_CORNERS),$(foreach mode,$(PNR_MODES),$(eval $(call pnr_clock_final,$(mode),$(corner)))))
