@@ -329,10 +329,13 @@ set_dont_touch [get_cells {clk_trunk_* clk_gate_line_* clk_gated_* clk_out_tap c
 set_dont_touch [get_cells [$hclk_mux getName]]
 
 # ----------------------------------------------------------------------------
-# Wide rule on the trunk
+# Spacing rule on the trunk
 # ----------------------------------------------------------------------------
 
-create_ndr -name clock_trunk -width {li1:met2 *1 met3:met4 *2 met5 *1} -spacing {li1:met2 *1 met3:met4 *2 met5 *1}
+# Double spacing keeps coupling off the trunk. Its width stays single,
+# because a met3 segment of 1.7 mm has under 0.3 kohm and the trunk's
+# delay is in the inverters' load: a wider wire only adds capacitance.
+create_ndr -name clock_trunk -width {li1:met5 *1} -spacing {li1:met2 *1 met3:met4 *2 met5 *1}
 foreach net $trunk {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
