@@ -102,10 +102,12 @@ signoff-function:
 # Every result from the checkout to GDS, the whole sign-off, then the
 # project's own checks of what the sign-off does not measure. The verdict
 # is the sign-off's last line together with these checks.
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(MAKE) synth
 	$(MAKE) layout
-	signoff run $(SIGNOFF_CFG) -j 8 --out $(BUILD)/signoff/$(TOP)
+	signoff run $(SIGNOFF_CFG) -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) -k clock-final CLOCK_SPEF_DIR=$(abspath $(BUILD))/signoff/$(TOP)/parasitics
 	$(MAKE) scan-sim
 	$(MAKE) xcheck
