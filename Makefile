@@ -111,6 +111,7 @@ signoff:
 	$(MAKE) -k clock-final CLOCK_SPEF_DIR=$(abspath $(BUILD))/signoff/$(TOP)/parasitics
 	$(MAKE) scan-sim
 	$(MAKE) xcheck
+	python3 scripts/check_floorplan.py
 
 clean:
 	rm -rf $(BUILD)/*
