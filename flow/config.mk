@@ -107,7 +107,9 @@ export CTS_HCLK_LEAD          = 0.10
 # Repair after the tree times every sign-off mode, each from its own SDC
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_REPAIR_MODES       = oct lidar shift
-export HOLD_SLACK_MARGIN      = 0.1
+# The flow's estimate read shift-mode input hold at ff about 0.1 ns better
+# than the extracted sign-off did, so hold is repaired to 0.15 ns
+export HOLD_SLACK_MARGIN      = 0.15
 export SETUP_SLACK_MARGIN     = 0.0
 
 export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_trunk.tcl
