@@ -106,12 +106,15 @@ SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) synth
+	$(MAKE) place
 	$(MAKE) layout
-	signoff run $(SIGNOFF_CFG) -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)
-	$(MAKE) -k clock-final CLOCK_SPEF_DIR=$(abspath $(BUILD))/signoff/$(TOP)/parasitics
-	$(MAKE) scan-sim
-	$(MAKE) xcheck
-	python3 scripts/check_floorplan.py
+	@status=0; \
+	signoff run $(SIGNOFF_CFG) -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(MAKE) -k clock-final CLOCK_SPEF_DIR=$(abspath $(BUILD))/signoff/$(TOP)/parasitics || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) xcheck || status=1; \
+	python3 scripts/check_floorplan.py || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

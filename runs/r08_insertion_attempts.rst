@@ -75,7 +75,6 @@ lowering it, because the balance step then delayed the early branches.
 A fourth trunk stage (attempt 4) added a stage delay that its lighter
 loads did not win back, and its global route overflowed one edge.
 
-The miss stands in ``signoff/pending`` as ``clock-insertion``. A next
-attempt would drive each trunk segment with two inverters in parallel,
-so that the slew at the next stage halves, and calibrate the tree
-stage's wire estimate against extraction.
+A fifth attempt kept the trunk at single width with double spacing,
+since its wire resistance is negligible and the double width only added
+load. It meets the limit on the routed layout (3.291 ns, R10).

@@ -22,6 +22,8 @@ R05    47025c3*   sign-off        +0.253     0         -2.849     0          0  
 R06    c9a3747    bench           -          -         -          -          -      -           r06_mutant_survivors
 R07    06cfc55    sign-off        +0.283     0         +0.069     0          0      5,001,777   r07_signoff_pass
 R08    06cfc55    clock report    +0.283     0         +0.069     0          0      5,001,777   r08_insertion_attempts
+R09    088d450    sign-off        +0.285     0         -0.001     0          0      5,001,777   r09_single_width_trunk
+R10    83ea6f2    sign-off        +0.264     0         +0.016     0          0      5,001,777   r10_signoff_clean_checkout
 =====  =========  ==============  =========  ========  =========  =========  =====  ==========  =====================
 
 The area of R01 is the synthesized cell and macro area, and that of R05

@@ -12,36 +12,36 @@ and scan on scan_clk.
 
 ![Routed layout](doc/images/antigua_rsmp_routed.png)
 
-**Status: not signed off.** The whole sign-off gives SIGNOFF PASS in all
-three modes (oct, lidar, shift) on the routed layout (run R07), but the
-project's own clock report misses the clk_core insertion limit at ss by
-61 ps (run R08), so the item stands open in `signoff/pending`. The RTL is
-frozen (section "RTL freeze" below).
+**Status: signed off.** `make signoff` from a clean checkout gives
+SIGNOFF PASS in all three modes (oct, lidar, shift) at ss, tt and ff, and
+the project's own checks of what the sign-off does not measure (clock
+report, scan shift, four-state reset, floorplan and scan targets) pass
+(run R10). The RTL is frozen (section "RTL freeze" below).
 
 ## Targets and results
 
 The table gives each target of the specification against the figure of
-the run named (records in `runs/`). Timing is from the sign-off's
+run R10 unless stated (records in `runs/`). Timing is from the sign-off's
 extracted parasitics with 5% OCV and the specification's uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, oct / lidar / shift, ss | 0 ns | +0.283 / +4.693 / +15.962 ns | R07 |
-| Hold, every mode and corner | 0 ns | +0.069 ns (ff) | R07 |
-| ADC inputs, from the mean clock and from the source pin | 5.0 ns oct, 8.0 ns lidar | met (slack above) | R07 |
-| AHB inputs and outputs | 12.5 ns | met | R07 |
-| East outputs settled after the out_clk edge, ss | 5.625 ns (oct) | 1.79 ns | R08 |
-| Output window, 34 bits at the pin, ss | 1.0 ns | 0.299 ns | R08 |
-| clk_core insertion from either source pin, ss | 3.5 ns | **3.561 ns** oct, 3.538 ns lidar (out_clk 3.02 ns) | R08 |
-| Insertion legs matched | 0.3 ns | 0.024 ns | R08 |
-| clk_core skew, memory clock pins included, ss | 0.6 ns | 0.472 ns | R08 |
-| Static IR drop, 6 mW a macro | 3% a rail | 0.53% | R07 |
-| Scan chains | 6, within 10% | 6 of 843 flops, 0% spread | R04 |
-| Utilization at the floorplan | 45% | 45.7% (47.1% placed) | R02, R07 |
+| Setup, oct / lidar / shift, ss | 0 ns | +0.264 / +4.775 / +16.035 ns | R10 |
+| Hold, every mode and corner | 0 ns | +0.016 ns | R10 |
+| ADC inputs, from the mean clock and from the source pin | 5.0 ns oct, 8.0 ns lidar | met | R10 |
+| AHB inputs and outputs | 12.5 ns | met | R10 |
+| East outputs settled after the out_clk edge, ss | 5.625 ns (oct), 9.0 ns (lidar) | met | R10 |
+| Output window, 34 bits at the pin, ss | 1.0 ns | 0.300 ns | R10 |
+| clk_core insertion from either source pin, ss | 3.5 ns | 3.291 ns oct, 3.267 ns lidar (out_clk 2.72 ns) | R10 |
+| Insertion legs matched | 0.3 ns | 0.024 ns | R10 |
+| clk_core skew, memory clock pins included, ss | 0.6 ns | 0.357 ns | R10 |
+| Static IR drop, 6 mW a macro | 3% a rail | 0.53% | R10 |
+| Scan chains | 6, within 10% | 6 of 843 flops, 0% spread | R04, R10 |
+| Utilization at the floorplan | 45% | 45.7% (47.1% placed) | R02, R10 |
 | Reference to output latency | 64 cycles | 58 cycles (by construction) | |
-| Throughput, sustained workload | 1.0 sample a cycle | 1.0 | R07 |
-| Cells | about 38,000 | 21,329 at TAPS = 8 | R01, R07 |
-| DRC, LVS | clean | 0 markers, clean | R07 |
+| Throughput, sustained workload | 1.0 sample a cycle | 1.0 | R10 |
+| Cells | about 38,000 | 21,329 at TAPS = 8 | R01, R10 |
+| DRC, LVS | clean | 0 markers, clean | R10 |
 
 Memory timing rests on the SRAM's typical view only, so every memory
 figure is an estimate.
@@ -84,11 +84,9 @@ change. At 45% utilization the frozen netlist gives a core of
 
 ## Open items
 
-- `clock-insertion`: 3.561 ns against 3.5 ns at ss, after three tree
-  designs (runs/r08_insertion_attempts.rst).
-- `limits-cells`: the locked limits plan 76,000 cells, twice the
-  specification's figure of about 38,000 instances, so the size bar is
-  looser than the specification.
+- `limits-cells` in `signoff/pending`: the locked limits plan 76,000
+  cells, twice the specification's figure of about 38,000 instances, so
+  the size bar is looser than the specification.
 - The netlist has 21,329 cells, 44% under the specification's figure;
   nothing was added to reach it.
 
