@@ -491,7 +491,9 @@ the east sinks at 4.86 ns, so the tree is built by the flow's scripts in
 four parts:
 
 * a trunk of three clkinv_16 along the core's center line, at x = 20,
-  1,750 and 3,400 um, on met3 and met4 with double width and spacing,
+  1,750 and 3,400 um, on met3 and met4 with double spacing at single
+  width, since the trunk's wire resistance is negligible and a wider wire
+  only adds load,
 * a tap for each 400 um slice of the die, with two or three levels of
   clkbuf below it built by the tree builder (clusters of 20 sinks within
   300 um, 0.13 ns slew),
@@ -514,12 +516,12 @@ rule of section 4.2 holds for the clk_oct and clk_lid legs.
 The measured budget at ss differs from the plan's. The table gives both.
 
 =============================  ========  =========================
-Part                           Plan      Clock-tree stage, ss
+Part                           Plan      Measured, ss
 =============================  ========  =========================
 Port, leg gate and OR3         0.5 ns    0.75 ns
 Trunk, per mm                  0.41 ns   about 0.3 ns
 Branches and leaves            0.9 ns    1.1 ns (gated branches)
-Latest sink                    3.25 ns   3.23 ns (3.39 ns late)
+Latest sink                    3.25 ns   3.29 ns routed, extracted
 =============================  ========  =========================
 
 Clock cells are inverters and buffers with matched rise and fall, because
