@@ -37,7 +37,7 @@ step function  signoff run signoff/antigua_rsmp.toml --only lock,design,bench,co
 
 # Synthesis and equivalence
 step synth     make synth
-step eqcheck   make eqcheck
+step equivalence make equivalence
 
 # Placement, its checks and the constraints on it
 step place     make place place-check

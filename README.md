@@ -58,7 +58,7 @@ implementation tools listed in [tools/README.rst](tools/README.rst).
 | `make ci` | The test command: model self-test, bench, coverage and mutants under the sign-off, synthesis, equivalence, placement with its checks, the early sign-off check and the floorplan check |
 | `make signoff` | Every result from the checkout to GDS, the whole sign-off, and the project's own clock report, scan shift and four-state reset simulations |
 | `make bench` | Every testbench run on the RTL |
-| `make synth`, `make eqcheck` | Synthesis at the slow corner and its equivalence to the RTL |
+| `make synth`, `make equivalence` | Synthesis at the slow corner and its equivalence to the RTL |
 | `make place`, `make place-check`, `make cts`, `make layout` | Layout stages and their checks, to GDS |
 | `make clock-final` | Clock report on the routed layout with extracted parasitics |
 | `make scan-sim`, `make xcheck` | Shift through all six chains; no control output unknown after reset |
