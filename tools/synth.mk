@@ -13,7 +13,7 @@ CELL_LIB   := $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_LIB   := $(KIT_LIBS)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 SRAM_MODEL := $(KIT_LIBS)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
-.PHONY: synth eqcheck early-check
+.PHONY: synth equivalence early-check
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -35,7 +35,7 @@ $(SYNTH_DIR)/antigua_rsmp.v: $(call content,synth_inputs,tools/synth.tcl $(SYNTH
 
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with the synthesis outputs one level down.
-eqcheck: $(SYNTH_DIR)/antigua_rsmp.v
+equivalence: $(SYNTH_DIR)/antigua_rsmp.v
 	gatesyn ref --top antigua_rsmp --lib $(CELL_LIB) --lib $(SRAM_LIB) -G TAPS=$(SYNTH_TAPS) -v $(SRAM_MODEL) \
 	    --findings $(SYNTH_DIR)/ref.findings -o $(SYNTH_DIR)/ref.v $(SYNTH_RTL) 2> $(SYNTH_DIR)/ref.log
 	sed -e 's#@PDK_ROOT@#$(PDK_ROOT)#g' -e 's#@SYNTH@#$(notdir $(SYNTH_DIR))#g' tools/eqcheck/antigua_rsmp.yaml > $(SYNTH_DIR)/eqcheck.yaml
