@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "sky130hd"
-cells = 76000
+cells = 44000
 
 [limits]
 ir_drop_pct = 3
@@ -61,7 +61,7 @@ optional = true
 
 [[timing.clock]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
@@ -96,7 +96,7 @@ against = "pin"
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
@@ -109,3 +109,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 1.0
+
+# Outline from 45% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 5002000
