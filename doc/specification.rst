@@ -18,8 +18,8 @@ OCT mode and 50 MHz in lidar mode. The block takes one input set in every
 clk_core cycle and emits at most one output pair per cycle, without
 backpressure.
 
-The block is flat. Its 38,000 cells and ten macros are placed and routed in
-minutes, and a partition would only add boundary budgets to the two hardest
+The block is flat. Its 21,300 synthesized cells (section 6.1) and ten
+macros are placed and routed in minutes, and a partition would only add boundary budgets to the two hardest
 paths, the memory gather and the clock insertion. Flat timing across levels
 and a split of the IR-drop limit therefore do not arise.
 
@@ -288,7 +288,7 @@ Clock       Source                  Period     Setup uncertainty   Modes
 clk_oct     port, west              12.5 ns    0.375 ns            oct, lidar
 clk_lid     port, west              20.0 ns    0.600 ns            oct, lidar
 hclk        port, north             25.0 ns    0.750 ns            oct, lidar
-scan_clk    port, south             40.0 ns    1.200 ns            shift
+scan_clk    port, south             40.0 ns    1.200 ns            shift, capture
 out_clk     output port, generated  as master  as master           all
 ==========  ======================  =========  ==================  =============
 
@@ -329,21 +329,25 @@ hclk registers ``scan_clk`` while ``scan_mode`` is set.
 4.3 Modes
 ---------
 
-The three sign-off modes share one layout.
+The four sign-off modes share one layout.
 
-======  =====================================  =========================
-Mode    Case analysis                          Clocks timed
-======  =====================================  =========================
-oct     scan_mode = 0, scan_en = 0, MODE = 0   clk_oct, hclk, out_clk
-lidar   scan_mode = 0, scan_en = 0, MODE = 1   clk_lid, hclk, out_clk
-shift   scan_mode = 1, scan_en = 1, rst_n = 1  scan_clk on every register
-        and hresetn = 1
-======  =====================================  =========================
+=======  =====================================  =========================
+Mode     Case analysis                          Clocks timed
+=======  =====================================  =========================
+oct      scan_mode = 0, scan_en = 0, MODE = 0   clk_oct, hclk, out_clk
+lidar    scan_mode = 0, scan_en = 0, MODE = 1   clk_lid, hclk, out_clk
+shift    scan_mode = 1, scan_en = 1, rst_n = 1  scan_clk on every register
+         and hresetn = 1
+capture  scan_mode = 1, scan_en = 0, rst_n = 1  scan_clk on every register
+         and hresetn = 1
+=======  =====================================  =========================
 
-With ``scan_mode`` = 1 and ``scan_en`` = 0 the block runs its normal
-function on ``scan_clk``, the hclk registers included, with each
-domain's reset taken from its pin. This capture setting is simulated but
-not a sign-off mode.
+In capture the block runs its normal function on ``scan_clk`` for one
+pulse, the hclk registers included. The hclk and clk_core trees then form
+one clock, so every functional path between them, the synchronizers and
+the memories is timed for setup and hold at 40 ns. The tester holds
+``clk_oct``, ``clk_lid`` and ``hclk`` low in both test modes, so the clock
+mux's own registers stand still.
 
 4.4 Resets
 ----------
@@ -412,8 +416,28 @@ first full one after the switch.
 6. Floorplan
 ============
 
-6.1 Outline
------------
+6.1 Size and outline
+--------------------
+
+The planned size is the measured one. The specification first estimated
+about 38,000 instances, and the plan's unit estimates added up to 32,000.
+The frozen RTL synthesizes to the counts below at each accepted TAPS,
+from the synthesis log of run R14. The sign-off's own count of the same
+netlist at eight taps is 21,329 (figure synth_cells).
+
+======  ======  =========
+TAPS    Cells   Registers
+======  ======  =========
+8       21,339  5,095
+7       20,389  5,069
+6       18,647  4,777
+======  ======  =========
+
+TAPS is 8, the value nearest the original estimate. No logic was added
+or removed to approach it. The sign-off's size setting is 44,000 cells,
+about twice the measured size, and it bars a synthesized netlist over 1.5
+times that setting.
+
 
 Utilization is taken as standard-cell plus macro area over the core area
 at the floorplan stage, as CORE_UTILIZATION defines it. The placeable-area

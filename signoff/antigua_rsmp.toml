@@ -6,15 +6,18 @@
 include = "signoff/antigua_rsmp.limits.toml"
 design  = "design.json"
 
-# The layout's work folder; another one is named with -D work=FOLDER
+# The layout's work folder and flow variant; others are named with
+# -D work=FOLDER and -D variant=NAME. The final layout is the ECO stage's,
+# and the timing run that feeds that stage reads the base variant.
 [vars]
-work = "build/flow"
+work    = "build/flow"
+variant = "base"
 
 # The DEF, because OpenROAD cannot read the router's own database
 [files]
 synth = "build/synth/antigua_rsmp.v"
-def   = "$work/results/sky130hd/antigua_rsmp/base/6_final.def"
-gds   = "$work/results/sky130hd/antigua_rsmp/base/6_final.gds"
+def   = "$work/results/sky130hd/antigua_rsmp/$variant/6_final.def"
+gds   = "$work/results/sky130hd/antigua_rsmp/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -31,6 +34,10 @@ sdc  = ["constraints/lidar.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
 
 # ----------------------------------------------------------------------------
 # Port budgets outside the specification's
