@@ -35,6 +35,7 @@ puts $channel "endmodule"
 close $channel
 
 set model $::env(VIEWS_MODEL)
+read_liberty $::env(VIEWS_CELLS)
 read_liberty $model
 read_verilog $wrapper
 link_design antigua_rsmp_wrapper
@@ -57,15 +58,18 @@ if {[llength $missing] || $pin_count != $port_count} {
 
 # The figures are read from slacks against zero port delays and a long
 # period. The clock is propagated so that the model's own tree delay counts,
-# as it will at the chip.
+# as it will at the chip. Drivers and loads are those of the block's SDC, so
+# that the forwarded clock compares with flat timing.
 set period 100.0
-create_clock -name views -period $period [get_ports $::env(VIEWS_CLOCK)]
+set source $::env(VIEWS_CLOCK)
+create_clock -name views -period $period [get_ports $source]
 set_propagated_clock [all_clocks]
 
 set inputs  [get_ports $::env(VIEWS_INPUTS)]
 set outputs [get_ports $::env(VIEWS_OUTPUTS)]
 
-set_input_transition 0.10 [all_inputs]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_inputs]
 set_load 0.010 [all_outputs]
 set_input_delay  0.0 -clock views $inputs
 set_output_delay 0.0 -clock views $outputs
@@ -83,9 +87,64 @@ set output_early [slack_of "early clock-to-output" -to $outputs -path_delay min]
 set input_setup  [expr {$period - [slack_of "input setup" -from $inputs -path_delay max]}]
 set input_hold   [expr {-[slack_of "input hold" -from $inputs -path_delay min]}]
 
-set figures [format "%-6s %-14s %-9s %7.3f %7.3f %7.3f %7.3f" \
-    $::env(VIEWS_MODE) $::env(VIEWS_CORNER) $::env(VIEWS_CLOCK) \
-    $output_early $output_late $input_setup $input_hold]
+# ----------------------------------------------------------------------------
+# Forwarded clock
+# ----------------------------------------------------------------------------
+
+# Early and late arrival at a pin, of the rising (r) or falling (f) signal
+# launched by the rising (^) or falling (v) edge of the clock
+proc arrival {pin {edge r} {clock_edge ^}} {
+    with_output_to_variable text [list report_arrival -digits 5 $pin]
+    set head [regsub -all {[^A-Za-z0-9_ ]} "(views $clock_edge)" {\\&}]
+    if {![regexp -line "$head r (\\S+):(\\S+) f (\\S+):(\\S+)" $text -> rise_early rise_late fall_early fall_late]} {
+        return ""
+    }
+    set times [expr {$edge eq "r" ? [list $rise_early $rise_late] : [list $fall_early $fall_late]}]
+    if {![string is double -strict [lindex $times 0]] || ![string is double -strict [lindex $times 1]]} {
+        return ""
+    }
+    return $times
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# The model's arcs give out_clk and each out_ bit. Times are the mean of
+# early and late, from the source clock's pin, and each bit counts on both
+# edges against out_clk.
+set pin_times  [arrival [get_ports $source]]
+set rise_times [arrival [get_ports out_clk]]
+set fall_times [arrival [get_ports out_clk] f v]
+if {$pin_times eq "" || $rise_times eq "" || $fall_times eq ""} {
+    error "views_check: $model has no arc from $source to out_clk"
+}
+set insertion      [expr {[mean $rise_times] - [mean $pin_times]}]
+set fall_insertion [expr {[mean $fall_times] - $period / 2.0 - [mean $pin_times]}]
+
+set changes {}
+foreach port [get_ports {out_data[*] out_valid out_sweep_end}] {
+    foreach edge {r f} {
+        set times [arrival $port $edge]
+        if {$times ne ""} {
+            lappend changes [expr {[mean $times] - [mean $rise_times]}]
+        }
+    }
+}
+if {[llength $changes] != 68} {
+    error "views_check: [llength $changes] of the 68 out_ edges have an arc from $source in $model"
+}
+set first_change [tcl::mathfunc::min {*}$changes]
+set last_change  [tcl::mathfunc::max {*}$changes]
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+set figures [format "%-8s %-14s %-9s %7.3f %7.3f %7.3f %7.3f %9.4f %9.4f %9.4f %9.4f %9.4f" \
+    $::env(VIEWS_MODE) $::env(VIEWS_CORNER) $source \
+    $output_early $output_late $input_setup $input_hold \
+    $insertion $fall_insertion $first_change $last_change [expr {$last_change - $first_change}]]
 puts "views_check: $figures"
 
 set channel [open $::env(VIEWS_FIGURES) w]

@@ -12,12 +12,11 @@ read_db $::env(VIEWS_DESIGN)
 # Constraints
 # ----------------------------------------------------------------------------
 
-# set_driving_cell is disabled while the mode's SDC is read, so that no port
-# driver enters the model. The chip puts its own drivers on the pins.
+# set_driving_cell is disabled while the standalone SDC is read, so that no
+# port driver enters the model. The chip puts its own drivers on the pins.
 rename set_driving_cell views_set_driving_cell
 proc set_driving_cell {args} {}
 
-set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 
 rename set_driving_cell {}
@@ -31,4 +30,5 @@ read_spef $::env(VIEWS_SPEF)
 
 # The setup and hold arcs carry the mode's 5% derates and the delay arcs do
 # not. The chip's own cell derate brings the delays to the flat figures.
+# out_clk gets a combinational arc from the source clock of the mode.
 write_timing_model -library_name $::env(VIEWS_LIBRARY) $::env(VIEWS_MODEL)
