@@ -20,7 +20,7 @@ CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci bench lint cases model-test signoff-function signoff clean
+.PHONY: all ci bench lint cases model-test equal-trace signoff-function signoff clean
 
 all: place
 
@@ -88,6 +88,40 @@ lint:
 -include tools/scan.mk
 -include tools/xcheck.mk
 -include tools/views.mk
+
+# Mutants that change no output: the design beside an edited copy, every
+# output compared
+equal-trace:
+	python3 tests/mutants/equal_trace.py --build $(BUILD)/equal_trace
+
+# ----------------------------------------------------------------------------
+# Worst paths
+# ----------------------------------------------------------------------------
+
+# The ten worst setup and hold paths of each mode and corner, from the
+# layout and parasitics of a sign-off run
+PATHS_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+PATHS_DIR     ?= $(BUILD)/paths
+PATHS_MODES   ?= oct lidar shift capture
+PATHS_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
+
+.PHONY: paths
+
+paths:
+	@mkdir -p $(PATHS_DIR)
+	@for mode in $(PATHS_MODES); do for corner in $(PATHS_CORNERS); do \
+	  PATHS_LIBERTY="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib \
+	    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" \
+	  PATHS_DESIGN=$(PATHS_SIGNOFF)/layout/final.odb \
+	  PATHS_SPEF=$(PATHS_SIGNOFF)/parasitics/$$corner.spef \
+	  PATHS_SDC=constraints/$$mode.sdc \
+	  PATHS_COUNT=10 \
+	  PATHS_PREFIX=$(PATHS_DIR)/$${mode}_$$corner \
+	  openroad -no_splash -exit scripts/worst_paths.tcl > $(PATHS_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(PATHS_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/worst_paths.py $(PATHS_DIR)/*.json > $(PATHS_DIR)/worst_paths.txt
+	@echo "worst paths in $(PATHS_DIR)/worst_paths.txt"
 
 # ----------------------------------------------------------------------------
 # Sign-off and CI

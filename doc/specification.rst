@@ -317,7 +317,10 @@ No high or low phase at the mux output is therefore shorter than 6.25 ns.
 Both source clocks must run during a switch. A request that reverses a
 switch in progress waits for it to end, then starts a switch of its own.
 A newly opened leg stays open for four of its edges before it acts on
-another request, so that the core always sees the switch.
+another request, so that the core always sees the switch. Once that is
+past, at most three edges of the open leg's clock reach the mux output
+after a request arrives at the leg (two synchronizer stages and the edge
+that closes the gate).
 
 The mux state is reset only by power-on, when ``rst_n`` and ``hresetn`` are
 low together. That reset is synchronized into each leg and acts as a

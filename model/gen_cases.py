@@ -98,13 +98,13 @@ STEP_RIPPLE   = 0.008
 FORWARD_SHARE = 0.85
 
 
-def phase_steps(periods, lead, rng):
+def phase_steps(periods, lead, rng, center=STEP_CENTER, span=STEP_SPAN):
     """Reference phase step per sample, in turns, for one stream.
 
     Each period sweeps up over most of its length and flies back over the
     rest, with a continuous step so the Hilbert FIR sees no jump.
     """
-    steps = [STEP_CENTER + STEP_SPAN * math.cos(math.pi * n / lead)
+    steps = [center + span * math.cos(math.pi * n / lead)
              for n in range(lead)]
 
     for length in periods:
@@ -114,10 +114,10 @@ def phase_steps(periods, lead, rng):
             u = n / forward
             ripple = STEP_RIPPLE * math.sin(math.pi * u) \
                 * math.sin(3 * math.pi * u + ripple_phase)
-            steps.append(STEP_CENTER - STEP_SPAN * math.cos(math.pi * u) + ripple)
+            steps.append(center - span * math.cos(math.pi * u) + ripple)
         for n in range(length - forward):
             u = n / (length - forward)
-            steps.append(STEP_CENTER + STEP_SPAN * math.cos(math.pi * u))
+            steps.append(center + span * math.cos(math.pi * u))
 
     assert all(0.12 <= step <= 0.38 for step in steps)
     return steps
@@ -186,7 +186,7 @@ def period_starts(lead, periods):
 
 
 def assemble(seed, lead, periods, tail, settings, reflectors, extra_flags=(),
-             reference=None):
+             reference=None, center=STEP_CENTER, span=STEP_SPAN, ref_amplitude=6000):
     """Stream and settings of one case.
 
     The tail is one more sweep of the source whose start carries no flag.
@@ -194,9 +194,9 @@ def assemble(seed, lead, periods, tail, settings, reflectors, extra_flags=(),
     given, reshapes the reference samples.
     """
     rng = random.Random(seed)
-    steps = phase_steps(list(periods) + [tail], lead, rng)
+    steps = phase_steps(list(periods) + [tail], lead, rng, center, span)
     starts = period_starts(lead, periods)
-    ref, beat0, beat1 = signals(steps, reflectors(rng), rng)
+    ref, beat0, beat1 = signals(steps, reflectors(rng), rng, ref_amplitude)
     if reference is not None:
         ref = reference(ref)
 
@@ -289,13 +289,25 @@ def case_falling():
         reference=lambda ref: offset_stretches(ref, stretches))
 
 
+def case_amplitude():
+    # The reference amplitude puts the CORDIC's x at about 8,192 from
+    # iteration 13 on, so that x >>> 13 changes from sample to sample. The
+    # slow fringe keeps D small, so that two LSB of phase move a fraction.
+    return assemble(
+        8, 48, [250] * 8, 160,
+        [(None, 10500, 0, 180, 1)],
+        lambda r: random_reflectors(r, [2500, 1200, 600]),
+        center=0.14, span=0.01, ref_amplitude=4972)
+
+
 CASE_BUILDERS = {
-    "workload": case_workload,
-    "short":    case_short,
-    "overrun":  case_overrun,
-    "apply":    case_apply,
-    "start0":   case_start0,
-    "falling":  case_falling,
+    "workload":  case_workload,
+    "short":     case_short,
+    "overrun":   case_overrun,
+    "apply":     case_apply,
+    "start0":    case_start0,
+    "falling":   case_falling,
+    "amplitude": case_amplitude,
 }
 
 

@@ -68,8 +68,12 @@
     bus_busy = 1'b0;
   endtask
 
+  // Time of the hclk edge that ended the last data phase
+  realtime bus_last_edge = 0;
+
   task automatic bus_edge();
     @(posedge hclk);
+    bus_last_edge = $realtime;
     #1;
   endtask
 

@@ -499,6 +499,13 @@
   realtime mode_change_time = 0;
   real     shortest_phase = 1.0e9;
 
+  // Lidar edges on out_clk after a request for OCT mode
+  realtime lid_rise_times[$];
+  bit      oct_request_open = 1'b0;
+  int      oct_request_edges = 0;
+  int      oct_requests_checked = 0;
+  int      oct_request_most = 0;
+
   function automatic bit near(real value, real target);
     return value > target - 0.01 && value < target + 0.01;
   endfunction
@@ -519,6 +526,24 @@
       if (out_clk === 1'b1) begin
         period = $realtime - clock_last_rise;
         clock_last_rise = $realtime;
+        if (oct_request_open) begin
+          if (near(period, LidPeriod)) begin
+            oct_request_edges++;
+          end else begin
+            oct_request_open = 1'b0;
+            oct_requests_checked++;
+            if (oct_request_edges > oct_request_most)
+              oct_request_most = oct_request_edges;
+            if (oct_request_edges > 3)
+              fail($sformatf("%0d clk_lid edges on out_clk after the request for OCT mode, expected 3 at most",
+                             oct_request_edges));
+          end
+        end
+        if (near(period, LidPeriod)) begin
+          lid_rise_times.push_back($realtime);
+          if (lid_rise_times.size() > 8)
+            void'(lid_rise_times.pop_front());
+        end
         if (near(period, oct_period)) begin
           oct_cycles++;
           if (mode_seen != 0) begin
@@ -543,6 +568,23 @@
       end
     end
   end
+
+  // A lidar leg open for more than four edges takes a request for OCT mode
+  // through its two-stage synchronizer and then closes, so at most three
+  // clk_lid edges may reach out_clk after the hclk edge that wrote the
+  // request: two while it crosses the synchronizer and one while the enable
+  // falls. The count ends at the first rise after another period.
+  function automatic void watch_oct_request(realtime request_time);
+    if (mode_seen != 1 || $realtime - mode_change_time < 4.0 * LidPeriod) begin
+      fail("bench: request for OCT mode watched while the lidar leg was not settled");
+      return;
+    end
+    oct_request_edges = 0;
+    foreach (lid_rise_times[i])
+      if (lid_rise_times[i] > request_time)
+        oct_request_edges++;
+    oct_request_open = 1'b1;
+  endfunction
 
   // A completed switch closes the open sweep and restarts the warm-up count
   function automatic void mark_switch(int index);

@@ -3,12 +3,13 @@
 // Test sequences of the antigua_rsmp testbench
 // ============================================================================
 
-  localparam string CaseWorkload = "workload";
-  localparam string CaseShort    = "short";
-  localparam string CaseOverrun  = "overrun";
-  localparam string CaseApply    = "apply";
-  localparam string CaseStart    = "start0";
-  localparam string CaseFalling  = "falling";
+  localparam string CaseWorkload  = "workload";
+  localparam string CaseShort     = "short";
+  localparam string CaseOverrun   = "overrun";
+  localparam string CaseApply     = "apply";
+  localparam string CaseStart     = "start0";
+  localparam string CaseFalling   = "falling";
+  localparam string CaseAmplitude = "amplitude";
 
   // --------------------------------------------------------------------------
   // Common steps
@@ -110,6 +111,12 @@
     clock_expect = 0.0;
     set_mode(mode);
     settle_mode(mode, "mode switch");
+  endtask
+
+  // CTRL.MODE = 0 from a settled lidar mode, with its lidar edges counted
+  task automatic request_oct();
+    set_mode(1'b0);
+    watch_oct_request(bus_last_edge);
   endtask
 
   // Enable with the stream restarted, so that sample 0 is the first one
@@ -273,7 +280,10 @@
     logic [31:0] status;
     wait_mid_sweep(60, 100, 5);
     clock_expect = 0.0;
-    set_mode(mode);
+    if (mode)
+      set_mode(1'b1);
+    else
+      request_oct();
     reg_read(AddrStatus, status);
     if (status[StatusModeReq] !== mode || status[StatusModeAct] !== !mode)
       fail($sformatf("STATUS 0x%08h just after the request for mode %0d", status, mode));
@@ -365,7 +375,7 @@
     oct_before = oct_cycles;
     changes_before = mode_changes;
     reversal_time = $realtime;
-    set_mode(1'b0);
+    request_oct();
     wait_switch_started(LidPeriod, "reversal from lidar");
     set_mode(1'b1);
     #500;
@@ -382,7 +392,20 @@
 
     wait_sweeps(1);
     final_stop("after the switches");
-    note($sformatf("%0d switches seen on out_clk, shortest phase %.3f ns", mode_changes, shortest_phase));
+
+    // Requests for OCT mode at four hclk offsets from the lidar leg's
+    // opening, each long after its first four edges
+    for (int offset = 0; offset < 4; offset++) begin
+      switch_mode(1'b1);
+      repeat (offset) @(posedge hclk);
+      clock_expect = 0.0;
+      request_oct();
+      settle_mode(1'b0, "request for OCT mode");
+    end
+    if (oct_requests_checked != 6)
+      fail($sformatf("%0d requests for OCT mode counted on out_clk, expected 6", oct_requests_checked));
+    note($sformatf("%0d switches seen on out_clk, shortest phase %.3f ns, at most %0d lidar edges after a request",
+                   mode_changes, shortest_phase, oct_request_most));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1073,6 +1096,15 @@
     bring_up(CaseFalling, 1'b0);
     finish_stream();
     expect_short_flag("STATUS.SHORT after the falling phase");
+
+    // Reference amplitude where the CORDIC's x crosses 2^13
+    final_stop("after the falling phase");
+    load_case(CaseAmplitude);
+    coef_load(sets_used);
+    write_settings(0, 1'b1);
+    begin_sweeps();
+    finish_stream();
+    expect_short_flag("STATUS.SHORT after the amplitude case");
   endtask
 
   // --------------------------------------------------------------------------
