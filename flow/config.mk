@@ -53,7 +53,7 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 export PRE_GLOBAL_PLACE_TCL   = $(DESIGN_DIR)/regions.tcl
-export PRE_DETAIL_PLACE_TCL   = $(DESIGN_DIR)/padding.tcl
+export PRE_DETAIL_PLACE_TCL   = $(DESIGN_DIR)/detail_place.tcl
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -106,11 +106,14 @@ export CTS_HCLK_LEAD          = 0.10
 
 # Repair after the tree times every sign-off mode, each from its own SDC
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_REPAIR_MODES       = oct lidar shift
+export CTS_REPAIR_MODES       = oct lidar shift capture
 # The flow's estimate read shift-mode input hold at ff about 0.1 ns better
 # than the extracted sign-off did, so hold is repaired to 0.15 ns
 export HOLD_SLACK_MARGIN      = 0.15
-export SETUP_SLACK_MARGIN     = 0.0
+# The worst oct paths end in ripple adders whose last stages were left at
+# fa_1 with positive slack, so setup is repaired to a margin that upsizes
+# them
+export SETUP_SLACK_MARGIN     = 0.3
 
 export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_trunk.tcl
 export POST_CTS_TCL           = $(DESIGN_DIR)/cts.tcl

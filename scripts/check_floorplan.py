@@ -50,6 +50,9 @@ CHAIN_SPREAD = 0.10
 LOCKUP_MASTER = r"sky130_fd_sc_hd__dlxtn_"
 SCAN_ENABLE_FANOUT = 64
 PLAIN_FLOP_PATTERNS = [re.compile(r"(^|\.)mux_"), re.compile(r"\.meta_q")]
+SPARE_PREFIX = "spare_"
+SPARE_SHARE = (0.008, 0.015)
+SPARE_SPREAD_SLICES = 4
 
 
 class Report:
@@ -368,6 +371,8 @@ def check_scan(report, design):
     plain = []
     for name, component in design["components"].items():
         master = component[0] or ""
+        if name.startswith(SPARE_PREFIX):
+            continue
         if re.match(r"sky130_fd_sc_hd__s(e?)df", master):
             scan_flops.append(name)
         elif re.match(r"sky130_fd_sc_hd__(e?)df", master):
@@ -533,6 +538,36 @@ def check_scan(report, design):
                  f"{direct} cells on the port net")
 
 
+def check_spares(report, design, core):
+    dbu = design["dbu"]
+    spares = {name: component for name, component in design["components"].items()
+              if name.startswith(SPARE_PREFIX) and not (component[0] or "").endswith("__conb_1")}
+    logic = [name for name, component in design["components"].items()
+             if not name.startswith(SPARE_PREFIX) and component[0]
+             and not re.search(r"__(tapvpwrvgnd|fill|decap|diode)|" + SRAM, component[0])]
+    share = len(spares) / max(1, len(logic))
+    report.check("spares about 1% of the logic cells", SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+                 f"{len(spares)} spares, {len(logic)} logic cells, {100 * share:.2f}%")
+
+    # Inputs only on the spares' own tie nets, outputs free
+    foreign = []
+    for net, connections in design["nets"].items():
+        members = [inst for inst, pin in connections if inst.startswith(SPARE_PREFIX)]
+        if members and len(members) != len(connections):
+            foreign.append(net)
+    report.check("spares tied off and apart from the logic and the chains", not foreign,
+                 f"{len(foreign)} nets, such as {foreign[0]}" if foreign else "")
+
+    # Spread along the strip
+    width = (core[2] - core[0]) / SPARE_SPREAD_SLICES
+    counts = [0] * SPARE_SPREAD_SLICES
+    for component in spares.values():
+        slice_index = min(SPARE_SPREAD_SLICES - 1, int((component[2] / dbu - core[0]) / width))
+        counts[slice_index] += 1
+    report.check(f"spares in each {SPARE_SPREAD_SLICES}th of the strip", spares and min(counts) > 0,
+                 " / ".join(str(count) for count in counts))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_path", type=Path, default=DEFAULT_DEF)
@@ -557,6 +592,7 @@ def main():
     check_pins(report, design)
     check_layers(report, design, settings)
     check_scan(report, design)
+    check_spares(report, design, core)
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 
