@@ -83,11 +83,19 @@ lint:
 # Synthesis, layout and their checks
 # ----------------------------------------------------------------------------
 
+# The final layout is the ECO stage's, which the clock report and the
+# hand-off views read
+FINAL_VARIANT := eco
+FINAL_RESULTS  = $(PNR_WORK)/results/sky130hd/$(TOP)/$(FINAL_VARIANT)
+CLOCK_RESULTS  = $(FINAL_RESULTS)
+VIEWS_RESULTS  = $(FINAL_RESULTS)
+
 -include tools/synth.mk
 -include tools/pnr.mk
 -include tools/scan.mk
 -include tools/xcheck.mk
 -include tools/views.mk
+-include tools/eco.mk
 
 # Mutants that change no output: the design beside an edited copy, every
 # output compared
@@ -135,18 +143,28 @@ signoff-function:
 
 # Every result from the checkout to GDS, the whole sign-off, then the
 # project's own checks of what the sign-off does not measure. The verdict
-# is the sign-off's last line together with these checks.
-SIGNOFF_ARGS ?=
+# is the sign-off's last line together with these checks. The ECO stage
+# reads the parasitics that the sign-off extracts from the base layout,
+# and the sign-off then judges the ECO's layout.
+SIGNOFF_ARGS  ?=
+SIGNOFF_BASE  := $(BUILD)/signoff-base
+
+.PHONY: signoff-base
+
+signoff-base:
+	signoff run $(SIGNOFF_CFG) --only parasitics -D variant=base -j 8 --out $(SIGNOFF_BASE)
 
 signoff:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) layout
+	$(MAKE) signoff-base
+	$(MAKE) eco ECO_SPEF_DIR=$(abspath $(SIGNOFF_BASE))/parasitics
 	@status=0; \
 	signoff run $(SIGNOFF_CFG) -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) -k clock-final CLOCK_SPEF_DIR=$(abspath $(BUILD))/signoff/$(TOP)/parasitics || status=1; \
 	$(MAKE) scan-sim || status=1; \
-	$(MAKE) xcheck || status=1; \
+	$(MAKE) xcheck XCHECK_FINAL=$(FINAL_RESULTS)/6_final.v || status=1; \
 	python3 scripts/check_floorplan.py || status=1; \
 	exit $$status
 

@@ -506,6 +506,32 @@ meet the chip straps. The met5 straps cross the macros and drop to their
 met4 rings. Static IR drop must stay under 3% on each rail with 6 mW in
 each macro, fed at the met5 straps.
 
+6.5 Spare cells
+---------------
+
+Spare cells are placed for later metal-only changes, about one for every
+hundred logic cells. After global placement the floorplan script lays a
+square lattice over the core, drops the points that fall within 15 um of
+a macro's halo or a placement blockage, and places a cluster at each
+remaining point. A cluster holds the cells below, with every input tied
+low by its own tie cell and every output left open.
+
+=========================  =====  ==============================
+Cell                       Count  Use
+=========================  =====  ==============================
+sky130_fd_sc_hd__nand2_2   2      gating and decoding
+sky130_fd_sc_hd__nor2_2    2      gating and decoding
+sky130_fd_sc_hd__inv_2     2      polarity
+sky130_fd_sc_hd__mux2_2    1      select
+sky130_fd_sc_hd__sdfxtp_1  1      register
+sky130_fd_sc_hd__sdfrtp_1  1      register with reset
+sky130_fd_sc_hd__conb_1    1      tie
+=========================  =====  ==============================
+
+The gates are held against repair. The spare flops are left free, because
+the clock tree builder stops on a held flop. They are clocked by nothing
+and stand outside the scan chains.
+
 7. Clock tree
 =============
 
@@ -533,9 +559,12 @@ four parts:
 The gate lines run 13.6 um off the trunk, so that the trunk's wide wires
 leave met3 tracks for them in the central channel. The hclk tree gets
 delay cells after its mux, so that in shift mode, where scan_clk drives
-both trees, its mean arrival lies within 0.1 ns of the core tree's. In
-the functional modes this only delays hclk, whose port budgets count
-from its own mean arrival (about 4.2 ns at ss). The scan leg has a
+both trees, its mean arrival lies within 0.1 ns of the core tree's by
+the placement estimate. The ECO stage then swaps these cells between
+delay flavours of one footprint until hold into the hclk registers and
+out of them have equal margin at ff with the sign-off's parasitics
+(section 9). In the functional modes this only delays hclk, whose port
+budgets count from its own mean arrival (about 4.2 ns at ss). The scan leg has a
 buffer at the scan_clk pin, a repeater and a buffer beside its gate,
 because its pin lies at the south edge, far from the mux. The two-cell
 rule of section 4.2 holds for the clk_oct and clk_lid legs.
@@ -565,5 +594,37 @@ synchronizers' first stages and the clock mux's own flops, which run on
 the source clocks. Lockup latches stand where a chain crosses between the
 clk_core and hclk trees, and no chain ends on a synchronizer's first stage.
 Flops are swapped after the floorplan and stitched by location after the
-first global placement. The memories are outside the chains. Until the
-chains are stitched, ``scan_out`` is driven low.
+first global placement. The memories and the spare flops are outside the
+chains. Until the chains are stitched, ``scan_out`` is driven low.
+
+Capture (section 4.3) is timed as a sign-off mode of its own. In capture
+the hclk and core trees form one clock, so the delay cells after the hclk
+mux are set to centre the hclk registers between the core registers that
+launch into them and those that capture from them. The flow places them
+by its estimate, and the ECO stage adjusts them with extracted
+parasitics (section 7).
+
+9. Timing closure
+=================
+
+Timing is repaired in two places. The flow repairs setup and hold after
+the clock tree in every scene of all four modes at ss and ff, by its
+placement estimate. The ECO stage then reads the routed database and the
+sign-off's own extracted parasitics of it at ss, tt and ff, centres the
+hclk tree (section 7), repairs what still misses, moves only new and
+resized cells, reroutes the nets whose pins changed, refills and writes
+the final layout. The margins that remain are given below.
+
+======================  =======  ==============================================
+Margin                  Value    Reason
+======================  =======  ==============================================
+Flow, setup             0.3 ns   upsizes the last full adders of the
+                                 multipliers' ripple chains, which the
+                                 estimate reads within 0.1 ns of extraction
+Flow, hold              0.05 ns  keeps the estimate's hold misses few. The
+                                 estimate reads hold in shift and capture at
+                                 ff up to 0.13 ns better than extraction,
+                                 which the ECO stage closes
+ECO, setup and hold     0.05 ns  covers only the nets that the ECO adds or
+                                 reroutes, which it times by estimate
+======================  =======  ==============================================

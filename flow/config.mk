@@ -107,9 +107,9 @@ export CTS_HCLK_LEAD          = 0.10
 # Repair after the tree times every sign-off mode, each from its own SDC
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_REPAIR_MODES       = oct lidar shift capture
-# The flow's estimate read shift-mode input hold at ff about 0.1 ns better
-# than the extracted sign-off did, so hold is repaired to 0.15 ns
-export HOLD_SLACK_MARGIN      = 0.15
+# The ECO stage closes hold with the sign-off's parasitics, so the repair
+# here keeps only a small margin for the estimate
+export HOLD_SLACK_MARGIN      = 0.05
 # The worst oct paths end in ripple adders whose last stages were left at
 # fa_1 with positive slack, so setup is repaired to a margin that upsizes
 # them

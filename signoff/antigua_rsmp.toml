@@ -11,7 +11,7 @@ design  = "design.json"
 # and the timing run that feeds that stage reads the base variant.
 [vars]
 work    = "build/flow"
-variant = "base"
+variant = "eco"
 
 # The DEF, because OpenROAD cannot read the router's own database
 [files]
