@@ -93,8 +93,16 @@ $(PNR_REPORTS)/cts_trial.rpt: $(PNR_RESULTS)/4_cts.odb $(PNR_ROOT)/flow/report_c
 # wrote, because it cannot read the router's own database
 define pnr_image
 	QT_QPA_PLATFORM=offscreen $(PNR_FLOW) run OPENROAD_EXE=$(shell command -v openroad) \
-	  RUN_SCRIPT=$(PNR_ROOT)/flow/image.tcl RUN_LOG_NAME_STEM=image_$(1) IMAGE_STAGE=$(1)
+	  RUN_SCRIPT=$(PNR_ROOT)/flow/image.tcl RUN_LOG_NAME_STEM=image_$(1) IMAGE_STAGE=$(1) \
+	  $(if $(2),FLOW_VARIANT=$(2))
 endef
+
+# The routed picture of the final layout, as the README shows it
+.PHONY: layout-image
+
+layout-image:
+	$(call pnr_image,6_final,$(FINAL_VARIANT))
+	@echo "picture in $(PNR_WORK)/reports/sky130hd/antigua_rsmp/$(FINAL_VARIANT)/6_final.png"
 
 pnr-clean:
 	rm -rf $(PNR_WORK)
@@ -186,6 +194,7 @@ $(PNR_RESULTS)/6_final.gds: $(PNR_RESULTS)/6_final.def $(PNR_LAYERS)
 # parasitics of each corner (CLOCK_SPEF_DIR, the parasitics folder of a
 # sign-off run).
 CLOCK_SPEF_DIR ?= $(PNR_ROOT)/build/signoff/antigua_rsmp/parasitics
+CLOCK_RESULTS  ?= $(PNR_RESULTS)
 
 PNR_CLOCK_NAME_ss = ss_100C_1v60
 PNR_CLOCK_NAME_tt = tt_025C_1v80
@@ -196,9 +205,9 @@ PNR_CLOCK_NAME_ff = ff_n40C_1v95
 clock-final: $(foreach corner,$(PNR_CLOCK_CORNERS),$(foreach mode,$(PNR_MODES),$(PNR_REPORTS)/clock_final_$(mode)_$(corner).rpt))
 
 define pnr_clock_final
-$(PNR_REPORTS)/clock_final_$(1)_$(2).rpt: $(PNR_RESULTS)/6_final.odb $(PNR_ROOT)/scripts/clock_report.tcl $(PNR_SDC_DIR)/$(1).sdc \
+$(PNR_REPORTS)/clock_final_$(1)_$(2).rpt: $(CLOCK_RESULTS)/6_final.odb $(PNR_ROOT)/scripts/clock_report.tcl $(PNR_SDC_DIR)/$(1).sdc \
     $(CLOCK_SPEF_DIR)/$(PNR_CLOCK_NAME_$(2)).spef
-	CLOCK_DESIGN=$(PNR_RESULTS)/6_final.odb \
+	CLOCK_DESIGN=$(CLOCK_RESULTS)/6_final.odb \
 	CLOCK_LIBERTY="$(PNR_CLOCK_LIB_$(2)) $(PNR_CLOCK_SRAM)" \
 	CLOCK_CORNER=$(2) \
 	CLOCK_SDC=$(PNR_SDC_DIR)/$(1).sdc \
