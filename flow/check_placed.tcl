@@ -49,14 +49,21 @@ set unread {haddr[0] haddr[1] htrans[0] hburst[0] hburst[1] hburst[2] hprot[0] h
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks
 set text [sta::redirect_string_end]
-set listing 0
+
+# Spare flops have their clock pin tied low until a metal fix uses them, so
+# their clock pins are the only unclocked ones allowed.
+set listing ""
 set unconstrained 0
 foreach line [split $text "\n"] {
   if {[regexp {unconstrained endpoint} $line]} {
-    set listing 1
+    set listing endpoints
     continue
   }
-  if {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
+  if {[regexp {unclocked register/latch pin} $line]} {
+    set listing unclocked
+    continue
+  }
+  if {$listing eq "endpoints" && [regexp {^\s+(\S+)$} $line -> name]} {
     if {[lsearch -exact $unread $name] < 0} {
       incr unconstrained
       if {$unconstrained <= 20} {
@@ -65,7 +72,13 @@ foreach line [split $text "\n"] {
     }
     continue
   }
-  set listing 0
+  if {$listing eq "unclocked" && [regexp {^\s+(\S+)$} $line -> name]} {
+    if {![string match spare_* $name]} {
+      fault "unclocked register pin $name"
+    }
+    continue
+  }
+  set listing ""
   if {[regexp {Warning} $line]} {
     fault "check_setup: $line"
   }

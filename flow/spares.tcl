@@ -143,4 +143,5 @@ foreach point $chosen {
   incr cluster
 }
 
+global_connect
 puts "spares: $cluster clusters of $per_cluster cells for $logic logic cells"
