@@ -38,8 +38,10 @@ used as a check.
 The stage stops on a missing SPEF, a SPEF older than the layout or not
 of this layout, a constraint that matches nothing, a scene that times no
 path, a miss after the repair or after the reroute, global route
-overflow, router violations and antenna violations. Each stop was seen
-once on a bad input, the antenna and overflow stops excepted.
+overflow, router violations and antenna violations. Each stop but those
+for overflow, router violations and antennas was seen once on a bad
+input. The router closed every route it was given, even when held to
+its first pass.
 
 2. Runs
 =======
@@ -48,7 +50,8 @@ Run A took the base layout with the flow settings of commit 308f9b4
 (hold margin 0.15 ns after the tree). A timing sign-off of the base
 variant gave the parasitics, ``make eco`` ran on them in about
 1.5 minutes on 4 threads, and the ``eco`` variant then got a timing
-sign-off and the checks placement, macros, grid, routing and antenna.
+sign-off, the checks placement, macros, grid, routing and antenna, and
+DRC and LVS (21 minutes).
 
 Run B shows the ECO in place of the raised margin. The tree stage and
 all after it were run again in a work folder of its own, from the same
@@ -70,6 +73,7 @@ Delay cells                  0              0
 Nets rerouted                2              2
 Router violations            0              0
 Sign-off checks passed       13 of 13       13 of 13
+DRC, LVS                     pass, pass     not run
 ===========================  =============  =============
 
 In both runs the swap of one hclk delay cell (clkdlybuf4s50_1 to
@@ -142,10 +146,11 @@ capture  ff      +0.081    -0.047    +0.063    -0.034    +0.063
 
 The stage's own figures lie within 4 ps of the sign-off's for hold and
 within 15 ps for setup, before and after the ECO. The flow's estimate
-reads setup 0.03 to 0.1 ns worse than the sign-off. At ff in shift and
-capture it read hold 0.12 ns better than the sign-off before the swap
-and 0.1 ns worse after it, because the binding path moved from the
-inputs into the hclk registers to the paths out of them.
+reads setup at ss 0.03 to 0.13 ns worse than the sign-off. At ff in
+shift and capture it read hold about 0.12 ns better than the sign-off
+before the swap and 0.10 to 0.12 ns worse after it, because the binding
+path moved from the inputs into the hclk registers to the paths out of
+them.
 
 Run B shows that the repair after the tree can go back to a hold margin
 of 0.05 ns with the ECO behind it.
@@ -153,10 +158,13 @@ of 0.05 ns with the ECO behind it.
 4. Not checked
 ==============
 
-The antenna round after detailed routing and the overflow stop were not
-reached in these runs. In every run the repair warned that switching
-neighbours could flip one net of the base layout ahead of a set or
-reset pin, a net that the ECO did not touch. No sign-off check covers
-crosstalk, and this was not followed up. The final netlist of the ``eco`` variant was not simulated,
-proved equal to the synthesized one or checked for power and IR drop.
-DRC and LVS of run A are pending.
+The antenna round after detailed routing was not reached in these runs,
+and the stops for overflow, router violations and antennas were never
+seen to fail. In every run the repair warned that switching neighbours
+could flip one net of the base layout ahead of a set or reset pin, a net
+that the ECO did not touch. No sign-off check covers crosstalk, and this
+was not followed up. The final netlist of the ``eco`` variant was not
+simulated, proved equal to the synthesized one or checked for power and
+IR drop.
+DRC and LVS ran on run A only. They read the SRAMs as black boxes, and
+the kit's density rules were not run.
