@@ -45,14 +45,15 @@ $(ECO_SPEF):
 	@echo "eco: $@ is missing; run the timing sign-off on the base variant first"
 	@exit 1
 
-# Parasitics older than the layout are of an earlier layout
+# Parasitics older than the layout are of an earlier layout. A failed ECO
+# leaves no final layout behind, so the sign-off cannot judge an old one.
 $(ECO_RESULTS)/6_1_fill.odb: $(PNR_RESULTS)/6_final.def $(ECO_SPEF) \
     $(call content,pnr_eco,$(ECO_HOOKS) $(wildcard $(PNR_SDC_DIR)/*.sdc))
 	@for spef in $(ECO_SPEF); do \
 	  [ $$spef -nt $(PNR_RESULTS)/6_final.odb ] || { echo "eco: $$spef is older than the layout"; exit 1; }; \
 	done
 	mkdir -p $(ECO_RESULTS)
-	rm -f $@
+	rm -f $@ $(ECO_RESULTS)/6_final.*
 	cp $(PNR_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ECO_FLOW) run RUN_SCRIPT=$(PNR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_INPUT=$(PNR_RESULTS)/6_final.odb \
