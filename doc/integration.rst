@@ -14,85 +14,114 @@ Antigua-RSMP integration
 interface (west) and the FFT engine (east). Its ports, registers and
 timing budgets are given in the interface document (*Antigua-RSMP
 interface*), and its function in the specification (*Antigua-RSMP
-chirp-linearization resampler*).
+chirp-linearization resampler*). Figures in this document come from run
+R16 unless stated.
 
-The table gives the block's physical figures from the current layout.
+The block's outline and layers are given below.
 
-=======================  ==========================================
+=======================  ==============================================
 Figure                   Value
-=======================  ==========================================
-Die                      4441.76 x 1126.08 um
-Core                     4421.52 x 1104.32 um, 10.12 and 10.88 um in
-Signal layers            met1 to met4
+=======================  ==============================================
+Die                      4441.76 x 1126.08 um (5,001,777 um2)
+Core                     4421.52 x 1104.32 um, 10.12 um in from the
+                         west and east edges, 10.88 um from the north
+                         and south edges
+Signal layers            met1 to met4, pins on met2 (north and south)
+                         and met3 (west and east)
 Supply layer             met5, horizontal straps VDD and VSS
 Macros                   10 x sky130_sram_1kbyte_1rw1r_32x256_8
-=======================  ==========================================
+=======================  ==============================================
 
-2. Hand-off views
-=================
+2. Pins
+=======
 
-``make views`` builds the views below into ``build/views/`` from the
-final layout of ``make layout``. They are built from committed files and
-never committed.
+The pins are grouped by edge below. Positions are pin centres from the
+die's south-west corner.
 
-==============  ==============================================  ==============================================
-View            File                                            Contents
-==============  ==============================================  ==============================================
-GDS             gds/antigua_rsmp.gds                            The merged layout, macros included, pins also
-                                                                on the drawing datatype
-LEF             lef/antigua_rsmp.lef                            Signal pins on met2 and met3, VDD and VSS as
-                                                                the met5 straps, obstructions on met1 to met4
-Liberty         lib/antigua_rsmp_MODE_CORNER.lib                One timing model for each mode (oct, lidar,
-                                                                shift) and corner (ss, tt, ff)
-Netlist         verilog/antigua_rsmp.v                          The final netlist without physical-only cells
-SPEF            spef/antigua_rsmp_CORNER.spef                   Extracted with the kit's max, nom and min
-                                                                rules for ss, tt and ff
-SDC             sdc/                                            The mode constraints and the files they source
-==============  ==============================================  ==============================================
-
-The mode is set by CTRL.MODE, so no pin selects the clock mux's leg and
-each functional mode has its own model. The models must be timed with
-propagated clocks at the chip, because their arcs start at the clock
-pins. Their setup and hold arcs already carry the block's 5% derate,
-while their delay arcs do not. Each model is checked by reading it back
-in a fresh timing session, and agreed with flat timing of the layout
-within 6 ps at ss and ff.
+=======  =================================================  ======================
+Edge     Ports                                              Span
+=======  =================================================  ======================
+west     clk_oct, clk_lid                                   y 560.7 to 566.1 um
+west     adc_ref, adc_beat0, adc_beat1, adc_sweep_start     y 557.9 to 703.5 um
+east     out_clk, out_data, out_valid, out_sweep_end        y 464.1 to 563.4 um
+north    hclk, hsel, haddr, htrans, hwrite, hsize, hwdata,  x 1666.3 to 1742.7 um
+         hready, hreadyout, hrdata, hresp
+north    hburst, hprot, haddr[0], haddr[1], htrans[0]       x 2.1 to 10.4 um
+         (not read by the block)
+south    rst_n, hresetn, scan_clk, scan_mode, scan_en,      x 1723.4 to 1742.7 um
+         scan_out, scan_in[5]
+south    scan_in[0] to scan_in[4]                           x 2.1 to 5.8 um
+=======  =================================================  ======================
 
 3. Power
 ========
 
-VDD and VSS are the met5 straps, which run the full width of the block.
-The chip's straps must join them on met5, at both ends of each strap or
-along it. The static drop inside the block is held to 3% of the supply
-with 6 mW in each macro, fed at the strap ends. A drop in the chip grid
-adds to it, so the chip's own budget must leave room for the block's.
+VDD and VSS are the met5 straps, 3.2 um wide on a 27.2 um pitch, which
+run the full width of the block. The chip's straps must join them on
+met5, at both ends of each strap or along it. With 6 mW in each macro
+and the workload's activity in the logic, the block's own static drop
+is 0.52% of the supply on each rail, fed at the strap ends (run R16).
+The limit of 3% applies to the drop at the cells, so the chip grid's
+drop up to the strap ends must stay within the share that remains,
+about 2.48% of the supply.
 
 4. Clocks
 =========
 
-``clk_oct`` and ``clk_lid`` enter on the west edge next to each other, and
-the block's mux drives clk_core from one of them. ``out_clk`` leaves on
-the east edge and is clk_core forwarded. Its insertion from either source
-pin is at most 3.5 ns at ss, and the 34 east outputs change within a
-1.0 ns window and settle by 45% of the period after the ``out_clk`` edge
-at the pin. The FFT engine should capture on the falling edge of
-``out_clk`` or later.
+``clk_oct`` and ``clk_lid`` enter on the west edge next to each other,
+and the block's glitch-free mux drives clk_core from one of them, chosen
+by CTRL.MODE. ``out_clk`` leaves on the east edge and is clk_core
+forwarded. ``hclk`` is independent of both, and ``scan_clk`` is used
+only in scan mode. Both source clocks must run while a mode switch is
+in progress. During scan they must be held low.
 
-Both source clocks must run while a mode switch is in progress. During
-scan they must be held low or keep running. ``hclk`` is independent of
-both, and ``scan_clk`` is used only in scan mode.
+The forwarded clock's timing from the hand-off views is given below, in
+ns, with the SDC's buf_4 drivers and 10 fF loads (run R16). out_clk's
+edges count from the source clock pin, its fall from the falling source
+edge. The first and last change of the 34 east outputs count from the
+out_clk rise at its pin.
+
+=======  ======  ========  =======  =======  =======  =======  ======
+Mode     Corner  Source    out_clk  out_clk  First    Last     Window
+                           rise     fall     change   change
+=======  ======  ========  =======  =======  =======  =======  ======
+oct      ss      clk_oct   2.697    3.099    1.275    1.681    0.406
+oct      tt      clk_oct   1.544    1.719    0.675    0.884    0.210
+oct      ff      clk_oct   1.048    1.128    0.438    0.575    0.137
+lidar    ss      clk_lid   2.674    3.054    1.275    1.681    0.406
+lidar    tt      clk_lid   1.533    1.694    0.675    0.884    0.210
+lidar    ff      clk_lid   1.041    1.111    0.438    0.575    0.137
+shift    ss      scan_clk  3.923    4.180    1.275    1.681    0.406
+shift    tt      scan_clk  2.243    2.340    0.675    0.884    0.210
+shift    ff      scan_clk  1.514    1.552    0.438    0.575    0.137
+=======  ======  ========  =======  =======  =======  =======  ======
+
+Capture gives the shift figures.
+
+The same figures stand in the Liberty models as arcs from the source
+clock to out_clk and from out_clk to the outputs. The outputs settle
+well within 45% of the period and change within the 1.0 ns window. Note
+that out_clk falls up to 0.4 ns later than its rise plus half a period
+at ss, which narrows the low phase that the FFT engine sees. The FFT
+engine should capture on the falling edge of ``out_clk`` or later.
 
 5. Resets
 =========
 
-``rst_n`` is asynchronous and must stay low for at least two hclk cycles.
-``hresetn`` must be released synchronously to hclk, as AHB requires, and
-its recovery and removal are timed from the port like the AHB inputs.
-Power-on is both resets low together, which also resets the clock mux
-to OCT mode.
+``rst_n`` resets the core and is asynchronous. It must stay low for at
+least two hclk cycles, so that the AHB side sees every core reset.
+``hresetn`` resets the AHB slave. It must be released synchronously to
+hclk, as AHB requires, and its recovery and removal are timed from the
+port like the AHB inputs. A transfer in the first hclk cycle after its
+release is accepted.
 
-6. ADC interface timing
-=======================
+At power-on both resets must be low together for at least 100 ns with
+both source clocks running, because that is what resets the clock mux
+to OCT mode. The resets may then be released in either order. A reset
+of one domain alone never touches the mux.
+
+6. ADC and AHB timing
+=====================
 
 The ADC interface launches its data on the rising edge of the active
 source clock, and its output delay of 0 to 5.0 ns (OCT) or 0 to 8.0 ns
@@ -101,15 +130,103 @@ the ADC inputs both from that pin, with the clock tree propagated, and
 from the mean register clock, so hold is met against the pin at every
 corner.
 
+The AHB inputs and outputs have 12.5 ns each way at 25 ns, counted from
+the mean arrival of hclk at the slave's registers. ``hresetn`` is timed
+as an AHB input.
+
 7. Test
 =======
 
 Scan mode (``scan_mode`` = 1) clocks every register from ``scan_clk`` at
 up to 25 MHz through six chains of 843 flops, ``scan_in[k]`` to
-``scan_out[k]``, with ``scan_en`` = 1 for shift. Both resets must be held
-high while shifting, because in scan mode each domain's reset comes
-straight from its pin. The clock mux's own flops and the synchronizers'
-first stages are outside the chains, and the memories are not tested by
-scan. The shift model asks the tester to hold ``scan_in`` for about
-4.1 ns after the ``scan_clk`` pin edge at ss, because the shift budget
-counts from the mean clock arrival inside the block.
+``scan_out[k]``. ``scan_en`` = 1 shifts and ``scan_en`` = 0 captures.
+Both resets must be held high in both test modes, because in scan mode
+each domain's reset comes straight from its pin. The clock mux's own
+flops, the synchronizers' first stages and the spare flops are outside
+the chains, and the memories are not tested by scan.
+
+Shift and capture are both sign-off modes at 40 ns. In capture the hclk
+and core trees form one clock, and every functional path between them
+is timed for setup and hold. The tester drives inputs and strobes
+outputs with a 16 ns budget against scan_clk. Because the port budgets
+count from the mean clock arrival inside the block, the tester must hold
+``scan_in`` and the other inputs for about 3.6 ns after the
+``scan_clk`` pin edge at ss.
+
+8. Spare cells
+==============
+
+The layout holds 279 spare cells for metal-only changes, in 31 clusters
+on a lattice over the standard-cell area, each with
+its own tie cell holding the inputs low. Every output is open, and the
+spare flops are clocked by nothing and stand outside the chains.
+
+=========================  =====  =======  =================================
+Cell                       Each   Total    Note
+=========================  =====  =======  =================================
+sky130_fd_sc_hd__nand2_2   2      62
+sky130_fd_sc_hd__nor2_2    2      62
+sky130_fd_sc_hd__inv_2     2      62
+sky130_fd_sc_hd__mux2_2    1      31
+sky130_fd_sc_hd__sdfxtp_1  1      31       scan flop
+sky130_fd_sc_hd__sdfrtp_1  1      31       scan flop with reset
+sky130_fd_sc_hd__conb_1    1      31       tie, LO to every input
+=========================  =====  =======  =================================
+
+The clusters stand at the points below (x, y in um from the die's
+south-west corner, before legalization moves each cell to a nearby
+site). Cell names are ``spare_N_KIND_M`` and ``spare_N_tie``.
+
+=======  ========  =======  =======  ========  =======  =======  ========  =======  =======  ========  =======
+Cluster         x        y  Cluster         x        y  Cluster         x        y  Cluster         x        y
+=======  ========  =======  =======  ========  =======  =======  ========  =======  =======  ========  =======
+      0     120.7    121.3        1     341.7    121.3        2     783.9    121.3        3    1226.0    121.3
+      4    1447.1    121.3        5     120.7    342.2        6     562.8    342.2        7     783.9    342.2
+      8    1226.0    342.2        9    1668.2    342.2       10     120.7    563.0       11     562.8    563.0
+     12    1005.0    563.0       13    1226.0    563.0       14    1668.2    563.0       15    2110.3    563.0
+     16    2331.4    563.0       17    2773.6    563.0       18    3215.7    563.0       19    3436.8    563.0
+     20    3878.9    563.0       21    4321.1    563.0       22     120.7    783.9       23     562.8    783.9
+     24    1005.0    783.9       25    1226.0    783.9       26    1668.2    783.9       27     341.7   1004.8
+     28     562.8   1004.8       29    1005.0   1004.8       30    1447.1   1004.8
+=======  ========  =======  =======  ========  =======  =======  ========  =======  =======  ========  =======
+
+9. Hand-off views
+=================
+
+``make views`` builds the views below into ``build/views/`` from the
+final layout and the sign-off run of that layout. They are built from
+committed files and never committed.
+
+=======  ==========================================  ==============================================
+View     File                                        Contents
+=======  ==========================================  ==============================================
+GDS      gds/antigua_rsmp.gds                        The merged layout, macros included, pins also
+                                                     on the drawing datatype
+LEF      lef/antigua_rsmp.lef                        Signal pins on met2 and met3, VDD and VSS as
+                                                     the met5 straps, obstructions on met1 to met4
+Liberty  lib/antigua_rsmp_MODE_CORNER.lib            One timing model for each mode (oct, lidar,
+                                                     shift, capture) and corner (ss, tt, ff)
+Netlist  verilog/antigua_rsmp.v                      The final netlist with its antenna diodes,
+                                                     without tap, fill and decap cells
+SPEF     spef/antigua_rsmp_CORNER.spef               The sign-off's own extraction at ss, tt and ff
+SDC      sdc/antigua_rsmp_MODE_CORNER.sdc            Standalone constraints of each mode and
+                                                     corner, every delay a number, nothing sourced
+=======  ==========================================  ==============================================
+
+Each standalone SDC is written from the mode's constraints on the final
+layout. Port delays count from a reference register near the mean clock
+arrival, which differs between corners, so each corner has its own file.
+The comment of every exception is carried over.
+
+Each view is checked by make. The standalone SDC, netlist, LEF and SPEF
+of each mode and corner are read in a fresh timing session with only the
+kit's libraries, and every endpoint's slack must equal the layout's
+within 0.5 ps and the worst slack the sign-off's within 5 ps. The LEF's
+pins must match the netlist's ports. Each Liberty model is read back
+under a wrapper of the netlist, its forwarded clock figures must agree
+with flat timing within 5 ps, and a faster corner's clock-to-output must
+lie below a slower one's. The mode is set by CTRL.MODE, so no pin selects
+the clock mux's leg and each mode has its own model. The models must be
+timed with propagated clocks at the chip, because their arcs start at
+the clock pins. Their setup and hold arcs carry the block's 5% derate,
+and their delay arcs do not.

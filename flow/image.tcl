@@ -10,13 +10,14 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(RESULTS_DIR)/$::env(IMAGE_STAGE).def
 
-# Supply straps would hide the cells and the channels
+# Supply straps would hide the cells and the channels. At 3.7 um a pixel
+# the picture is about 1,200 pixels wide.
 proc draw_layout {} {
   gui::fit
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
-  save_image -resolution 2 $::env(REPORTS_DIR)/$::env(IMAGE_STAGE).png
+  save_image -resolution 3.7 $::env(REPORTS_DIR)/$::env(IMAGE_STAGE).png
 }
 
 gui::show draw_layout false

@@ -129,7 +129,7 @@ out_clk rise arcs 20 ps later, oct ss model    out_clk rise of oct ss_100C_1v60 
 The read-back runs in the tool that wrote the files. OpenSTA 3.1.0 read
 the views of all 12 modes and corners, and three of the models (oct ss,
 lidar ff, capture tt) with the same figures, by hand only. The models
-leave out path exceptions given with -to (the out_ multicycles and the
+leave out path exceptions given with -to (the ``out_*`` multicycles and the
 hresetn max delay), so their setup and hold arcs may be tighter than
 flat timing. Only the forwarded clock and the corner order of the
 models were compared. The GDS is a copy of the flow's, and the abstract

@@ -24,9 +24,18 @@ R07    06cfc55    sign-off        +0.283     0         +0.069     0          0  
 R08    06cfc55    clock report    +0.283     0         +0.069     0          0      5,001,777   r08_insertion_attempts
 R09    088d450    sign-off        +0.285     0         -0.001     0          0      5,001,777   r09_single_width_trunk
 R10    83ea6f2    sign-off        +0.264     0         +0.016     0          0      5,001,777   r10_signoff_clean_checkout
+R11    c91293e    bench           -          -         -          -          -      -           r11_mutant_survivors_seed7
+R12    626f7c8*   ECO, timing     +0.264     0         +0.117     0          0      5,001,777   r12_eco_stage
+R13    c32e4fc    views           +0.264     0         +0.016     -          -      -           r13_handoff_views
+R14    9219ff9    timing          +0.264     0         +0.016     0          -      5,001,777   r14_capture_mode
+R15    7fee03d    timing report   +0.491     0         +0.057     -          -      -           r15_worst_paths
+R16    7fee03d    sign-off        +0.491     0         +0.057     0          0      5,001,777   r16_closure_signoff
 =====  =========  ==============  =========  ========  =========  =========  =====  ==========  =====================
 
 The area of R01 is the synthesized cell and macro area, and that of R05
-the die. The run marked * used that commit's files with routing hooks
-that had not yet landed. Utilization at
+the die. R05 used that commit's files with routing hooks that had not
+yet landed, and R12 ran the ECO stage of that commit on a base layout of
+commit 308f9b4's flow files. R14 also timed two trial layouts, which its
+record describes. From R14 on, every timing figure covers all four
+modes. Utilization at
 placement was 45.7% of a 4,882,000 um2 core.

@@ -1,17 +1,17 @@
 name,figure,value
 antigua_rsmp,bench_cycles,9333
 antigua_rsmp,bench_samples_per_cycle,1
-antigua_rsmp,cell_area_um2,345483
+antigua_rsmp,cell_area_um2,351392
 antigua_rsmp,core_area_um2,4.88277e+06
 antigua_rsmp,die_area_um2,5.00178e+06
 antigua_rsmp,excepted_endpoints,1472
-antigua_rsmp,exceptions,25
-antigua_rsmp,hold_slack_ns,0.015822
+antigua_rsmp,exceptions,29
+antigua_rsmp,hold_slack_ns,0.057009
 antigua_rsmp,max_delays_ns,90
 antigua_rsmp,multicycles,-1
 antigua_rsmp,period_ns,12.5
-antigua_rsmp,power_mw,126.27
-antigua_rsmp,setup_slack_ns,0.264367
+antigua_rsmp,power_mw,126.595
+antigua_rsmp,setup_slack_ns,0.491013
 antigua_rsmp,synth_cells,21329
-antigua_rsmp,timed_endpoints,34321
-antigua_rsmp,wire_length_um,1.92126e+06
+antigua_rsmp,timed_endpoints,45202
+antigua_rsmp,wire_length_um,1.976e+06

@@ -12,36 +12,41 @@ and scan on scan_clk.
 
 ![Routed layout](doc/images/antigua_rsmp_routed.png)
 
-**Status: signed off.** `make signoff` from a clean checkout gives
-SIGNOFF PASS in all three modes (oct, lidar, shift) at ss, tt and ff, and
-the project's own checks of what the sign-off does not measure (clock
-report, scan shift, four-state reset, floorplan and scan targets) pass
-(run R10). The RTL is frozen (section "RTL freeze" below).
+**Status: release 1.0, signed off.** `make signoff` from a clean
+checkout gives SIGNOFF PASS in all four sign-off modes (oct, lidar,
+shift, capture) at ss, tt and ff, and the project's own checks of what
+the sign-off does not measure (clock report, scan shift, four-state
+reset, floorplan and scan targets) pass (run R16). The release run,
+its commit and the views it built are given in the section "Release"
+below. The RTL is frozen (section "RTL freeze").
 
 ## Targets and results
 
 The table gives each target of the specification against the figure of
-run R10 unless stated (records in `runs/`). Timing is from the sign-off's
+run R16 unless stated (records in `runs/`). Timing is from the sign-off's
 extracted parasitics with 5% OCV and the specification's uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, oct / lidar / shift, ss | 0 ns | +0.264 / +4.775 / +16.035 ns | R10 |
-| Hold, every mode and corner | 0 ns | +0.016 ns | R10 |
-| ADC inputs, from the mean clock and from the source pin | 5.0 ns oct, 8.0 ns lidar | met | R10 |
-| AHB inputs and outputs | 12.5 ns | met | R10 |
-| East outputs settled after the out_clk edge, ss | 5.625 ns (oct), 9.0 ns (lidar) | met | R10 |
-| Output window, 34 bits at the pin, ss | 1.0 ns | 0.300 ns | R10 |
-| clk_core insertion from either source pin, ss | 3.5 ns | 3.291 ns oct, 3.267 ns lidar (out_clk 2.72 ns) | R10 |
-| Insertion legs matched | 0.3 ns | 0.024 ns | R10 |
-| clk_core skew, memory clock pins included, ss | 0.6 ns | 0.357 ns | R10 |
-| Static IR drop, 6 mW a macro | 3% a rail | 0.53% | R10 |
-| Scan chains | 6, within 10% | 6 of 843 flops, 0% spread | R04, R10 |
-| Utilization at the floorplan | 45% | 45.7% (47.1% placed) | R02, R10 |
+| Setup at ss, oct / lidar / shift / capture | 0 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | R16 |
+| Hold, worst mode and corner (oct and lidar at ff) | 0 ns | +0.057 ns | R16 |
+| Hold, shift and capture at ff | 0 ns | +0.069 ns | R16 |
+| ADC inputs, from the mean clock and from the source pin | 5.0 ns oct, 8.0 ns lidar | met | R16 |
+| AHB inputs and outputs | 12.5 ns | met | R16 |
+| East outputs settled after the out_clk edge, ss | 5.625 ns (oct), 9.0 ns (lidar) | 1.681 ns | R16 |
+| Output window, 34 bits at the pin, ss | 1.0 ns | 0.406 ns | R16 |
+| clk_core insertion from either source pin, ss | 3.5 ns | 3.247 ns oct, 3.224 ns lidar (out_clk 2.70 ns) | R16 |
+| Insertion legs matched | 0.3 ns | 0.023 ns | R16 |
+| clk_core skew, memory clock pins included, ss | 0.6 ns | 0.469 ns | R16 |
+| Static IR drop, 6 mW a macro | 3% a rail | 0.52% | R16 |
+| Scan chains | 6, within 10% | 6 of 843 or 844 flops | R16 |
+| Utilization at the floorplan | 45% | 45.7% (47.2% placed) | R02, R16 |
+| Die area | 5,002,000 um2 | 5,001,777 um2 | R16 |
 | Reference to output latency | 64 cycles | 58 cycles (by construction) | |
-| Throughput, sustained workload | 1.0 sample a cycle | 1.0 | R10 |
-| Cells | about 38,000 | 21,329 at TAPS = 8 | R01, R10 |
-| DRC, LVS | clean | 0 markers, clean | R10 |
+| Throughput, sustained workload | 1.0 sample a cycle | 1.0 | R16 |
+| Synthesized cells | at most 1.5 x 44,000 | 21,329 at TAPS = 8 | R14, R16 |
+| Spare cells | about 1% | 279 (1.0%) in 31 clusters | R16 |
+| DRC, LVS | clean | 0 markers, clean | R16 |
 
 Memory timing rests on the SRAM's typical view only, so every memory
 figure is an estimate.
@@ -56,24 +61,35 @@ implementation tools listed in [tools/README.rst](tools/README.rst).
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model self-test, bench, coverage and mutants under the sign-off, synthesis, equivalence, placement with its checks, the early sign-off check and the floorplan check |
-| `make signoff` | Every result from the checkout to GDS, the whole sign-off, and the project's own clock report, scan shift and four-state reset simulations |
+| `make signoff` | Every result from the checkout to GDS: synthesis, layout, extraction of the base layout, the timing ECO, the whole sign-off of the ECO's layout, and the project's own clock report, scan shift and four-state reset simulations and floorplan check |
+| `make views` | Hand-off views of the final layout (GDS, LEF, Liberty and standalone SDC for each mode and corner, netlist, SPEF), each read back against the sign-off; after `make signoff` |
 | `make bench` | Every testbench run on the RTL |
 | `make synth`, `make equivalence` | Synthesis at the slow corner and its equivalence to the RTL |
 | `make place`, `make place-check`, `make cts`, `make layout` | Layout stages and their checks, to GDS |
-| `make clock-final` | Clock report on the routed layout with extracted parasitics |
+| `make signoff-base`, `make eco` | Extraction of the base layout, and the timing ECO on it |
+| `make clock-final` | Clock report on the final layout with extracted parasitics |
 | `make scan-sim`, `make xcheck` | Shift through all six chains; no control output unknown after reset |
-| `make views` | Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC |
+| `make paths` | The ten worst setup and hold paths of every mode, from a sign-off run |
+| `make equal-trace` | Port traces of the design beside a mutated copy, for mutants that change no output |
+| `make layout-image` | The routed picture of the final layout, as shown above |
 
 `build/` holds every result and may be a link to a folder elsewhere. A
 stage is redone when the content of its inputs changes.
 
 ## Documents
 
-- `doc/specification.rst`: function, memories, clocks, modes, resets, floorplan and clock tree
+- `doc/specification.rst`: function, memories, clocks, modes, resets, floorplan, spare cells, clock tree and timing closure
 - `doc/interface.rst`: ports, registers and the outcome of requests that meet
 - `doc/design_review.rst`: review findings, their fixes and the runs that cover them
-- `doc/integration.rst`: hand-off views, power, clocks, resets and test for the chip
+- `doc/integration.rst`: outline, pins, power, clocks, resets, port timing, test, spares and hand-off views for the chip
 - `runs/runs.rst`: the table of runs and a record of each run that decided something
+
+## Release
+
+Release 1.0 is the design of run R16 with its records. The release run
+(run R17) is `make signoff SIGNOFF_ARGS=--release` and `make views` from a
+clean checkout with an empty HOME and an empty `build/`, and its record
+gives the commit, the last lines and the figures against those above.
 
 ## RTL freeze
 
@@ -84,11 +100,19 @@ change. At 45% utilization the frozen netlist gives a core of
 
 ## Open items
 
-- `limits-cells` in `signoff/pending`: the locked limits plan 76,000
-  cells, twice the specification's figure of about 38,000 instances, so
-  the size bar is looser than the specification.
-- The netlist has 21,329 cells, 44% under the specification's figure;
-  nothing was added to reach it.
+Nothing stands in `signoff/pending`. The weaknesses below are known and
+written down in the records named.
+
+- Mutant 18 of the second draw (`--seed 7`) survives. It changes only the
+  number of wait states after an AHB reset has dropped a coefficient
+  access, which the interface leaves free (R11).
+- Memory timing rests on the SRAM's typical view only and is an estimate.
+  The kit's density rules were not run.
+- The out_clk falling edge lags its rise plus half a period by up to
+  0.4 ns at ss (integration notes, section 4).
+- The equal-trace simulation of `make equal-trace` runs in Verilator, like
+  the sign-off's own bench.
 
 This design is one flat level, so flat timing across a hierarchy and a
-split of the IR-drop limit do not arise.
+split of the IR-drop limit between levels do not arise. The integration
+notes give the chip its share of the IR-drop limit.
