@@ -30,6 +30,7 @@ R13    c32e4fc    views           +0.264     0         +0.016     -          -  
 R14    9219ff9    timing          +0.264     0         +0.016     0          -      5,001,777   r14_capture_mode
 R15    7fee03d    timing report   +0.491     0         +0.057     -          -      -           r15_worst_paths
 R16    7fee03d    sign-off        +0.491     0         +0.057     0          0      5,001,777   r16_closure_signoff
+R17    803210a    release         +0.491     0         +0.057     0          0      5,001,777   r17_release
 =====  =========  ==============  =========  ========  =========  =========  =====  ==========  =====================
 
 The area of R01 is the synthesized cell and macro area, and that of R05

@@ -12,13 +12,13 @@ and scan on scan_clk.
 
 ![Routed layout](doc/images/antigua_rsmp_routed.png)
 
-**Status: release 1.0, signed off.** `make signoff` from a clean
-checkout gives SIGNOFF PASS in all four sign-off modes (oct, lidar,
-shift, capture) at ss, tt and ff, and the project's own checks of what
-the sign-off does not measure (clock report, scan shift, four-state
-reset, floorplan and scan targets) pass (run R16). The release run,
-its commit and the views it built are given in the section "Release"
-below. The RTL is frozen (section "RTL freeze").
+**Status: release 1.0 (commit 803210a), signed off.** `make signoff`
+with the release bars, from a clean checkout of that commit, gives
+SIGNOFF PASS in all four sign-off modes (oct, lidar, shift, capture) at
+ss, tt and ff, and the project's own checks of what the sign-off does not
+measure (clock report, scan shift, four-state reset, floorplan and scan
+targets) pass, as does `make views` (run R17). The RTL is frozen
+(section "RTL freeze").
 
 ## Targets and results
 
@@ -86,10 +86,12 @@ stage is redone when the content of its inputs changes.
 
 ## Release
 
-Release 1.0 is the design of run R16 with its records. The release run
-(run R17) is `make signoff SIGNOFF_ARGS=--release` and `make views` from a
-clean checkout with an empty HOME and an empty `build/`, and its record
-gives the commit, the last lines and the figures against those above.
+Release 1.0 is commit 803210a. Its release run (run R17) was
+`make signoff SIGNOFF_ARGS=--release` and `make views` from a clean
+checkout with an empty HOME and an empty `build/`. It gave SIGNOFF PASS
+(30 passed, the lock and the record included) with every figure equal to
+the table above, which comes from R16 on the same layout, and built and
+read back every hand-off view. Nothing stands in `signoff/pending`.
 
 ## RTL freeze
 
