@@ -41,6 +41,7 @@ step equivalence make equivalence
 
 # Placement, its checks and the constraints on it
 step place     make place place-check
+step equivalence-placed make equivalence-placed
 step early     signoff run signoff/antigua_rsmp.toml --early "$placed_def" -j 8 --out build/signoff-early
 step floorplan python3 scripts/check_floorplan.py --def "$placed_def"
 

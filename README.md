@@ -60,11 +60,12 @@ implementation tools listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, bench, coverage and mutants under the sign-off, synthesis, equivalence, placement with its checks, the early sign-off check and the floorplan check |
+| `make ci` | The test command: model self-test, bench, coverage and mutants under the sign-off, synthesis and its equivalence, placement with its checks, equivalence of the placed netlist (chains and spares in, scan_en low), the early sign-off check and the floorplan check |
 | `make signoff` | Every result from the checkout to GDS: synthesis, layout, extraction of the base layout, the timing ECO, the whole sign-off of the ECO's layout, and the project's own clock report, scan shift and four-state reset simulations and floorplan check |
 | `make views` | Hand-off views of the final layout (GDS, LEF, Liberty and standalone SDC for each mode and corner, netlist, SPEF), each read back against the sign-off; after `make signoff` |
 | `make bench` | Every testbench run on the RTL |
 | `make synth`, `make equivalence` | Synthesis at the slow corner and its equivalence to the RTL |
+| `make equivalence-placed` | Equivalence of the placed netlist to the RTL in functional mode |
 | `make place`, `make place-check`, `make cts`, `make layout` | Layout stages and their checks, to GDS |
 | `make signoff-base`, `make eco` | Extraction of the base layout, and the timing ECO on it |
 | `make clock-final` | Clock report on the final layout with extracted parasitics |
