@@ -35,6 +35,31 @@ $(SCAN_NETLIST): $(PNR_RESULTS)/3_place.odb $(PNR_ROOT)/tests/scan/write_netlist
 	  SCAN_STAGE=3_place SCAN_NETLIST=$@
 
 # ----------------------------------------------------------------------------
+# Equivalence of the placed netlist
+# ----------------------------------------------------------------------------
+
+# The last netlist of placement, with the chains stitched and the spares in,
+# against the RTL in functional mode. The checker refuses paths through links
+# and inputs in its own folder, so it runs in the real folder with the inputs
+# one level down.
+EQ_PLACED_DIR = $(PNR_WORK)/equivalence
+EQ_PLACED_JOB = $(EQ_PLACED_DIR)/placed
+
+.PHONY: equivalence-placed
+
+equivalence-placed: $(SCAN_NETLIST) $(SYNTH_DIR)/antigua_rsmp.v
+	rm -rf $(EQ_PLACED_JOB)
+	mkdir -p $(EQ_PLACED_JOB)
+	cp -r $(SYNTH_DIR)/stages $(EQ_PLACED_JOB)/
+	gatesyn ref --top antigua_rsmp --lib $(CELL_LIB) --lib $(SRAM_LIB) -G TAPS=$(SYNTH_TAPS) -v $(SRAM_MODEL) \
+	    --remove-port scan_out --findings $(EQ_PLACED_JOB)/ref.findings -o $(EQ_PLACED_JOB)/ref.v $(SYNTH_RTL) \
+	    2> $(EQ_PLACED_JOB)/ref.log
+	python3 $(PNR_ROOT)/scripts/drop_output.py $(SCAN_NETLIST) $(EQ_PLACED_JOB)/antigua_rsmp.v scan_out
+	sed -e 's#@PDK_ROOT@#$(PDK_ROOT)#g' -e 's#@JOB@#placed#g' \
+	    $(PNR_ROOT)/tools/eqcheck/antigua_rsmp_placed.yaml > $(EQ_PLACED_JOB)/eqcheck.yaml
+	cd $$(realpath $(EQ_PLACED_DIR)) && eqcheck --config placed/eqcheck.yaml
+
+# ----------------------------------------------------------------------------
 # Shift simulation
 # ----------------------------------------------------------------------------
 
