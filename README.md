@@ -23,8 +23,10 @@ targets) pass, as does `make views` (run R17). The RTL is frozen
 ## Targets and results
 
 The table gives each target of the specification against the figure of
-run R16 unless stated (records in `runs/`). Timing is from the sign-off's
-extracted parasitics with 5% OCV and the specification's uncertainty.
+run R16 (commit 7fee03d) unless stated. The release run R17 of commit
+803210a gave every figure again, exactly (records in `runs/`). Timing is
+from the sign-off's extracted parasitics with 5% OCV and the
+specification's uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
