@@ -8,6 +8,8 @@ TOP         := antigua_rsmp
 BUILD       := build
 PDK_ROOT    ?= /opt/pdk
 FLOW_HOME   ?= /opt/orfs/flow
+# Synthesis and the flow read both from the environment
+export PDK_ROOT FLOW_HOME
 SIGNOFF_CFG := signoff/$(TOP).toml
 
 RTL_FILES   := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")

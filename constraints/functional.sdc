@@ -94,6 +94,11 @@ set_input_delay -clock adc_pin -min 0.0 -add_delay $adc_inputs
 
 set out_ports [get_ports {out_data[*] out_valid out_sweep_end}]
 
+# The window is timed on the launching out_clk edge (multicycle below): the
+# maximum delay is negative because an output must settle by out_valid_ns
+# after that edge, and the minimum of 0 keeps it from changing before the
+# edge. A timer may warn on every read that the minimum lies over the
+# maximum. The warning is expected, and the delays must stay as they are.
 set_output_delay -clock $out_reference -max -$out_valid_ns $out_ports
 set_output_delay -clock $out_reference -min 0.0 $out_ports
 
