@@ -98,6 +98,7 @@ VIEWS_RESULTS  = $(FINAL_RESULTS)
 -include tools/xcheck.mk
 -include tools/views.mk
 -include tools/eco.mk
+-include tools/switched.mk
 
 # Mutants that change no output: the design beside an edited copy, every
 # output compared
@@ -169,6 +170,30 @@ signoff:
 	$(MAKE) xcheck XCHECK_FINAL=$(FINAL_RESULTS)/6_final.v || status=1; \
 	python3 scripts/check_floorplan.py || status=1; \
 	exit $$status
+
+# Release 1.1: the metal-only ECO of the release 1.0 layout that make signoff
+# builds, its sign-off and the project's own checks of it
+SWITCHED_CFG := signoff/$(TOP)_switched.toml
+
+.PHONY: signoff-switched views-switched
+
+signoff-switched:
+	$(MAKE) switched-src
+	$(MAKE) switched-synth
+	$(MAKE) switched
+	@status=0; \
+	signoff run $(SWITCHED_CFG) -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_switched || status=1; \
+	$(MAKE) -k switched-checks || status=1; \
+	exit $$status
+
+# The variant's views, read back against its own sign-off run. Its LEF must
+# equal release 1.0's, so that the chip sees no change at the block's edge.
+views-switched:
+	$(MAKE) views VIEWS_RESULTS=$(SWITCHED_RESULTS) VIEWS_SIGNOFF=$(abspath $(BUILD))/signoff/$(TOP)_switched \
+	  VIEWS_DIR=$(abspath $(SWITCHED_DIR))/views
+	@test -f $(BUILD)/views/lef/$(TOP).lef || { echo "views-switched: no release 1.0 LEF, run make views first"; exit 1; }
+	cmp $(BUILD)/views/lef/$(TOP).lef $(SWITCHED_DIR)/views/lef/$(TOP).lef
+	@echo "views-switched: the LEF equals release 1.0's"
 
 clean:
 	rm -rf $(BUILD)/*

@@ -5,10 +5,12 @@
 # ============================================================================
 """Check the floorplan rules of a placed antigua_rsmp DEF.
 
-Usage: check_floorplan.py [--def PLACED.def] [--config flow/config.mk]
+Usage: check_floorplan.py [--def PLACED.def] [--config flow/config.mk] [--used SPARES.rpt]
+                          [--unscanned PATTERN]
 """
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -198,7 +200,7 @@ def check_outline(report, design, sizes, classes, settings, core):
         width, height = sizes[master]
         if classes.get(master, "").startswith("BLOCK"):
             macro_area += width * height
-        elif "WELLTAP" not in classes.get(master, ""):
+        elif not re.search("WELLTAP|SPACER", classes.get(master, "")):
             cell_area += width * height
     target = float(settings.get("CORE_UTILIZATION", "nan"))
     utilization = 100.0 * (cell_area + macro_area) / core_area
@@ -359,7 +361,7 @@ def check_layers(report, design, settings):
                  f"{len(high)} nets, such as {high[0]}" if high else "")
 
 
-def check_scan(report, design):
+def check_scan(report, design, unscanned=()):
     pin_net = {}
     for net, connections in design["nets"].items():
         for inst, pin in connections:
@@ -377,9 +379,14 @@ def check_scan(report, design):
             scan_flops.append(name)
         elif re.match(r"sky130_fd_sc_hd__(e?)df", master):
             plain.append(name)
-    stray = [name for name in plain if not any(pattern.search(name) for pattern in PLAIN_FLOP_PATTERNS)]
+    outside = [name for name in plain if any(fnmatch.fnmatchcase(name, pattern) for pattern in unscanned)]
+    stray = [name for name in plain if name not in outside
+             and not any(pattern.search(name) for pattern in PLAIN_FLOP_PATTERNS)]
     report.check("every flop but the mux's and first stages is a scan flop", scan_flops and not stray,
                  f"{len(scan_flops)} scan, {len(plain)} plain" + (f", such as {stray[0]}" if stray else ""))
+    if unscanned:
+        report.check("flops named outside the chains exist and are plain", len(outside) > 0,
+                     f"{len(outside)}: {' '.join(sorted(outside))}")
     # Port buffers and the repaired fanout tree, with inverter pairs, sit
     # between scan_en and SCE
     drivers = {}
@@ -538,7 +545,17 @@ def check_scan(report, design):
                  f"{direct} cells on the port net")
 
 
-def check_spares(report, design, core):
+def read_used_spares(path):
+    used = []
+    for line in path.read_text().splitlines()[1:]:
+        fields = line.split()
+        if not fields:
+            break
+        used.append(fields[0])
+    return used
+
+
+def check_spares(report, design, core, used=()):
     dbu = design["dbu"]
     spares = {name: component for name, component in design["components"].items()
               if name.startswith(SPARE_PREFIX) and not (component[0] or "").endswith("__conb_1")}
@@ -549,14 +566,44 @@ def check_spares(report, design, core):
     report.check("spares about 1% of the logic cells", SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
                  f"{len(spares)} spares, {len(logic)} logic cells, {100 * share:.2f}%")
 
-    # Inputs only on the spares' own tie nets, outputs free
+    # Inputs only on the spares' own tie nets, outputs free, except for the
+    # spares that a metal-only change has put to use
+    missing = [name for name in used if name not in spares]
+    report.check("used spares are spare cells", not missing,
+                 f"not found: {' '.join(missing)}" if missing else f"{len(used)} used")
     foreign = []
     for net, connections in design["nets"].items():
-        members = [inst for inst, pin in connections if inst.startswith(SPARE_PREFIX)]
-        if members and len(members) != len(connections):
+        members = [inst for inst, pin in connections
+                   if inst.startswith(SPARE_PREFIX) and inst not in used]
+        others = [inst for inst, pin in connections if not inst.startswith(SPARE_PREFIX)]
+        if members and others:
             foreign.append(net)
-    report.check("spares tied off and apart from the logic and the chains", not foreign,
+    report.check("unused spares tied off and apart from the logic and the chains", not foreign,
                  f"{len(foreign)} nets, such as {foreign[0]}" if foreign else "")
+
+    if used:
+        # A used flop keeps its scan pins on its cluster's tie net, so that it
+        # stays out of the chains
+        pins_on = {}
+        for net, connections in design["nets"].items():
+            for inst, pin in connections:
+                pins_on[(inst, pin)] = net
+        chained = []
+        for name in used:
+            if not design["components"][name][0].split("__")[-1].startswith("sdf"):
+                continue
+            tie = pins_on.get((name.rsplit("_", 2)[0] + "_tie", "LO"))
+            for pin in ("SCD", "SCE"):
+                if tie is None or pins_on.get((name, pin)) != tie:
+                    chained.append(f"{name}/{pin}")
+        report.check("used spare flops outside the chains", not chained, " ".join(chained))
+        kinds = {}
+        for name in spares:
+            kind = name.split("_")[2]
+            kinds.setdefault(kind, [0, 0])
+            kinds[kind][name in used] += 1
+        print("spares by kind (left / used): " +
+              ", ".join(f"{kind} {left} / {taken}" for kind, (left, taken) in sorted(kinds.items())))
 
     # Spread along the strip
     width = (core[2] - core[0]) / SPARE_SPREAD_SLICES
@@ -572,9 +619,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_path", type=Path, default=DEFAULT_DEF)
     parser.add_argument("--config", type=Path, default=ROOT / "flow/config.mk")
+    parser.add_argument("--used", type=Path, help="spares report of a metal-only change")
+    parser.add_argument("--unscanned", action="append", default=[],
+                        help="name pattern of plain flops that a later change adds outside the chains")
     arguments = parser.parse_args()
 
-    for path in (arguments.def_path, arguments.config, CELL_LEF, SRAM_LEF):
+    for path in (arguments.def_path, arguments.config, CELL_LEF, SRAM_LEF, arguments.used or CELL_LEF):
         if not path.is_file():
             print(f"FAIL  cannot read {path}")
             print("0 passed, 1 failed")
@@ -591,8 +641,8 @@ def main():
     check_macros(report, design, sizes, settings, core)
     check_pins(report, design)
     check_layers(report, design, settings)
-    check_scan(report, design)
-    check_spares(report, design, core)
+    check_scan(report, design, arguments.unscanned)
+    check_spares(report, design, core, read_used_spares(arguments.used) if arguments.used else ())
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 

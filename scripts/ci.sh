@@ -35,6 +35,10 @@ mkdir -p build/ci
 step model     python3 model/test_model.py
 step function  signoff run signoff/antigua_rsmp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
 
+# Release 1.1 on the patched copy of the sources
+step switched-src make switched-src
+step function-switched signoff run signoff/antigua_rsmp_switched.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci-switched
+
 # Synthesis and equivalence
 step synth     make synth
 step equivalence make equivalence
@@ -45,7 +49,7 @@ step equivalence-placed make equivalence-placed
 step early     signoff run signoff/antigua_rsmp.toml --early "$placed_def" -j 8 --out build/signoff-early
 step floorplan python3 scripts/check_floorplan.py --def "$placed_def"
 
-grep -h -E "^(PASS|FAIL|SIGNOFF)" build/ci/function.log build/ci/early.log 2>/dev/null || true
+grep -h -E "^(PASS|FAIL|SIGNOFF)" build/ci/function.log build/ci/function-switched.log build/ci/early.log 2>/dev/null || true
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
