@@ -163,3 +163,15 @@ switched-xcheck: $(SWITCHED_SYNTH)/antigua_rsmp.v $(SWITCHED_RESULTS)/6_final.de
 switched-floorplan: $(SWITCHED_RESULTS)/6_final.def
 	python3 scripts/check_floorplan.py --def $(SWITCHED_RESULTS)/6_final.def \
 	  $(if $(filter metal,$(SWITCHED_STYLE)),--used $(PNR_WORK)/reports/sky130hd/antigua_rsmp/$(SWITCHED_VARIANT)/switched_spares.rpt,--unscanned 'switched_*_reg')
+
+# ----------------------------------------------------------------------------
+# Picture of the change
+# ----------------------------------------------------------------------------
+
+.PHONY: switched-image
+
+switched-image: $(SWITCHED_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen $(PNR_FLOW) run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(PNR_ROOT)/flow/image.tcl RUN_LOG_NAME_STEM=image_area IMAGE_STAGE=6_final \
+	  FLOW_VARIANT=$(SWITCHED_VARIANT) IMAGE_AREA="1540 960 1720 1120" IMAGE_HIGHLIGHT="switched_*"
+	@echo "picture in $(PNR_WORK)/reports/sky130hd/antigua_rsmp/$(SWITCHED_VARIANT)/6_final_area.png"
