@@ -183,6 +183,8 @@ signoff-switched:
 	$(MAKE) switched
 	@status=0; \
 	signoff run $(SWITCHED_CFG) -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_switched || status=1; \
+	$(MAKE) -k clock-final PNR_REPORTS=$(PNR_WORK)/reports/sky130hd/$(TOP)/$(SWITCHED_VARIANT) CLOCK_RESULTS=$(SWITCHED_RESULTS) \
+	  CLOCK_SPEF_DIR=$(abspath $(BUILD))/signoff/$(TOP)_switched/parasitics || status=1; \
 	$(MAKE) -k switched-checks || status=1; \
 	exit $$status
 

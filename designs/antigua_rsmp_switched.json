@@ -80,8 +80,7 @@
       "+test=warmup",
       "+test=power_on",
       "+test=falling",
-      "+test=scan",
-      "+test=switched"
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -192,3 +192,64 @@ their plusargs (``test=NAME``).
      - Power-on is synchronized into each leg and acts as an OCT request
        through the close-then-open order.
      - ``test=power_on`` with the phase monitor
+
+2. Release 1.1
+==============
+
+Release 1.1 adds STATUS.SWITCHED as a change of the release 1.0 layout.
+The cases below were found for that change before the ECO was built. Each names its fix and the test or run that covers it. The
+testbench runs take the patched RTL in CI and the ECO netlist in the
+variant's sign-off.
+
+.. list-table:: Release 1.1 findings
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The mux samples CTRL.MODE as a level, so a request written back,
+       even one hclk cycle later, can make it leave and return. A flag set
+       on every change of MODE_ACT would report the round trip twice.
+     - moderate
+     - SWITCHED is set only when MODE_ACT changes to CTRL.MODE, so a round
+       trip sets it once, at the return. The interface document lists the
+       outcome among the requests that meet.
+     - ``test=switched`` (write-back in steady state, just after a return,
+       and a reversal mid-switch)
+   * - E2
+     - After a short ``hresetn`` in lidar mode with CTRL.MODE = 1 written
+       in the first cycle after it, the synchronizer's two zero reads look
+       like a finished switch. After a long ``hresetn`` the return to OCT
+       ends inside the reset.
+     - serious
+     - A two-bit count holds the MODE_ACT history off until the third
+       hclk cycle after ``hresetn`` rises. A switch that ends earlier, or
+       during the reset, sets nothing.
+     - ``test=switched`` (short and long ``hresetn``)
+   * - E3
+     - A long new net to one small gate breaks the antenna rule, and a
+       metal-only change can add no diode.
+     - serious
+     - The ECO stage stops on any antenna violation and never repairs
+       one. The metal-only attempts routed clean of antenna faults but
+       broke the slew limit (section 6.6 of the specification), and the
+       base-layer change that replaced them keeps every new net beside
+       its taps.
+     - The ECO stage's antenna stop, and the sign-off's antenna check on
+       the variant
+   * - E4
+     - Cell pins are on li1, so every rerouted pin takes a new contact.
+       Cutting every tie of a spare flop would leave its scan pins
+       floating.
+     - moderate
+     - The frozen layers are via4 and met5, so that new contacts and
+       their li1 enclosures are allowed. In the metal-only attempts only
+       the pins that took a new net left the tie net, and the scan pins
+       of a used flop stayed tied low. The base-layer change uses flops
+       without scan pins.
+     - The sign-off's frozen and structure checks on the variant, and the
+       floorplan check of the spares

@@ -230,3 +230,41 @@ the clock mux's leg and each mode has its own model. The models must be
 timed with propagated clocks at the chip, because their arcs start at
 the clock pins. Their setup and hold arcs carry the block's 5% derate,
 and their delay arcs do not.
+
+10. Release 1.1
+===============
+
+Release 1.1 adds STATUS.SWITCHED (bit 10, W1C), a sticky flag that is set
+when the clock mux reports the requested mode after a switch. Its
+register and its cases are given in the interface document. For the chip
+nothing changes at the block's edge: ports, pins, outline, LEF, supply
+grid and every port budget stay as in release 1.0, and the LEF of release
+1.1 is checked equal to release 1.0's. The GDS, netlist, SPEF, Liberty and
+standalone SDC change, and all of them are built again by ``make
+views-switched`` into ``build/switched/views/`` and read back as for
+release 1.0.
+
+The change is made on the release 1.0 layout. Fourteen cells (four flops
+and ten gates) are placed in free sites within 30 um of the AHB logic,
+around x 1612 to 1642 um and y 1033 to 1047 um, where fill cells are
+taken out and put back. No released cell moves, and only the nets that
+the change touches are routed again. The table compares the two
+releases (runs R16 and R19).
+
+========================================  ==============  ==============
+Figure                                    Release 1.0     Release 1.1
+========================================  ==============  ==============
+Cells added, removed, moved, resized      n/a             14, 0, 0, 0
+Nets routed again                         n/a             31
+Setup, oct at ss                          +0.491 ns       +0.491 ns
+Setup, lidar at ss                        +4.900 ns       +4.900 ns
+Hold, worst (oct and lidar at ff)         +0.057 ns       +0.058 ns
+Hold, shift and capture at ff             +0.069 ns       +0.069 ns
+clk_core insertion, skew, output window   unchanged       unchanged
+Static IR drop                            0.52%           0.52%
+Power, oct workload                       126.60 mW       126.60 mW
+========================================  ==============  ==============
+
+The new flops have no scan and stand outside the six chains, so the flag,
+its MODE_ACT history and its two-bit count are not covered by scan test.
+Every spare cell of section 8 is still free.

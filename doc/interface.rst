@@ -165,11 +165,28 @@ Bits    Name            Access  Description
 4       CORE_RESET      RO      The core is in reset, as seen on hclk
 8       OVERRUN         W1C     A sweep was closed by an overrun
 9       SHORT           W1C     A sweep was closed short, for any reason
+10      SWITCHED        W1C     A mode switch ended at the requested mode (release 1.1)
 ======  ==============  ======  =====================================================
 
 A switch is in progress while MODE_REQ and MODE_ACT differ. STOPPED,
 CORE_RESET and MODE_ACT come through synchronizers and read zero for two
 hclk cycles after hresetn rises.
+
+SWITCHED (from release 1.1) is sticky, so that firmware that polls
+STATUS sees a switch that ended between two reads, even if another
+followed. It is set in the hclk cycle after MODE_ACT, as STATUS reads it,
+changes to the value of CTRL.MODE, that is, when the clock mux reports
+the requested mode active after having run the other. A change of
+MODE_ACT away from CTRL.MODE sets nothing. The MODE_ACT history counts
+only from the third hclk cycle after hresetn rises: cycles 0 and 1 (the
+cycle in which hresetn rises and the next) read MODE_ACT as zero through
+its synchronizer, and a change of MODE_ACT between cycles 1 and 2 sets
+nothing. The first change that can set the flag is the one between
+cycles 2 and 3, which sets it in cycle 4. A switch that ends during
+hresetn or within those cycles therefore sets nothing. A write of 1 to
+bit 10 clears the flag, unless it is set in the same cycle, in which
+case it stays set, as OVERRUN and SHORT do. hresetn clears it; rst_n
+alone does not touch it, nor the mux.
 
 3.4 STEP, START and POINTS
 --------------------------
@@ -211,7 +228,17 @@ STEP, START, POINTS or SET written while    Allowed. The pending transfer keeps 
 APPLY_PENDING is set                        APPLY write
 CTRL.MODE written during a switch           The new request waits until the switch ends, then starts
                                             a switch of its own if it differs
+CTRL.MODE written and written back          The mux samples MODE as a level, so a request held even
+(release 1.1)                               for one hclk cycle can make it leave and return. Each leg
+                                            of the round trip closes the sweep as a switch does, and
+                                            SWITCHED is set once, at the return
+CTRL.MODE reversed during a switch          The switch ends at the old request, which sets nothing;
+(release 1.1)                               the switch back then sets SWITCHED once, at its end
+SWITCHED set and cleared in one cycle       Stays set
 hresetn during a switch                     MODE returns to OCT, which waits like a written request
+                                            (release 1.1) SWITCHED is cleared; the return to OCT sets
+                                            it if it ends in cycle 3 or later after hresetn rises, and
+                                            not if it ends earlier or during hresetn
 rst_n alone in any mode                     The clock mux is not touched. Outputs stop, and a bare
                                             out_sweep_end follows the reset if a sweep had sent pairs
 rst_n and hresetn together                  Power-on. The mux moves to OCT without a short phase

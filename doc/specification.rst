@@ -416,6 +416,15 @@ and restarts the count of section 2.8. Outputs already past the search
 are still sent. The bench and the model compare every sweep from the
 first full one after the switch.
 
+From release 1.1, STATUS.SWITCHED tells firmware that a switch it asked
+for has ended, even if the next one followed before STATUS was read. It
+is set one hclk cycle after the synchronized MODE_ACT changes to CTRL.MODE,
+and only from the third hclk cycle after ``hresetn`` rises, because the
+synchronizer reads zero before that. The interface document gives the
+bit and the cases in which requests meet. The flag, its MODE_ACT history
+and a two-bit count of the cycles after ``hresetn`` are four registers on
+hclk, added to the release 1.0 layout as section 6.6 describes.
+
 6. Floorplan
 ============
 
@@ -531,6 +540,34 @@ sky130_fd_sc_hd__conb_1    1      tie
 The gates are held against repair. The spare flops are left free, because
 the clock tree builder stops on a held flop. They are clocked by nothing
 and stand outside the scan chains.
+
+6.6 Release 1.1 change
+----------------------
+
+Release 1.1 adds STATUS.SWITCHED (section 5.3) to the release 1.0 layout
+without touching any released cell. The flag needs four registers on hclk
+and ten gates:
+
+==================  ===========================  ========================================
+Register            Cell                         Function
+==================  ===========================  ========================================
+flag                sky130_fd_sc_hd__dfrtp_1     STATUS.SWITCHED, cleared by ``hresetn``
+MODE_ACT history    sky130_fd_sc_hd__dfxtp_1     MODE_ACT of the last cycle, inverted
+arm count, 2 bits   sky130_fd_sc_hd__dfrtp_1     0, 1, 2, then 3 after ``hresetn``
+==================  ===========================  ========================================
+
+A metal-only change was tried first. The spare clusters nearest the AHB
+logic lie 180 to 450 um from the registers and gates that the flag must
+tap, and those taps are driven by small cells (a flop's Q, an and3_2 with
+eight loads, an a221o_1). Every arrangement of the spares that fitted the
+cells of three or four clusters left one of these nets over the 0.75 ns
+slew limit at ss. The change is therefore made in the base layers: the
+fourteen cells above are placed in free sites within 30 um of the taps,
+where fill cells are taken out and put back around them. No other cell
+moves, the pins and outline are unchanged, and the supply grid on via4
+and met5 is not touched. The new registers have no scan and stand outside
+the chains, so the flag and its count are not covered by scan test. The
+spare cells all remain free for later changes.
 
 7. Clock tree
 =============

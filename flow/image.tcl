@@ -11,13 +11,19 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(RESULTS_DIR)/$::env(IMAGE_STAGE).def
 
 # Supply straps would hide the cells and the channels. At 3.7 um a pixel
-# the picture is about 1,200 pixels wide.
+# the picture is about 1,200 pixels wide. IMAGE_AREA draws a window at
+# 0.2 um a pixel instead, with the cells named by IMAGE_HIGHLIGHT marked.
 proc draw_layout {} {
   gui::fit
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
-  save_image -resolution 3.7 $::env(REPORTS_DIR)/$::env(IMAGE_STAGE).png
+  if {[info exists ::env(IMAGE_AREA)]} {
+    select -type Inst -name $::env(IMAGE_HIGHLIGHT) -highlight 0
+    save_image -area $::env(IMAGE_AREA) -resolution 0.2 $::env(REPORTS_DIR)/$::env(IMAGE_STAGE)_area.png
+  } else {
+    save_image -resolution 3.7 $::env(REPORTS_DIR)/$::env(IMAGE_STAGE).png
+  }
 }
 
 gui::show draw_layout false

@@ -15,3 +15,19 @@ antigua_rsmp,setup_slack_ns,0.491013
 antigua_rsmp,synth_cells,21329
 antigua_rsmp,timed_endpoints,45202
 antigua_rsmp,wire_length_um,1.976e+06
+antigua_rsmp_switched,bench_cycles,9333
+antigua_rsmp_switched,bench_samples_per_cycle,1
+antigua_rsmp_switched,cell_area_um2,351562
+antigua_rsmp_switched,core_area_um2,4.88277e+06
+antigua_rsmp_switched,die_area_um2,5.00178e+06
+antigua_rsmp_switched,excepted_endpoints,1472
+antigua_rsmp_switched,exceptions,29
+antigua_rsmp_switched,hold_slack_ns,0.057611
+antigua_rsmp_switched,max_delays_ns,90
+antigua_rsmp_switched,multicycles,-1
+antigua_rsmp_switched,period_ns,12.5
+antigua_rsmp_switched,power_mw,126.604
+antigua_rsmp_switched,setup_slack_ns,0.491013
+antigua_rsmp_switched,synth_cells,21610
+antigua_rsmp_switched,timed_endpoints,45224
+antigua_rsmp_switched,wire_length_um,1.97654e+06

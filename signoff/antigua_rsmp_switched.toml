@@ -23,7 +23,7 @@ gds   = "$work/results/sky130hd/antigua_rsmp/$variant/6_final.gds"
 
 # The spare cells could not build the flag within the 0.75 ns slew limit
 # (run R18), so new cells take free sites beside the AHB logic. Only fill
-# cells there make room; every other released cell stays where it was.
+# cells make room there, and every other released cell stays where it was.
 [frozen]
 start  = "$work/results/sky130hd/antigua_rsmp/eco/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
@@ -38,11 +38,15 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
+# The fourteen cells of the flag are the only ones added. Fill cells are
+# not counted
 [[goal]]
 figure = "cells_added"
+max    = 14
 
 [[goal]]
 figure = "cells_removed"
+max    = 0
 
 [[goal]]
 figure = "nets_rerouted"

@@ -12,46 +12,55 @@ and scan on scan_clk.
 
 ![Routed layout](doc/images/antigua_rsmp_routed.png)
 
-**Status: release 1.0 (commit 803210a), signed off.** `make signoff`
-with the release bars, from a clean checkout of that commit, gives
-SIGNOFF PASS in all four sign-off modes (oct, lidar, shift, capture) at
-ss, tt and ff, and the project's own checks of what the sign-off does not
-measure (clock report, scan shift, four-state reset, floorplan and scan
-targets) pass, as does `make views` (run R17). The RTL is frozen
-(section "RTL freeze").
+**Status: release 1.1 (tag release-1.1), signed off in run R19; release
+run pending.** Release 1.1 adds STATUS.SWITCHED, a sticky flag for a
+finished mode switch, as an ECO of the release 1.0 layout: fourteen new
+cells in free sites beside the AHB logic, no released cell moved, resized
+or removed, and the pins, outline, LEF and supply grid unchanged.
+`make signoff-switched` gives SIGNOFF PASS for it in all four sign-off
+modes (oct, lidar, shift, capture) at ss, tt and ff, with the frozen
+layout and the goals of the change (R19). Release 1.0 (commit 803210a)
+stays as released and buildable: `make signoff` rebuilds it. A metal-only
+change from the spare cells was tried first and broke the 0.75 ns slew
+limit (R18). The RTL and testbench of release 1.0 are frozen, and the
+release 1.1 changes to them are one patch, `eco/switched.patch`
+(section "Release 1.1").
 
 ## Targets and results
 
-The table gives each target of the specification against the figure of
-run R16 (commit 7fee03d) unless stated. The release run R17 of commit
-803210a gave every figure again, exactly (records in `runs/`). Timing is
-from the sign-off's extracted parasitics with 5% OCV and the
-specification's uncertainty.
+The table gives each target of the specification against the figures of
+release 1.0 from run R16 (commit 7fee03d) and of release 1.1 from run
+R19, unless stated. The release run R17 of commit 803210a gave every
+release 1.0 figure again, exactly (records in `runs/`). Timing is from
+the sign-off's extracted parasitics with 5% OCV and the specification's
+uncertainty.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.0 (R16) | Release 1.1 (R19) |
 |---|---|---|---|
-| Setup at ss, oct / lidar / shift / capture | 0 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | R16 |
-| Hold, worst mode and corner (oct and lidar at ff) | 0 ns | +0.057 ns | R16 |
-| Hold, shift and capture at ff | 0 ns | +0.069 ns | R16 |
-| ADC inputs, from the mean clock and from the source pin | 5.0 ns oct, 8.0 ns lidar | met | R16 |
-| AHB inputs and outputs | 12.5 ns | met | R16 |
-| East outputs settled after the out_clk edge, ss | 5.625 ns (oct), 9.0 ns (lidar) | 1.681 ns | R16 |
-| Output window, 34 bits at the pin, ss | 1.0 ns | 0.406 ns | R16 |
-| clk_core insertion from either source pin, ss | 3.5 ns | 3.247 ns oct, 3.224 ns lidar (out_clk 2.70 ns) | R16 |
-| Insertion legs matched | 0.3 ns | 0.023 ns | R16 |
-| clk_core skew, memory clock pins included, ss | 0.6 ns | 0.469 ns | R16 |
-| Static IR drop, 6 mW a macro | 3% a rail | 0.52% | R16 |
-| Scan chains | 6, within 10% | 6 of 843 or 844 flops | R16 |
-| Utilization at the floorplan | 45% | 45.7% (47.2% placed) | R02, R16 |
-| Die area | 5,002,000 um2 | 5,001,777 um2 | R16 |
-| Reference to output latency | 64 cycles | 58 cycles (by construction) | |
-| Throughput, sustained workload | 1.0 sample a cycle | 1.0 | R16 |
-| Synthesized cells | at most 1.5 x 44,000 | 21,329 at TAPS = 8 | R14, R16 |
-| Spare cells | about 1% | 279 (1.0%) in 31 clusters | R16 |
-| DRC, LVS | clean | 0 markers, clean | R16 |
+| Setup at ss, oct / lidar / shift / capture | 0 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.491 / +4.900 / +16.175 / +16.175 ns |
+| Hold, worst mode and corner (oct and lidar at ff) | 0 ns | +0.057 ns | +0.058 ns |
+| Hold, shift and capture at ff | 0 ns | +0.069 ns | +0.069 ns |
+| ADC inputs, from the mean clock and from the source pin | 5.0 ns oct, 8.0 ns lidar | met | met |
+| AHB inputs and outputs | 12.5 ns | met | met |
+| East outputs settled after the out_clk edge, ss | 5.625 ns (oct), 9.0 ns (lidar) | 1.681 ns | 1.681 ns |
+| Output window, 34 bits at the pin, ss | 1.0 ns | 0.406 ns | 0.406 ns |
+| clk_core insertion from either source pin, ss | 3.5 ns | 3.247 ns oct, 3.224 ns lidar (out_clk 2.70 ns) | 3.247 ns oct, 3.224 ns lidar (out_clk 2.70 ns) |
+| Insertion legs matched | 0.3 ns | 0.023 ns | 0.023 ns |
+| clk_core skew, memory clock pins included, ss | 0.6 ns | 0.469 ns | 0.469 ns |
+| Static IR drop, 6 mW a macro | 3% a rail | 0.52% | 0.52% |
+| Scan chains | 6, within 10% | 6 of 843 or 844 flops | as release 1.0, the 4 new flops outside |
+| Utilization at the floorplan | 45% | 45.7% (47.2% placed) | as release 1.0 |
+| Die area | 5,002,000 um2 | 5,001,777 um2 | 5,001,777 um2 |
+| Reference to output latency | 64 cycles | 58 cycles (by construction) | 58 cycles (by construction) |
+| Throughput, sustained workload | 1.0 sample a cycle | 1.0 | 1.0 |
+| Synthesized cells | at most 1.5 x 44,000 | 21,329 at TAPS = 8 | 21,610 at TAPS = 8 |
+| Spare cells | about 1% | 279 (1.0%) in 31 clusters | 279, all free |
+| DRC, LVS | clean | 0 markers, clean | 0 markers, clean |
 
-Memory timing rests on the SRAM's typical view only, so every memory
-figure is an estimate.
+The synthesized cells of release 1.1 are those of the patched RTL, which
+is the equivalence reference of the ECO. Its layout is that of release
+1.0 with fourteen cells added. Memory timing rests on the SRAM's typical
+view only, so every memory figure is an estimate.
 
 ## Use
 
@@ -62,7 +71,7 @@ implementation tools listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, bench, coverage and mutants under the sign-off, synthesis and its equivalence, placement with its checks, equivalence of the placed netlist (chains and spares in, scan_en low), the early sign-off check and the floorplan check |
+| `make ci` | The test command: model self-test, bench, coverage and mutants under the sign-off for release 1.0 and for the patched sources of release 1.1, synthesis and its equivalence, placement with its checks, equivalence of the placed netlist (chains and spares in, scan_en low), the early sign-off check and the floorplan check |
 | `make signoff` | Every result from the checkout to GDS: synthesis, layout, extraction of the base layout, the timing ECO, the whole sign-off of the ECO's layout, and the project's own clock report, scan shift and four-state reset simulations and floorplan check |
 | `make views` | Hand-off views of the final layout (GDS, LEF, Liberty and standalone SDC for each mode and corner, netlist, SPEF), each read back against the sign-off; after `make signoff` |
 | `make bench` | Every testbench run on the RTL |
@@ -75,6 +84,10 @@ implementation tools listed in [tools/README.rst](tools/README.rst).
 | `make paths` | The ten worst setup and hold paths of every mode, from a sign-off run |
 | `make equal-trace` | Port traces of the design beside a mutated copy, for mutants that change no output |
 | `make layout-image` | The routed picture of the final layout, as shown above |
+| `make signoff-switched` | Release 1.1 after `make signoff`: the patched sources, their synthesis, the ECO on the release 1.0 layout, the variant's sign-off, its clock report, and its scan shift, four-state reset and floorplan checks |
+| `make views-switched` | Hand-off views of release 1.1, read back as for release 1.0, and its LEF compared with release 1.0's; after `make views` and `make signoff-switched` |
+| `make switched-src`, `make switched-bench`, `make switched-synth`, `make switched` | The patched copy of the sources in `build/switched/src`, its testbench, its synthesis, and the ECO alone (`SWITCHED_STYLE=metal` repeats the spare-cell attempt of R18) |
+| `make switched-image` | The picture of the ECO's area with the new cells marked |
 
 `build/` holds every result and may be a link to a folder elsewhere. A
 stage is redone when the content of its inputs changes.
@@ -83,18 +96,43 @@ stage is redone when the content of its inputs changes.
 
 - `doc/specification.rst`: function, memories, clocks, modes, resets, floorplan, spare cells, clock tree and timing closure
 - `doc/interface.rst`: ports, registers and the outcome of requests that meet
-- `doc/design_review.rst`: review findings, their fixes and the runs that cover them
-- `doc/integration.rst`: outline, pins, power, clocks, resets, port timing, test, spares and hand-off views for the chip
+- `doc/design_review.rst`: review findings, their fixes and the runs that cover them, with those of release 1.1
+- `doc/integration.rst`: outline, pins, power, clocks, resets, port timing, test, spares, hand-off views and the release 1.1 change for the chip
 - `runs/runs.rst`: the table of runs and a record of each run that decided something
 
-## Release
+## Release 1.1
 
-Release 1.0 is commit 803210a. Its release run (run R17) was
-`make signoff SIGNOFF_ARGS=--release` and `make views` from a clean
-checkout with an empty HOME and an empty `build/`. It gave SIGNOFF PASS
-(30 passed, the lock and the record included) with every figure equal to
-the table above, which comes from R16 on the same layout, and built and
-read back every hand-off view. Nothing stands in `signoff/pending`.
+Release 1.1 adds STATUS.SWITCHED (interface document, section 3.3). The
+RTL and testbench of release 1.0 are held by the locked files, so the
+change to them (RTL, and the SWITCHED cases in the testbench's `switch`
+run) is one patch, `eco/switched.patch`, which make applies to a copy in
+`build/switched/src`. The variant's design JSON and sign-off
+configuration are `designs/antigua_rsmp_switched.json` and
+`signoff/antigua_rsmp_switched.toml`. The configuration includes the same
+locked limits, freezes ports, pins, pin order, outline and placement
+against the release 1.0 layout, with via4 and met5 unchanged, and sets
+goals of 14 cells added and none removed, moved or resized.
+
+![Release 1.1 change beside the AHB logic, new cells marked](doc/images/antigua_rsmp_switched_eco.png)
+
+The picture (from `make switched-image`) shows 180 x 160 um around the
+AHB logic with the fourteen new cells marked. The ECO stage
+(`flow/switched.tcl`) runs on the release 1.0 final database. It finds its taps by register and port names, places the new
+cells in free sites within 30 um of them, joins the new flops to the
+nearest hclk leaf and hresetn branch, reroutes only the changed nets,
+stops on router, antenna, slew and load violations, redraws the met1 to
+met4 fill, and times the four modes at ss, tt and ff with the sign-off's
+parasitics of release 1.0 and the kit's RC rules on the changed nets.
+The metal-only style of the same stage, from the spare clusters, is
+recorded in R18: every arrangement broke the slew limit on the weakly
+driven taps, so every spare cell is still free. The specification,
+section 6.6, and the integration notes, section 10, describe the change.
+
+Release 1.0 is commit 803210a (tag release-1.0). Its release run (R17)
+was `make signoff SIGNOFF_ARGS=--release` and `make views` from a clean
+checkout with an empty HOME and an empty `build/`, and gave SIGNOFF PASS
+(30 passed, the lock and the record included). `make signoff` still
+rebuilds it unchanged.
 
 ## RTL freeze
 
@@ -108,9 +146,14 @@ change. At 45% utilization the frozen netlist gives a core of
 Nothing stands in `signoff/pending`. The weaknesses below are known and
 written down in the records named.
 
-- Mutant 18 of the second draw (`--seed 7`) survives. It changes only the
-  number of wait states after an AHB reset has dropped a coefficient
-  access, which the interface leaves free (R11).
+- The four flops of release 1.1 have no scan and stand outside the
+  chains, so scan test does not cover the flag (R19).
+- The SWITCHED cases of the testbench rely on the bench's fixed clock
+  phases to place a W1C clear in the very cycle of a set; a coverage
+  check in the test fails if that case is not reached.
+- Mutant 18 of the second draw of release 1.0 (`--seed 7`) survives. It
+  changes only the number of wait states after an AHB reset has dropped a
+  coefficient access, which the interface leaves free (R11).
 - Memory timing rests on the SRAM's typical view only and is an estimate.
   The kit's density rules were not run.
 - The out_clk falling edge lags its rise plus half a period by up to
