@@ -71,6 +71,12 @@ Lines from the limits report of M4::
     oct_ss net5586
     spare_30_sdffr_8/RESET_B                0.750    0.860   -0.110 (VIOLATED)
 
+M4 would have used 23 spares, which its spares report lists: all nine
+cells of cluster 30, seven gates of cluster 26, and three and four cells
+of clusters 24 and 25 (their reset flops among them). It would have left
+56 nand2, 58 nor2, 56 inv, 28 mux2, 30 sdfxtp and 28 sdfrtp. Since no
+attempt was kept, every one of the 279 spares is still free.
+
 Setup and hold were met with room in every attempt (worst setup +0.491 ns
 in oct at ss, hold +0.058 ns at ff, as in release 1.0), and the stage
 found no antenna violation after routing in any of them, since the router

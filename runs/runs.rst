@@ -33,6 +33,7 @@ R16    7fee03d    sign-off        +0.491     0         +0.057     0          0  
 R17    803210a    release         +0.491     0         +0.057     0          0      5,001,777   r17_release
 R18    fd62b39*   ECO, spares     +0.491     0         +0.058     0          -      5,001,777   r18_switched_metal
 R19    fd62b39*   sign-off 1.1    +0.491     0         +0.058     0          0      5,001,777   r19_switched_signoff
+R20    3d5b2c5    release 1.1     +0.491     0         +0.058     0          0      5,001,777   r20_release_1_1
 =====  =========  ==============  =========  ========  =========  =========  =====  ==========  =====================
 
 The area of R01 is the synthesized cell and macro area, and that of R05
@@ -42,8 +43,8 @@ commit 308f9b4's flow files. R14 also timed two trial layouts, which its
 record describes. From R14 on, every timing figure covers all four
 modes. Utilization at placement was 45.7% of a 4,882,000 um2 core.
 
-R18 and R19 are release 1.1 runs on the release 1.0 layout, and their
-figures are the variant's. Both ran from the working tree on top of
+R18 to R20 are release 1.1 runs on the release 1.0 layout, and their
+figures are the variant's. R20 also rebuilt and signed off release 1.0. Both ran from the working tree on top of
 commit fd62b39, R19 with the files that the release 1.1 commit holds.
 R18 was judged by the ECO stage, which stopped on the slew limit, so it
 has no DRC figure.

@@ -12,26 +12,29 @@ and scan on scan_clk.
 
 ![Routed layout](doc/images/antigua_rsmp_routed.png)
 
-**Status: release 1.1 (tag release-1.1), signed off in run R19; release
-run pending.** Release 1.1 adds STATUS.SWITCHED, a sticky flag for a
-finished mode switch, as an ECO of the release 1.0 layout: fourteen new
-cells in free sites beside the AHB logic, no released cell moved, resized
-or removed, and the pins, outline, LEF and supply grid unchanged.
-`make signoff-switched` gives SIGNOFF PASS for it in all four sign-off
-modes (oct, lidar, shift, capture) at ss, tt and ff, with the frozen
-layout and the goals of the change (R19). Release 1.0 (commit 803210a)
-stays as released and buildable: `make signoff` rebuilds it. A metal-only
+**Status: release 1.1 (commit 3d5b2c5, tag release-1.1), signed off.**
+Its release run (R20), from a clean checkout beside the locked files with
+an empty HOME and an empty `build/`, gave SIGNOFF PASS for release 1.1
+(31 passed, with the release bars, the frozen layout and the goals) and
+again for release 1.0, and built and read back both view sets. Release
+1.1 adds STATUS.SWITCHED, a sticky flag for a finished mode switch, as an
+ECO of the release 1.0 layout: fourteen new cells in free sites beside
+the AHB logic, no released cell moved, resized or removed, and the pins,
+outline, LEF and supply grid unchanged. `make signoff-switched` gives
+SIGNOFF PASS for it in all four sign-off modes (oct, lidar, shift,
+capture) at ss, tt and ff (R19, R20). Release 1.0 (commit 803210a) stays
+as released and buildable: `make signoff` rebuilds it. A metal-only
 change from the spare cells was tried first and broke the 0.75 ns slew
 limit (R18). The RTL and testbench of release 1.0 are frozen, and the
-release 1.1 changes to them are one patch, `eco/switched.patch`
-(section "Release 1.1").
+release 1.1 changes to them are one patch, `eco/switched.patch` (section
+"Release 1.1").
 
 ## Targets and results
 
 The table gives each target of the specification against the figures of
 release 1.0 from run R16 (commit 7fee03d) and of release 1.1 from run
-R19, unless stated. The release run R17 of commit 803210a gave every
-release 1.0 figure again, exactly (records in `runs/`). Timing is from
+R19, unless stated. The release runs R17 (commit 803210a) and R20
+(commit 3d5b2c5) gave every figure again, exactly (records in `runs/`). Timing is from
 the sign-off's extracted parasitics with 5% OCV and the specification's
 uncertainty.
 
@@ -127,6 +130,14 @@ The metal-only style of the same stage, from the spare clusters, is
 recorded in R18: every arrangement broke the slew limit on the weakly
 driven taps, so every spare cell is still free. The specification,
 section 6.6, and the integration notes, section 10, describe the change.
+
+The release run R20 was `make signoff SIGNOFF_ARGS=--release`,
+`make views`, `make signoff-switched SIGNOFF_ARGS=--release` and
+`make views-switched` in a clean clone of commit 3d5b2c5, with an empty
+HOME, an empty `build/` and no PDK_ROOT or FLOW_HOME in the environment.
+All four ended with status 0 in 60 minutes, every figure equal to the
+records of R16 and R19, and the LEF of release 1.1 equal to release
+1.0's.
 
 Release 1.0 is commit 803210a (tag release-1.0). Its release run (R17)
 was `make signoff SIGNOFF_ARGS=--release` and `make views` from a clean
