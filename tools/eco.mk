@@ -29,7 +29,7 @@ ECO_THREADS := 4
 
 ECO_RESULTS = $(PNR_WORK)/results/sky130hd/antigua_rsmp/$(ECO_VARIANT)
 ECO_LAYERS  = $(PNR_WORK)/objects/sky130hd/antigua_rsmp/$(ECO_VARIANT)/final_layers.lyt
-ECO_HOOKS   = $(PNR_ROOT)/tools/eco.mk $(addprefix $(PNR_ROOT)/flow/,config.mk eco.tcl eco_hclk.tcl route.tcl padding.tcl final_names.tcl)
+ECO_HOOKS   = $(PNR_ROOT)/tools/eco.mk $(sort $(PNR_ROOT)/flow/config.mk $(PNR_CONFIG)) $(addprefix $(PNR_ROOT)/flow/,eco.tcl eco_hclk.tcl route.tcl padding.tcl final_names.tcl)
 
 ECO_FLOW = $(PNR_FLOW) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
 
@@ -48,7 +48,7 @@ $(ECO_SPEF):
 # Parasitics older than the layout are of an earlier layout. A failed ECO
 # leaves no final layout behind, so the sign-off cannot judge an old one.
 $(ECO_RESULTS)/6_1_fill.odb: $(PNR_RESULTS)/6_final.def $(ECO_SPEF) \
-    $(call content,pnr_eco,$(ECO_HOOKS) $(wildcard $(PNR_SDC_DIR)/*.sdc))
+    $(call content,pnr_$(ECO_VARIANT),$(ECO_HOOKS) $(wildcard $(PNR_SDC_DIR)/*.sdc))
 	@for spef in $(ECO_SPEF); do \
 	  [ $$spef -nt $(PNR_RESULTS)/6_final.odb ] || { echo "eco: $$spef is older than the layout"; exit 1; }; \
 	done

@@ -10,6 +10,10 @@ PNR_NETLIST ?= $(PNR_ROOT)/build/synth/antigua_rsmp.v
 PNR_WORK    ?= $(PNR_ROOT)/build/flow
 PNR_CORES   ?= 6
 PNR_VARIANT ?= base
+PNR_CONFIG  ?= $(PNR_ROOT)/flow/config.mk
+
+# Stamps of a variant other than the base carry its name
+PNR_STAMP    = $(if $(filter base,$(PNR_VARIANT)),,_$(PNR_VARIANT))
 
 # Mode SDCs: the first one drives the flow, every one is reported
 PNR_MODES     ?= oct lidar
@@ -21,7 +25,7 @@ PNR_REPORTS  = $(PNR_WORK)/reports/sky130hd/antigua_rsmp/$(PNR_VARIANT)
 PNR_SRAM     = $(PNR_WORK)/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PNR_ROOT)/flow/config.mk \
+  DESIGN_CONFIG=$(PNR_CONFIG) \
   WORK_HOME=$(PNR_WORK) \
   FLOW_VARIANT=$(PNR_VARIANT) \
   OPENROAD_EXE=$(PNR_EXE) \
@@ -29,7 +33,8 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(PNR_NETLIST) \
   MODE_SDC_FILES="$(PNR_SDC_FILES)"
 
-PNR_HOOKS_FLOORPLAN = $(addprefix $(PNR_ROOT)/flow/,config.mk floorplan.tcl pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl)
+PNR_HOOKS_FLOORPLAN = $(sort $(PNR_ROOT)/flow/config.mk $(PNR_CONFIG)) \
+                      $(addprefix $(PNR_ROOT)/flow/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl)
 PNR_HOOKS_PLACE     = $(addprefix $(PNR_ROOT)/flow/,regions.tcl scan_stitch.tcl padding.tcl detail_place.tcl spares.tcl)
 PNR_HOOKS_CTS       = $(addprefix $(PNR_ROOT)/flow/,padding.tcl clock_trunk.tcl clock_balance.tcl clock_hclk.tcl cts.tcl)
 
@@ -49,7 +54,7 @@ $(PNR_SRAM): $(PNR_ROOT)/flow/sram_views.tcl
 
 # The netlist is taken as it is; the flow's own synthesis never runs.
 # The SDC is sourced from its folder so that its own sources resolve.
-$(PNR_RESULTS)/1_synth.odb: $(call content,pnr_netlist,$(PNR_NETLIST) $(PNR_SDC_FILES)) $(PNR_SRAM)
+$(PNR_RESULTS)/1_synth.odb: $(call content,pnr_netlist$(PNR_STAMP),$(PNR_NETLIST) $(PNR_SDC_FILES)) $(PNR_SRAM)
 	mkdir -p $(PNR_RESULTS)
 	cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
 	echo "source $(firstword $(PNR_SDC_FILES))" > $(PNR_RESULTS)/1_2_yosys.sdc
@@ -59,14 +64,14 @@ $(PNR_RESULTS)/1_synth.odb: $(call content,pnr_netlist,$(PNR_NETLIST) $(PNR_SDC_
 # Stages, each restarted from its own database
 # ----------------------------------------------------------------------------
 
-$(PNR_RESULTS)/2_floorplan.odb: $(PNR_RESULTS)/1_synth.odb $(call content,pnr_floorplan,$(PNR_HOOKS_FLOORPLAN))
+$(PNR_RESULTS)/2_floorplan.odb: $(PNR_RESULTS)/1_synth.odb $(call content,pnr_floorplan$(PNR_STAMP),$(PNR_HOOKS_FLOORPLAN))
 	$(PNR_FLOW) do-floorplan
 
-$(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/2_floorplan.odb $(call content,pnr_place,$(PNR_HOOKS_PLACE))
+$(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/2_floorplan.odb $(call content,pnr_place$(PNR_STAMP),$(PNR_HOOKS_PLACE))
 	$(PNR_FLOW) do-place
 
 # The repair after the tree reads every mode's SDC
-$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(call content,pnr_cts,$(PNR_HOOKS_CTS) $(wildcard $(PNR_SDC_DIR)/*.sdc))
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(call content,pnr_cts$(PNR_STAMP),$(PNR_HOOKS_CTS) $(wildcard $(PNR_SDC_DIR)/*.sdc))
 	$(PNR_FLOW) do-cts
 
 # ----------------------------------------------------------------------------
@@ -172,11 +177,11 @@ route: $(PNR_RESULTS)/5_route.odb
 gds: $(PNR_RESULTS)/6_final.gds
 layout: $(PNR_NETLIST) $(PNR_SRAM) $(PNR_RESULTS)/6_final.def $(PNR_RESULTS)/6_final.gds
 
-$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/4_cts.odb $(call content,pnr_route,$(PNR_HOOKS_ROUTE))
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/4_cts.odb $(call content,pnr_route$(PNR_STAMP),$(PNR_HOOKS_ROUTE))
 	$(PNR_FLOW) do-route
 
 # Fill, then the final database, DEF, netlist and parasitics
-$(PNR_RESULTS)/6_final.def: $(PNR_RESULTS)/5_route.odb $(call content,pnr_final,$(PNR_HOOKS_FINAL))
+$(PNR_RESULTS)/6_final.def: $(PNR_RESULTS)/5_route.odb $(call content,pnr_final$(PNR_STAMP),$(PNR_HOOKS_FINAL))
 	$(PNR_FLOW) do-finish
 
 $(PNR_LAYERS): $(PNR_ROOT)/flow/final_layers.tcl

@@ -24,7 +24,7 @@ SCAN_BENCH = $(PNR_ROOT)/tests/scan/scan_shift_tb.sv
 .PHONY: scan-sim scan-timing
 
 # The chains are stitched inside placement
-$(PNR_RESULTS)/3_place.odb: $(call content,pnr_scan,$(PNR_ROOT)/flow/scan_stitch.tcl)
+$(PNR_RESULTS)/3_place.odb: $(call content,pnr_scan$(PNR_STAMP),$(PNR_ROOT)/flow/scan_stitch.tcl)
 
 # ----------------------------------------------------------------------------
 # Stitched netlist
