@@ -99,6 +99,7 @@ VIEWS_RESULTS  = $(FINAL_RESULTS)
 -include tools/views.mk
 -include tools/eco.mk
 -include tools/switched.mk
+-include tools/compact.mk
 
 # Mutants that change no output: the design beside an edited copy, every
 # output compared
@@ -196,6 +197,20 @@ views-switched:
 	@test -f $(BUILD)/views/lef/$(TOP).lef || { echo "views-switched: no release 1.0 LEF, run make views first"; exit 1; }
 	cmp $(BUILD)/views/lef/$(TOP).lef $(SWITCHED_DIR)/views/lef/$(TOP).lef
 	@echo "views-switched: the LEF equals release 1.0's"
+
+# Release 2.0: the compact derivative from the patched sources to GDS, its
+# timing ECO, its sign-off and the project's own checks of it
+.PHONY: signoff-compact views-compact
+
+signoff-compact:
+	$(MAKE) compact-layout
+	$(MAKE) compact-base
+	$(MAKE) compact-eco
+	@status=0; \
+	signoff run $(COMPACT_CFG) -j 8 $(SIGNOFF_ARGS) --out $(COMPACT_SIGNOFF) || status=1; \
+	$(MAKE) compact-clock || status=1; \
+	$(MAKE) compact-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

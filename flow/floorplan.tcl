@@ -31,7 +31,7 @@ set cell_area  [expr {$cell_area / $dbu / $dbu}]
 set macro_area [expr {$macro_area / $dbu / $dbu}]
 
 # ----------------------------------------------------------------------------
-# Core at the target utilization and aspect ratio
+# Core at the target utilization and aspect ratio or height
 # ----------------------------------------------------------------------------
 
 set tap_cell    [$db findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
@@ -39,10 +39,18 @@ set site_width  [expr {double([[$tap_cell getSite] getWidth]) / $dbu}]
 set row_height  [expr {double([[$tap_cell getSite] getHeight]) / $dbu}]
 
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect      $::env(CORE_ASPECT_RATIO)
 set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $aspect / $row_height) * $row_height}]
+
+# A derivative that must fit the same row keeps a fixed height, and its
+# width follows from the area
+if {[info exists ::env(CORE_HEIGHT)]} {
+  set core_height [expr {round($::env(CORE_HEIGHT) / $row_height) * $row_height}]
+  set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+} else {
+  set aspect      $::env(CORE_ASPECT_RATIO)
+  set core_width  [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
+  set core_height [expr {round($core_width * $aspect / $row_height) * $row_height}]
+}
 
 # Margins are whole sites and rows, so the rows start on the die grid
 set margin_x    [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]

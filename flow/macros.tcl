@@ -92,3 +92,19 @@ foreach y [list $north_y $south_y] {
     $blockage setSoft
   }
 }
+
+# A short front end packs the AHB registers against the west corners of the
+# central channel, where the wires into the channel turn. Where
+# MACRO_WEST_MOUTH gives a depth and a reach, the placer is kept out of
+# those corners too.
+if {[info exists ::env(MACRO_WEST_MOUTH)]} {
+  lassign $::env(MACRO_WEST_MOUTH) depth reach
+  set x2 [lindex $column_x 0]
+  set x1 [expr {$x2 - $depth}]
+  foreach y [list $north_y $south_top] {
+    set blockage [odb::dbBlockage_create $block \
+      [expr {round($x1 * $dbu)}] [expr {round(($y - $reach) * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round(($y + $reach) * $dbu)}]]
+    $blockage setSoft
+  }
+}

@@ -5,8 +5,8 @@
 # ============================================================================
 """Check the floorplan rules of a placed antigua_rsmp DEF.
 
-Usage: check_floorplan.py [--def PLACED.def] [--config flow/config.mk] [--used SPARES.rpt]
-                          [--unscanned PATTERN]
+Usage: check_floorplan.py [--level release|compact] [--def PLACED.def] [--config CONFIG.mk]
+                          [--used SPARES.rpt] [--unscanned PATTERN] [--spares-report FILE]
 """
 
 import argparse
@@ -41,7 +41,6 @@ ROW_HEIGHT = 2.72
 EDGE_OFFSET = 0.8
 GRID_TOLERANCE = 0.05
 MANUFACTURING_GRID = 0.005
-ASPECT_RANGE = (3.6, 4.2)
 PLACED_UTILIZATION_MARGIN = (-2.0, 10.0)
 CLOCK_PIN_GAP = 10.0
 CLOCK_PIN_FROM_MIDDLE = 20.0
@@ -55,6 +54,19 @@ PLAIN_FLOP_PATTERNS = [re.compile(r"(^|\.)mux_"), re.compile(r"\.meta_q")]
 SPARE_PREFIX = "spare_"
 SPARE_SHARE = (0.008, 0.015)
 SPARE_SPREAD_SLICES = 4
+
+# Bounds of each level. Releases 1.0 and 1.1 keep the statement's 45% and
+# four to one; the compact derivative has its own outline, at 65% and the
+# aspect that the release 1.0 height then gives.
+LEVELS = {
+    "release": {"config": "flow/config.mk", "utilization": 45.0, "aspect": (3.6, 4.2), "control_reach": None},
+    "compact": {"config": "flow/compact.mk", "utilization": 65.0, "aspect": (2.7, 2.85), "control_reach": 150.0},
+}
+CONTROL_PATTERN = "u_ahb.*"
+SPARE_BUFFER = re.compile(r"sky130_fd_sc_hd__buf_(8|12|16)$")
+# Repair buffers and delay cells carry a decode output but are not one, and
+# a flop that drives a D pin is a register of its own
+DECODE_EXCLUDED = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|probe)\w*_\d+$|__s?e?df|" + SRAM)
 
 
 class Report:
@@ -77,6 +89,12 @@ class Report:
 def read_config(path):
     settings = {}
     for line in path.read_text().splitlines():
+        include = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if include:
+            settings.update(read_config(path.parent / include.group(1)))
+            continue
+        if re.match(r"\s*-?include\s", line):
+            raise ValueError(f"{path}: include not understood: {line.strip()}")
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
@@ -188,7 +206,7 @@ def core_box(design):
             max(row[1] for row in rows) / dbu + ROW_HEIGHT)
 
 
-def check_outline(report, design, sizes, classes, settings, core):
+def check_outline(report, design, sizes, classes, settings, core, level):
     dbu = design["dbu"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cell_area = 0.0
@@ -202,14 +220,19 @@ def check_outline(report, design, sizes, classes, settings, core):
             macro_area += width * height
         elif not re.search("WELLTAP|SPACER", classes.get(master, "")):
             cell_area += width * height
-    target = float(settings.get("CORE_UTILIZATION", "nan"))
+    target = level["utilization"]
+    setting = float(settings.get("CORE_UTILIZATION", "nan"))
+    report.check("flow setting CORE_UTILIZATION is the level's", setting == target,
+                 f"{setting:g}% against {target:g}%")
     utilization = 100.0 * (cell_area + macro_area) / core_area
     low, high = target + PLACED_UTILIZATION_MARGIN[0], target + PLACED_UTILIZATION_MARGIN[1]
     report.check("utilization of cells and macros over the core", low <= utilization <= high,
                  f"{utilization:.1f}% against {low:.0f} to {high:.0f}%")
     aspect = (core[2] - core[0]) / (core[3] - core[1])
-    report.check("core aspect ratio", ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
-                 f"{aspect:.2f} to one, core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um")
+    low, high = level["aspect"]
+    report.check("core aspect ratio", low <= aspect <= high,
+                 f"{aspect:.2f} to one against {low:g} to {high:g}, core {core[2] - core[0]:.2f} x "
+                 f"{core[3] - core[1]:.2f} um")
 
 
 def find_macros(design):
@@ -615,14 +638,80 @@ def check_spares(report, design, core, used=()):
                  " / ".join(str(count) for count in counts))
 
 
+def check_control_spares(report, design, sizes, reach, report_path):
+    """Distance from every control register and the logic gate that drives its
+    D or DE pin to the nearest spare cluster, and a strong buffer in each
+    cluster."""
+    dbu = design["dbu"]
+    clusters = {}
+    for name, component in design["components"].items():
+        match = re.match(SPARE_PREFIX + r"(\d+)_", name)
+        if match and component[0] in sizes:
+            clusters.setdefault(int(match.group(1)), []).append(component)
+    centres = {}
+    buffers = []
+    for index, members in clusters.items():
+        boxes = [box_of(component, sizes, dbu) for component in members]
+        centres[index] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                          (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+        buffers.append(sum(1 for component in members if SPARE_BUFFER.match(component[0])))
+    report.check("one strong buffer in every spare cluster", clusters and all(count == 1 for count in buffers),
+                 f"{len(clusters)} clusters, {sum(buffers)} buffers")
+
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = net
+    registers = sorted(name for name, component in design["components"].items()
+                       if fnmatch.fnmatchcase(name, CONTROL_PATTERN)
+                       and re.match(r"sky130_fd_sc_hd__s?e?df", component[0] or ""))
+    cells = [(name, "register") for name in registers]
+    decoders = set()
+    for name in registers:
+        for pin in ("D", "DE"):
+            for inst, driver_pin in design["nets"].get(pin_net.get((name, pin)), []):
+                master = design["components"].get(inst, (None,))[0]
+                if (inst != "PIN" and master in sizes and not DECODE_EXCLUDED.search(master)
+                        and driver_pin in ("X", "Y")):
+                    decoders.add(inst)
+    cells += [(name, "decode") for name in sorted(decoders - set(registers))]
+    report.check("control registers found", bool(registers), f"{len(registers)} matching {CONTROL_PATTERN}")
+    if not registers or not centres:
+        return
+
+    rows = []
+    for name, kind in cells:
+        box = box_of(design["components"][name], sizes, dbu)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        distance, index = min((abs(x - cx) + abs(y - cy), index) for index, (cx, cy) in centres.items())
+        rows.append((name, kind, distance, index))
+    far = [row for row in rows if row[2] > reach]
+    worst = max(rows, key=lambda row: row[2])
+    report.check(f"every control register and decode output within {reach:g} um of a spare cluster", not far,
+                 f"{len(registers)} registers, {len(cells) - len(registers)} decode outputs, farthest "
+                 f"{worst[2]:.1f} um ({worst[0]} to cluster {worst[3]})"
+                 + (f", {len(far)} beyond" if far else ""))
+    if report_path:
+        lines = [f"{'cell':<48} {'kind':<9} {'distance_um':>11}  cluster"]
+        lines += [f"{name:<48} {kind:<9} {distance:11.1f}  spare_{index}" for name, kind, distance, index in rows]
+        report_path.parent.mkdir(parents=True, exist_ok=True)
+        report_path.write_text("\n".join(lines) + "\n")
+        print(f"spares report: {report_path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--level", choices=sorted(LEVELS), default="release")
     parser.add_argument("--def", dest="def_path", type=Path, default=DEFAULT_DEF)
-    parser.add_argument("--config", type=Path, default=ROOT / "flow/config.mk")
+    parser.add_argument("--config", type=Path, help="flow settings, by default the level's")
     parser.add_argument("--used", type=Path, help="spares report of a metal-only change")
     parser.add_argument("--unscanned", action="append", default=[],
                         help="name pattern of plain flops that a later change adds outside the chains")
+    parser.add_argument("--spares-report", type=Path,
+                        help="where to list each control cell's distance to its nearest spare cluster")
     arguments = parser.parse_args()
+    level = LEVELS[arguments.level]
+    arguments.config = arguments.config or ROOT / level["config"]
 
     for path in (arguments.def_path, arguments.config, CELL_LEF, SRAM_LEF, arguments.used or CELL_LEF):
         if not path.is_file():
@@ -634,15 +723,17 @@ def main():
     sizes, classes = read_lef_sizes([CELL_LEF, SRAM_LEF])
     design = read_def(arguments.def_path)
     core = core_box(design)
-    print(f"Checking {arguments.def_path}")
+    print(f"Checking {arguments.def_path} against the {arguments.level} level's bounds")
 
     report = Report()
-    check_outline(report, design, sizes, classes, settings, core)
+    check_outline(report, design, sizes, classes, settings, core, level)
     check_macros(report, design, sizes, settings, core)
     check_pins(report, design)
     check_layers(report, design, settings)
     check_scan(report, design, arguments.unscanned)
     check_spares(report, design, core, read_used_spares(arguments.used) if arguments.used else ())
+    if level["control_reach"] is not None:
+        check_control_spares(report, design, sizes, level["control_reach"], arguments.spares_report)
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 

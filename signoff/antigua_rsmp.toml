@@ -3,7 +3,8 @@
 # Sign-off configuration of antigua_rsmp
 # ============================================================================
 
-include = ["signoff/antigua_rsmp.limits.toml", "signoff/antigua_rsmp.common.toml"]
+include = ["signoff/antigua_rsmp.limits.toml", "signoff/antigua_rsmp.common.toml",
+           "signoff/antigua_rsmp.power.toml"]
 design  = "design.json"
 
 # The layout's work folder and flow variant; others are named with

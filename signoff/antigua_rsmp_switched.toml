@@ -3,7 +3,8 @@
 # Sign-off configuration of release 1.1 (STATUS.SWITCHED)
 # ============================================================================
 
-include = ["signoff/antigua_rsmp.limits.toml", "signoff/antigua_rsmp.common.toml"]
+include = ["signoff/antigua_rsmp.limits.toml", "signoff/antigua_rsmp.common.toml",
+           "signoff/antigua_rsmp.power.toml"]
 design  = "designs/antigua_rsmp_switched.json"
 
 # The patched sources and their synthesis are made by make switched-src and

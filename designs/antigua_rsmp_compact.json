@@ -1,0 +1,106 @@
+{
+  "top": "antigua_rsmp",
+  "files": [
+    "build/switched/src/rtl/rsmp_sync2.sv",
+    "build/switched/src/rtl/rsmp_clkgate.sv",
+    "build/switched/src/rtl/rsmp_clock_mux2.sv",
+    "build/switched/src/rtl/rsmp_rstsync.sv",
+    "build/switched/src/rtl/rsmp_clkmux.sv",
+    "build/switched/src/rtl/rsmp_sram.sv",
+    "build/switched/src/rtl/rsmp_capture.sv",
+    "build/switched/src/rtl/rsmp_hilbert.sv",
+    "build/switched/src/rtl/rsmp_cordic.sv",
+    "build/switched/src/rtl/rsmp_search_divider.sv",
+    "build/switched/src/rtl/rsmp_search.sv",
+    "build/switched/src/rtl/rsmp_history.sv",
+    "build/switched/src/rtl/rsmp_interp_multiply.sv",
+    "build/switched/src/rtl/rsmp_interp.sv",
+    "build/switched/src/rtl/rsmp_output.sv",
+    "build/switched/src/rtl/rsmp_ahb_core.sv",
+    "build/switched/src/rtl/rsmp_ahb.sv",
+    "build/switched/src/rtl/antigua_rsmp.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_oct",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "clk_lid",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "antigua_rsmp_tb",
+    "files": [
+      "build/switched/src/tb/antigua_rsmp_tb.sv"
+    ],
+    "inc": [
+      "build/switched/src/tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=lidar",
+      "+test=switch",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=registers",
+      "+test=overrun",
+      "+test=apply",
+      "+test=warmup",
+      "+test=power_on",
+      "+test=falling",
+      "+test=scan"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/switched/src/model/rsmp_model.py",
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/compact.mk",
+    "sdc": [
+      "constraints/oct.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
