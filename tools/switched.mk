@@ -1,6 +1,6 @@
 # ============================================================================
 # switched.mk
-# Release 1.1: patched RTL, its synthesis and the metal-only ECO
+# Release 1.1: patched RTL, its synthesis and the ECO on release 1.0
 # ============================================================================
 
 SWITCHED_DIR      := $(BUILD)/switched
@@ -67,7 +67,7 @@ $(SWITCHED_SYNTH)/antigua_rsmp.v: $(SWITCHED_SRC)/applied $(call content,switche
 	head -6 $(SWITCHED_SYNTH)/results.txt
 
 # ----------------------------------------------------------------------------
-# Metal-only ECO on the release 1.0 layout
+# ECO on the release 1.0 layout, new cells or spares
 # ----------------------------------------------------------------------------
 
 # The released layout is the final one of make signoff, and the sign-off's
