@@ -172,8 +172,9 @@ signoff:
 	python3 scripts/check_floorplan.py || status=1; \
 	exit $$status
 
-# Release 1.1: the metal-only ECO of the release 1.0 layout that make signoff
-# builds, its sign-off and the project's own checks of it
+# Release 1.1: the ECO of the release 1.0 layout that make signoff builds,
+# with fourteen new cells in free sites, its sign-off and the project's own
+# checks of it
 SWITCHED_CFG := signoff/$(TOP)_switched.toml
 
 .PHONY: signoff-switched views-switched
@@ -211,6 +212,12 @@ signoff-compact:
 	$(MAKE) compact-clock || status=1; \
 	$(MAKE) compact-checks || status=1; \
 	exit $$status
+
+# The derivative's views, read back against its own sign-off run. Its LEF
+# is a new one: the outline and the pin positions differ from release 1.x.
+views-compact:
+	$(MAKE) views VIEWS_RESULTS=$(COMPACT_RESULTS) VIEWS_SIGNOFF=$(abspath $(COMPACT_SIGNOFF)) \
+	  VIEWS_DIR=$(abspath $(COMPACT_DIR))/views
 
 clean:
 	rm -rf $(BUILD)/*

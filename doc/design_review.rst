@@ -253,3 +253,65 @@ variant's sign-off.
        without scan pins.
      - The sign-off's frozen and structure checks on the variant, and the
        floorplan check of the spares
+
+3. Release 2.0
+==============
+
+Release 2.0 puts the function of release 1.1 on a shorter outline of the
+same height. The plan for it was reviewed before the derivative's layout
+was built. Three of the four cases were confirmed and fixed, and the
+fourth (C2) was measured and does not arise.
+
+.. list-table:: Release 2.0 findings
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - At the fixed core height of 1104.32 um, 45% starting utilization
+       gives release 1.0's outline again, and a 65% core of 3064 um is
+       2.77 to one, outside the floorplan check's 3.6 to 4.2. Widening
+       that range would pass releases 1.0 and 1.1 at any aspect down to
+       the new floor.
+     - serious
+     - The derivative's outline is its own target. Releases 1.0 and 1.1
+       keep 45% and 3.6 to 4.2, and the floorplan check takes its bounds
+       by level (``--level release`` or ``--level compact``).
+     - Floorplan check on each level, and CI's check that the
+       derivative's placed DEF fails release 1.x's bounds (run R21)
+   * - C2
+     - The die goal of 3,475,000 um2 came from release 1.0's netlist. The
+       patched RTL synthesizes to more cells, which could put the 65%
+       die over the goal.
+     - moderate, not confirmed
+     - None needed. The floorplan script measures 292,392 um2 of
+       standard cells at scan-twin area and 1,907,126 um2 of macros, for
+       a die of 3084.30 x 1126.08 um (3,473,169 um2).
+     - The sign-off's die-area goal on ``antigua_rsmp_compact``, and the
+       floorplan log of run R21
+   * - C3
+     - The shared sign-off file fed VDD and VSS at x = 11.72 and
+       4430.04 um. The derivative's die ends at x = 3084.30 um, so half
+       the feed points lie outside it, and leaving them out would feed
+       every strap along its whole length and flatter the drop.
+     - moderate
+     - Feed points are per level, at each level's own core edges:
+       x = 11.72 and 4430.04 um for releases 1.0 and 1.1, x = 11.72 and
+       3072.58 um for the derivative.
+     - The sign-off's IR check on each level, with the feed points in
+       the run record (R22)
+   * - C4
+     - The metal-only attempts of release 1.1 failed on branches from
+       weak drivers to clusters 120 to 450 um away. A strong buffer in
+       the far cluster does not shorten such a branch, and a reach of
+       150 um in a straight line still allows 212 um of routed branch.
+     - moderate
+     - Every control register and the logic gate that drives its D or
+       DE pin has a cluster within 150 um Manhattan. Each cluster holds a
+       buf_8 for new nets between clusters.
+     - The spares report of the floorplan check, which fails beyond
+       150 um (runs R21 and R22)

@@ -665,3 +665,128 @@ Flow, hold              0.05 ns  keeps the estimate's hold misses few. The
 ECO, setup and hold     0.05 ns  covers only the nets that the ECO adds or
                                  reroutes, which it times by estimate
 ======================  =======  ==============================================
+
+10. Compact derivative
+======================
+
+10.1 Purpose
+------------
+
+Release 1.0's outline leaves the west 1.5 mm of the strip nearly empty,
+because the front end holds about a third of the 0.29 mm2 of standard
+cells and the ten macros take 1.907 mm2. Release 2.0, the level
+``antigua_rsmp_compact``, puts the function of release 1.1 on a shorter
+outline of the same height, for a chip that can give the resampler a
+shorter row. Its RTL is the frozen RTL with the release 1.1 patch, and
+its ports, registers, modes, clocks and port budgets are those of release
+1.1. Its LEF differs, so it is a new hard block.
+
+The derivative's outline is its own target and not the statement's. At
+the fixed row height, 45% starting utilization gives exactly release
+1.0's outline, so no shorter block can meet 45% or four to one. Releases
+1.0 and 1.1 remain the statement's deliverable and keep 45% and four to
+one. Every other target of the statement holds for the derivative
+unchanged.
+
+10.2 Outline
+------------
+
+The floorplan script of release 1.0 sizes the core from the synthesized
+netlist with each flop at its scan twin's area. The derivative keeps the
+core height of release 1.0 and takes its width from 65% utilization of
+its own netlist, the patched RTL. The table compares the two outlines.
+
+=============================  ======================  ======================
+Quantity                       Release 1.0             Release 2.0
+=============================  ======================  ======================
+Standard-cell area             292,063 um2             292,392 um2
+Macro area                     1,907,126 um2           1,907,126 um2
+Starting utilization           45%                     65%
+Core                           4421.52 x 1104.32 um    3064.06 x 1104.32 um
+Sites by rows                  9,612 by 406            6,661 by 406
+Die, with the same margins     4441.76 x 1126.08 um    3084.30 x 1126.08 um
+Die area                       5,001,777 um2           3,473,169 um2
+Aspect ratio of the core       4.00 to one             2.77 to one
+=============================  ======================  ======================
+
+The die is 31% smaller, and its area is the locked goal die_area_um2 of
+the derivative's level (at most 3,475,000 um2).
+
+10.3 Macro field and front end
+------------------------------
+
+The macro field is that of release 1.0 (section 6.2), placed by the same
+script from the east core edge. The first column stands at x = 384.10 um,
+the last ends 50.14 um from the east core edge, the central channel is
+223.5 um high and the outer channels 44.9 um (north) and 40.9 um (south).
+The column channels stay at 60 um, since the field's routing is unchanged
+and no run has shown room to narrow them.
+
+The front end takes the west 374 um of the core and the west ends of the
+three channels: capture, Hilbert FIR, CORDIC, unwrap and search, the AHB
+slave, the clock mux and the reset synchronizers, about 0.1 mm2 of cells
+in 0.45 mm2. The interpolator, rotation, adder tree and output stage stay
+in the central channel as in release 1.0.
+
+The halos and the soft blockages between columns are those of release
+1.0. Two more soft blockages, 40 um deep and reaching 20 um to either
+side of each row's edge, keep logic out of the west corners of the
+central channel, where the applied STEP and START registers first packed
+in and overflowed a routing cell (run R21).
+
+10.4 Pins
+---------
+
+The edges are those of section 6.3. The AHB pins move with the AHB logic
+into the west part of the north edge, above the slave, and the reset and
+scan pins into the west part of the south edge. The pin spans are given
+in the integration notes.
+
+10.5 Clock tree
+---------------
+
+The tree has the four parts of section 7, placed for a core 3.06 mm long.
+The trunk has two clkinv_16 on the centre line, at x = 20 um beside the
+mux and at x = 1,550 um, so that its two segments are 1.53 and 1.52 mm
+long. Release 1.0 needed three inverters for 4.42 mm, with segments of
+1.73, 1.65 and 1.03 mm. Each 400 um slice has its tap, and the taps on
+the second segment are buffers, because two inverters leave that segment
+in phase. The two gate lines start at x = 393 um, about 9 um inside the
+field's west edge as in release 1.0, and run 2.6 mm east, the length of
+the field, fed from the first segment.
+
+The latest sinks are the gated registers at the east end of the gate
+lines, as in release 1.0, and the gate lines are as long as before. The
+derivative therefore saves only the first segment's delay to the start
+of the gate lines and the third trunk stage, and its insertion is
+expected within about 0.1 ns of release 1.0's 3.25 ns at ss. The
+placement estimate gave 3.30 ns for the latest sink (3.39 ns in release
+1.0). The measured figures are given in section 10.8.
+
+10.6 Spare cells
+----------------
+
+Every cluster holds the nine cells of section 6.5 and one buf_8, which
+drives new nets between clusters. The clusters over the control logic
+come first. The control logic is every register of the AHB slave
+(``u_ahb``, its core-side half included) and the logic gate that drives
+each one's D or DE pin. Clusters are placed one at a time on a 20 um grid
+of free points, each where it reaches the most control cells still
+uncovered, until every control cell lies within 125 um (Manhattan) of
+one. The 25 um left to the limit of 150 um covers legalization. A square
+lattice with the same reach took 22 of the 27 clusters, because the
+coefficient read registers run 0.9 mm along the central channel. The
+rest of the clusters stand on the lattice of section 6.5 over the
+standard-cell area, away from the control clusters.
+
+With 26,565 logic cells at placement the derivative has 27 clusters of
+ten cells (270 spares, 1.02%), 9 of them over the control logic. The
+floorplan check lists the distance of every control register and decode
+output to its nearest cluster and fails beyond 150 um.
+
+10.7 Test
+---------
+
+The chains are those of section 8, six of 843 or 844 flops. The four
+registers of STATUS.SWITCHED are ordinary scan flops in the derivative,
+so, unlike in release 1.1, scan test covers the flag.

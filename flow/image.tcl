@@ -18,6 +18,13 @@ proc draw_layout {} {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
+  # The placement picture shows cell density, which the cells themselves
+  # are too small to show at this scale
+  if {$::env(IMAGE_STAGE) eq "3_place"} {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_heatmap Placement rebuild
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+  }
   if {[info exists ::env(IMAGE_AREA)]} {
     select -type Inst -name $::env(IMAGE_HIGHLIGHT) -highlight 0
     save_image -area $::env(IMAGE_AREA) -resolution 0.2 $::env(REPORTS_DIR)/$::env(IMAGE_STAGE)_area.png

@@ -44,7 +44,9 @@ record describes. From R14 on, every timing figure covers all four
 modes. Utilization at placement was 45.7% of a 4,882,000 um2 core.
 
 R18 to R20 are release 1.1 runs on the release 1.0 layout, and their
-figures are the variant's. R20 also rebuilt and signed off release 1.0. Both ran from the working tree on top of
-commit fd62b39, R19 with the files that the release 1.1 commit holds.
+figures are the variant's. R18 and R19 ran from the working tree on top
+of commit fd62b39, R19 with the files that the release 1.1 commit holds.
+R20 ran in a clean clone of commit 3d5b2c5 and also rebuilt and signed
+off release 1.0.
 R18 was judged by the ECO stage, which stopped on the slew limit, so it
 has no DRC figure.

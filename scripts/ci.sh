@@ -8,10 +8,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 placed_def=build/flow/results/sky130hd/antigua_rsmp/base/3_place.def
-passed=0
-failed=0
-failures=()
+compact_def=build/flow/results/sky130hd/antigua_rsmp/compact/3_place.def
 
+# A step logs to build/ci/NAME.log and leaves its verdict in NAME.result,
+# so that steps in groups side by side are counted at the end
 step() {
   local name=$1
   shift
@@ -19,37 +19,79 @@ step() {
   local start=$SECONDS
   echo "=== $name: $*"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo pass > "build/ci/$name.result"
     echo "pass  $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo fail > "build/ci/$name.result"
     echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
     tail -n 25 "$log"
   fi
 }
 
+# A check that must fail on a bad input
+step_fails() {
+  local name=$1
+  shift
+  step "$name" bash -c '! "$@"' -- "$@"
+}
+
+rm -rf build/ci
 mkdir -p build/ci
 
-# Reference model and function
-step model     python3 model/test_model.py
-step function  signoff run signoff/antigua_rsmp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
-
-# Release 1.1 on the patched copy of the sources
+# The patched sources and the run-time SRAM views, which the groups below
+# share
 step switched-src make switched-src
-step function-switched signoff run signoff/antigua_rsmp_switched.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci-switched
+step sram-views make "$PWD/build/flow/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
-# Synthesis and equivalence
-step synth     make synth
-step equivalence make equivalence
+# ----------------------------------------------------------------------------
+# Function of release 1.0 and of the patched sources
+# ----------------------------------------------------------------------------
 
-# Placement, its checks and the constraints on it
-step place     make place place-check
-step equivalence-placed make equivalence-placed
-step early     signoff run signoff/antigua_rsmp.toml --early "$placed_def" -j 8 --out build/signoff-early
-step floorplan python3 scripts/check_floorplan.py --def "$placed_def"
+function_group() {
+  step model     python3 model/test_model.py
+  step function  signoff run signoff/antigua_rsmp.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-ci
+  step function-switched signoff run signoff/antigua_rsmp_switched.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-ci-switched
+}
 
-grep -h -E "^(PASS|FAIL|SIGNOFF)" build/ci/function.log build/ci/function-switched.log build/ci/early.log 2>/dev/null || true
-echo "failed steps: ${failures[*]:-none}"
+# ----------------------------------------------------------------------------
+# Release 1.0: synthesis, placement and the checks on them
+# ----------------------------------------------------------------------------
+
+release_group() {
+  step synth     make synth
+  step equivalence make equivalence
+  step place     make place place-check
+  step equivalence-placed make equivalence-placed
+  step early     signoff run signoff/antigua_rsmp.toml --early "$placed_def" -j 4 --out build/signoff-early
+  step floorplan python3 scripts/check_floorplan.py --def "$placed_def"
+}
+
+# ----------------------------------------------------------------------------
+# Release 2.0: the compact derivative
+# ----------------------------------------------------------------------------
+
+compact_group() {
+  step compact-place make compact-place
+  step compact-equivalence-placed make compact-equivalence-placed
+  step compact-early make compact-early
+  step compact-floorplan make compact-floorplan FLOORPLAN_DEF="$compact_def"
+  step_fails compact-floorplan-release-bounds python3 scripts/check_floorplan.py --level release --def "$compact_def"
+}
+
+function_group > build/ci/function_group.out 2>&1 &
+function_pid=$!
+release_group > build/ci/release_group.out 2>&1 &
+release_pid=$!
+compact_group > build/ci/compact_group.out 2>&1 &
+compact_pid=$!
+wait $function_pid $release_pid $compact_pid
+cat build/ci/function_group.out build/ci/release_group.out build/ci/compact_group.out
+
+grep -h -E "^(PASS|FAIL|SIGNOFF)" build/ci/function.log build/ci/function-switched.log build/ci/early.log \
+  build/ci/compact-early.log 2>/dev/null || true
+grep -h -E "^FAIL" build/ci/compact-floorplan-release-bounds.log 2>/dev/null || true
+passed=$(grep -l '^pass$' build/ci/*.result | wc -l)
+failed=$(grep -l '^fail$' build/ci/*.result | wc -l)
+echo "failed steps: $(grep -l '^fail$' build/ci/*.result | xargs -r -n1 basename | sed 's/\.result$//' | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 16 ]

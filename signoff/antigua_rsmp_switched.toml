@@ -8,7 +8,8 @@ include = ["signoff/antigua_rsmp.limits.toml", "signoff/antigua_rsmp.common.toml
 design  = "designs/antigua_rsmp_switched.json"
 
 # The patched sources and their synthesis are made by make switched-src and
-# make switched-synth; the layout is the metal-only ECO of release 1.0.
+# make switched-synth. The layout is that of release 1.0 with fourteen cells
+# added in free sites, the base-layer fallback of run R19.
 [vars]
 work    = "build/flow"
 variant = "switched"
