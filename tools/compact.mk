@@ -34,7 +34,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory \
 
 .PHONY: compact-synth compact-equivalence compact-place compact-equivalence-placed compact-early \
         compact-floorplan compact-layout compact-base compact-eco compact-clock compact-checks \
-        compact-scan-sim compact-image
+        compact-scan-sim compact-xcheck compact-image
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched sources
@@ -88,7 +88,7 @@ compact-clock:
 compact-checks:
 	@status=0; \
 	$(COMPACT_MAKE) compact-scan-sim || status=1; \
-	$(COMPACT_MAKE) xcheck XCHECK_FINAL=$(COMPACT_RESULTS)/6_final.v || status=1; \
+	$(COMPACT_MAKE) compact-xcheck || status=1; \
 	$(MAKE) --no-print-directory compact-floorplan || status=1; \
 	exit $$status
 
@@ -108,6 +108,18 @@ compact-scan-sim: $(COMPACT_RESULTS)/6_final.v $(SCAN_BENCH)
 	@grep -qx '[0-5] passed, [1-6] failed' $(SCAN_SIM_DIR)/broken.log || \
 	  { echo "compact: the bench did not fail on the broken chain"; exit 1; }
 	@echo "compact: broken chain seen, $$(grep -x '[0-9] passed, [0-9] failed' $(SCAN_SIM_DIR)/broken.log)"
+
+# Four-state reset of the synthesized and final netlists. With the reset of
+# STATUS.SWITCHED cut, the STATUS read must turn unknown. Run inside
+# COMPACT_MAKE, so that the folders are the variant's.
+compact-xcheck:
+	$(MAKE) --no-print-directory xcheck XCHECK_FINAL=$(COMPACT_RESULTS)/6_final.v
+	python3 $(XCHECK_CUTTER) $(XCHECK_SYNTH) $(XCHECK_DIR)/cut_switched.v u_ahb.status_switched
+	printf '%s\n' $(XCHECK_MODELS) $(XCHECK_DIR)/cut_switched.v $(XCHECK_BENCH) > $(XCHECK_DIR)/cut_switched.f
+	! $(XCHECK_POPPY) $(XCHECK_DIR)/cut_switched.f > $(XCHECK_DIR)/cut_switched.log 2>&1
+	@grep -q '^status read: unknown at' $(XCHECK_DIR)/cut_switched.log || \
+	  { echo "compact: the STATUS read stayed known with the flag's reset cut"; exit 1; }
+	@echo "compact: cut reset of the flag seen, $$(grep '^status read: unknown at' $(XCHECK_DIR)/cut_switched.log)"
 
 # ----------------------------------------------------------------------------
 # Pictures
