@@ -411,12 +411,13 @@ def check_scan(report, design, unscanned=()):
         report.check("flops named outside the chains exist and are plain", len(outside) > 0,
                      f"{len(outside)}: {' '.join(sorted(outside))}")
     # Port buffers and the repaired fanout tree, with inverter pairs, sit
-    # between scan_en and SCE
+    # between scan_en and SCE. Hold repair may turn a buffer of a chain
+    # into a delay cell, and antenna repair hangs diodes on the nets.
     drivers = {}
     for net, connections in design["nets"].items():
         for inst, pin in connections:
             master = design["components"].get(inst, ("",))[0] or ""
-            match = re.match(r"sky130_fd_sc_hd__(clkbuf|buf|dlygate\w*|bufinv|clkinv|inv)_", master)
+            match = re.match(r"sky130_fd_sc_hd__(clkbuf|buf|dlygate\w*|clkdlybuf\w*|dlymetal\w*|bufinv|clkinv|inv)_", master)
             if match and pin in ("X", "Y"):
                 drivers[net] = (inst, match.group(1) in ("bufinv", "clkinv", "inv"))
 
@@ -556,7 +557,8 @@ def check_scan(report, design, unscanned=()):
     largest = 0
     direct = 0
     for net in tree_nets:
-        loads = [(inst, pin) for inst, pin in design["nets"].get(net, []) if inst != "PIN" and pin not in ("X", "Y")]
+        loads = [(inst, pin) for inst, pin in design["nets"].get(net, [])
+                 if inst != "PIN" and pin not in ("X", "Y", "DIODE")]
         largest = max(largest, len(loads))
         for inst, pin in loads:
             if inst in buffers and pin == "A":
