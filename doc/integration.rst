@@ -268,3 +268,98 @@ Power, oct workload                       126.60 mW       126.60 mW
 The new flops have no scan and stand outside the six chains, so the flag,
 its MODE_ACT history and its two-bit count are not covered by scan test.
 Every spare cell of section 8 is still free.
+
+11. Release 2.0, compact derivative
+===================================
+
+Release 2.0 is ``antigua_rsmp`` with the function of release 1.1 on a
+shorter outline of the same height, for a chip that gives the resampler
+a row about 3.1 mm long instead of 4.4 mm. Its outline is its own and not
+the statement's (the specification, section 10). Figures in this section
+come from run R22 unless stated.
+
+For the chip, the following stay as in release 1.1: the port list and
+its order, every register and its reset value, the modes, the clocks and
+their budgets at the pins, the reset order, the scan protocol, the edge
+of each port, the signal and supply layers, and the strap width and
+pitch. The following change: the outline, every pin position, the LEF,
+GDS, netlist, SPEF, Liberty and standalone SDC, and the spare cells.
+
+=======================  ==============================================
+Figure                   Value
+=======================  ==============================================
+Die                      3084.30 x 1126.08 um (3,473,169 um2)
+Core                     3064.06 x 1104.32 um, 10.12 um in from the
+                         west and east edges, 10.88 um from the north
+                         and south edges
+Signal layers            met1 to met4, pins on met2 (north and south)
+                         and met3 (west and east)
+Supply layer             met5, horizontal straps VDD and VSS
+Macros                   10 x sky130_sram_1kbyte_1rw1r_32x256_8
+=======================  ==============================================
+
+The pins of the derivative are grouped by edge below, as pin centres from
+the die's south-west corner. The west and east spans equal release 1.x's,
+because the height is unchanged. The AHB pins and the south pins lie at
+the west end of their edges, above and below the slave.
+
+=======  =================================================  ======================
+Edge     Ports                                              Span
+=======  =================================================  ======================
+west     clk_oct, clk_lid                                   y 560.7 to 566.1 um
+west     adc_ref, adc_beat0, adc_beat1, adc_sweep_start     y 413.8 to 587.9 um
+east     out_clk, out_data, out_valid, out_sweep_end        y 464.1 to 563.4 um
+north    hclk, hsel, haddr, htrans, hwrite, hsize, hwdata,  x 308.4 to 384.8 um
+         hready, hreadyout, hrdata, hresp
+north    hburst, hprot, haddr[0], haddr[1], htrans[0]       x 2.1 to 10.4 um
+         (not read by the block)
+south    rst_n, hresetn, scan_clk, scan_mode, scan_en,      x 355.4 to 384.8 um
+         scan_out, scan_in[4], scan_in[5]
+south    scan_in[0] to scan_in[3]                           x 2.1 to 4.8 um
+=======  =================================================  ======================
+
+The met5 straps run the full width of the derivative, 3.2 um wide on the
+27.2 um pitch of release 1.x and at the same heights. The sign-off feeds
+them at both ends, at x = 11.72 and 3072.58 um, the derivative's own core
+edges. With 6 mW in each macro the block's own static drop is 0.33% on
+each rail (0.52% in release 1.x), so the chip grid may take up to 2.67%
+of the supply up to the strap ends.
+
+The forwarded clock and the east outputs keep their budgets. The figures
+below come from the derivative's hand-off views, in ns, as in section 4
+(run R22): out_clk's edges from the source clock pin, and the east
+outputs from the out_clk rise at its pin.
+
+=======  ======  ========  =======  =======  =======  =======  ======
+Mode     Corner  Source    out_clk  out_clk  First    Last     Window
+                           rise     fall     change   change
+=======  ======  ========  =======  =======  =======  =======  ======
+oct      ss      clk_oct   2.461    2.894    1.464    1.804    0.341
+oct      tt      clk_oct   1.385    1.588    0.773    0.956    0.183
+oct      ff      clk_oct   0.929    1.035    0.501    0.613    0.112
+lidar    ss      clk_lid   2.436    2.847    1.464    1.804    0.341
+lidar    tt      clk_lid   1.373    1.562    0.773    0.956    0.183
+lidar    ff      clk_lid   0.923    1.018    0.501    0.613    0.112
+shift    ss      scan_clk  3.385    3.749    1.464    1.804    0.341
+shift    tt      scan_clk  1.905    2.075    0.773    0.956    0.183
+shift    ff      scan_clk  1.280    1.368    0.501    0.613    0.112
+=======  ======  ========  =======  =======  =======  =======  ======
+
+Capture gives the shift figures. out_clk reaches its pin about 0.24 ns
+earlier than in release 1.x at ss, and its fall still lags its rise plus
+half a period, by up to 0.43 ns at ss.
+
+Scan covers the four registers of STATUS.SWITCHED in the derivative, so
+its six chains hold 843 or 844 flops each (5,063 in all), four more than
+release 1.x. The 270 spare cells stand in 27 clusters of ten, each
+cluster with the cells of section 8 and a sky130_fd_sc_hd__buf_8 for new
+nets between clusters. Nine clusters stand over the AHB slave and its
+core-side registers, so that each of their registers and the gate that
+drives it lies within 150 um of a cluster, and the other 18 on a lattice
+over the rest of the standard-cell area. The spares report of the
+floorplan check gives the distance of each control register to its
+nearest cluster.
+
+``make views-compact`` builds the views of section 9 for the derivative
+into ``build/compact/views/`` and reads them back against the
+derivative's own sign-off run in the same way.

@@ -755,11 +755,13 @@ in phase. The two gate lines start at x = 393 um, about 9 um inside the
 field's west edge as in release 1.0, and run 2.6 mm east, the length of
 the field, fed from the first segment.
 
-The latest sinks are the gated registers at the east end of the gate
-lines, as in release 1.0, and the gate lines are as long as before. The
-derivative therefore saves only the first segment's delay to the start
-of the gate lines and the third trunk stage, and its insertion is
-expected within about 0.1 ns of release 1.0's 3.25 ns at ss. The
+Before balancing, the latest branches are the gated registers at the
+east end of the gate lines, as in release 1.0, and the gate lines are as
+long as before. The derivative therefore saves only part of the first
+segment's delay to the start of the gate lines and the third trunk
+stage, and its insertion is expected within about 0.1 ns of release
+1.0's 3.25 ns at ss, with every other branch delayed into the 0.4 ns
+window below it. The
 placement estimate gave 3.30 ns for the latest sink (3.39 ns in release
 1.0). The measured figures are given in section 10.8.
 
@@ -790,3 +792,24 @@ output to its nearest cluster and fails beyond 150 um.
 The chains are those of section 8, six of 843 or 844 flops. The four
 registers of STATUS.SWITCHED are ordinary scan flops in the derivative,
 so, unlike in release 1.1, scan test covers the flag.
+
+10.8 Measured clock figures
+---------------------------
+
+The table gives the derivative's clock figures at ss beside release
+1.0's, from the project's clock report on each final layout with the
+sign-off's parasitics (runs R16 and R22). The latest sinks of the
+derivative are the search registers of the front end, which the balance
+cells hold in the window of the gated branches.
+
+=============================================  ============  ============
+Figure at ss, oct                              Release 1.0   Release 2.0
+=============================================  ============  ============
+Latest sink from clk_oct (limit 3.5 ns)        3.247 ns      3.217 ns
+Latest sink from clk_lid (limit 3.5 ns)        3.224 ns      3.192 ns
+out_clk port                                   2.697 ns      2.461 ns
+Legs, largest difference (limit 0.3 ns)        0.023 ns      0.026 ns
+Skew, memory clock pins included (0.6 ns)      0.469 ns      0.430 ns
+East outputs, last change (limit 5.625 ns)     1.681 ns      1.804 ns
+East outputs, window (limit 1.0 ns)            0.406 ns      0.340 ns
+=============================================  ============  ============

@@ -12,7 +12,7 @@ read_def $::env(RESULTS_DIR)/$::env(IMAGE_STAGE).def
 
 # Supply straps would hide the cells and the channels. At 3.7 um a pixel
 # the picture is about 1,200 pixels wide. IMAGE_AREA draws a window at
-# 0.2 um a pixel instead, with the cells named by IMAGE_HIGHLIGHT marked.
+# 0.2 um a pixel instead, with the cells named by IMAGE_HIGHLIGHT filled.
 proc draw_layout {} {
   gui::fit
   gui::set_display_controls "Nets/Power" visible false
@@ -26,7 +26,12 @@ proc draw_layout {} {
     gui::set_display_controls "Heat Maps/Placement Density" visible true
   }
   if {[info exists ::env(IMAGE_AREA)]} {
+    # Wiring hides the cells at this scale, so only their outlines are
+    # drawn and the highlighted ones are filled
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Layers/*" visible false
     select -type Inst -name $::env(IMAGE_HIGHLIGHT) -highlight 0
+    gui::clear_selections
     save_image -area $::env(IMAGE_AREA) -resolution 0.2 $::env(REPORTS_DIR)/$::env(IMAGE_STAGE)_area.png
   } else {
     save_image -resolution 3.7 $::env(REPORTS_DIR)/$::env(IMAGE_STAGE).png

@@ -45,8 +45,9 @@ Four placement attempts decided how the clusters are laid out.
 =======  ==========================================  ========================================
 Try      Control clusters                            Result
 =======  ==========================================  ========================================
-1        square lattice, pitch made finer until      never ended: a control gate in the north
-         every cell is within 110 um                 outer channel has no free lattice point
+1        square lattice, pitch made finer until      stopped by hand after 80 s without an
+         every cell is within 110 um                 end: a control gate in the north outer
+                                                     channel has no free lattice point
 2        110 um lattice, nearest free point as       stopped: no free point within 110 um of
          fallback                                    the cell at (483.3, 1097.2)
 3        110 um lattice, free points to 5 um of      22 of the 27 clusters over the control
@@ -60,12 +61,9 @@ every 600 um, against about 440 um in release 1.0. Try 4 was kept: the
 clusters go, one at a time, where they reach the most control cells still
 uncovered, on a 20 um grid of free points. Every cluster holds ten cells,
 the nine of release 1.0 and a buf_8, so the 27 clusters give 270 spares
-for 26,565 logic cells (1.02%). After legalization the farthest control
-cell lies 122.4 um from its cluster's centre (a decode gate of the AHB
-read path). The spares report (``build/compact/spares.rpt``) begins::
-
-    cell                                             kind      distance_um  cluster
-    u_ahb.applied_valid$_DFFE_PN0P_                  register         33.1  spare_0
+for 26,565 logic cells (1.02%). On the placed DEF the farthest control
+cell, a decode gate, lies 122.4 um from its cluster's centre, and the
+floorplan check passed 83 items.
 
 3. First routing
 ================

@@ -15,6 +15,22 @@ antigua_rsmp,setup_slack_ns,0.491013
 antigua_rsmp,synth_cells,21329
 antigua_rsmp,timed_endpoints,45202
 antigua_rsmp,wire_length_um,1.976e+06
+antigua_rsmp_compact,bench_cycles,9333
+antigua_rsmp_compact,bench_samples_per_cycle,1
+antigua_rsmp_compact,cell_area_um2,344198
+antigua_rsmp_compact,core_area_um2,3.3837e+06
+antigua_rsmp_compact,die_area_um2,3.47317e+06
+antigua_rsmp_compact,excepted_endpoints,1472
+antigua_rsmp_compact,exceptions,29
+antigua_rsmp_compact,hold_slack_ns,0.052331
+antigua_rsmp_compact,max_delays_ns,90
+antigua_rsmp_compact,multicycles,-1
+antigua_rsmp_compact,period_ns,12.5
+antigua_rsmp_compact,power_mw,124.642
+antigua_rsmp_compact,setup_slack_ns,0.386429
+antigua_rsmp_compact,synth_cells,21610
+antigua_rsmp_compact,timed_endpoints,45240
+antigua_rsmp_compact,wire_length_um,1.7548e+06
 antigua_rsmp_switched,bench_cycles,9333
 antigua_rsmp_switched,bench_samples_per_cycle,1
 antigua_rsmp_switched,cell_area_um2,351562

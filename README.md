@@ -10,60 +10,68 @@ one flat sky130hd block, `antigua_rsmp`, with ten
 (lidar) sample clock behind a glitch-free mux, an AHB-Lite slave on hclk
 and scan on scan_clk.
 
-![Routed layout](doc/images/antigua_rsmp_routed.png)
+![Routed layout of release 2.0](doc/images/antigua_rsmp_compact_routed.png)
 
-**Status: release 1.1 (commit 3d5b2c5, tag release-1.1), signed off.**
-Its release run (R20), from a clean checkout beside the locked files with
-an empty HOME and an empty `build/`, gave SIGNOFF PASS for release 1.1
-(31 passed, with the release bars, the frozen layout and the goals) and
-again for release 1.0, and built and read back both view sets. Release
-1.1 adds STATUS.SWITCHED, a sticky flag for a finished mode switch, as an
-ECO of the release 1.0 layout: fourteen new cells in free sites beside
-the AHB logic, no released cell moved, resized or removed, and the pins,
-outline, LEF and supply grid unchanged. `make signoff-switched` gives
-SIGNOFF PASS for it in all four sign-off modes (oct, lidar, shift,
-capture) at ss, tt and ff (R19, R20). Release 1.0 (commit 803210a) stays
-as released and buildable: `make signoff` rebuilds it. A metal-only
-change from the spare cells was tried first and broke the 0.75 ns slew
-limit (R18). The RTL and testbench of release 1.0 are frozen, and the
-release 1.1 changes to them are one patch, `eco/switched.patch` (section
-"Release 1.1").
+**Status: release 2.0 (tag release-2.0), signed off**, beside releases
+1.0 and 1.1, which stay signed off and buildable as released. Release
+2.0, the sign-off level `antigua_rsmp_compact`, puts the function of
+release 1.1 on a shorter outline of the same height (3084.30 x 1126.08
+um, 31% less die area), for a chip that can give the resampler a
+shorter row. Its outline (65% starting utilization at release 1.0's
+height, 2.77 to one) is its own target and not the statement's, which
+asks for 45% and about four to one: releases 1.0 and 1.1 remain the
+statement's deliverable and are still checked against it. Every other
+target of the statement holds for release 2.0 unchanged. The picture
+above is release 2.0; release 1.0's is
+[doc/images/antigua_rsmp_routed.png](doc/images/antigua_rsmp_routed.png).
+
+Release 1.1 (commit 3d5b2c5, tag release-1.1) adds STATUS.SWITCHED, a
+sticky flag for a finished mode switch, as an ECO of the release 1.0
+layout: fourteen new cells in free sites beside the AHB logic, no
+released cell moved, resized or removed, and the pins, outline, LEF and
+supply grid unchanged. A metal-only change from the spare cells was
+tried first and broke the 0.75 ns slew limit (R18). Release 1.0 (commit
+803210a, tag release-1.0) is the first signed-off layout. The RTL and
+testbench of release 1.0 are frozen, and the release 1.1 changes to them
+are one patch, `eco/switched.patch`, which release 2.0 also builds from.
 
 ## Targets and results
 
 The table gives each target of the specification against the figures of
-release 1.0 from run R16 (commit 7fee03d) and of release 1.1 from run
-R19, unless stated. The release runs R17 (commit 803210a) and R20
-(commit 3d5b2c5) gave every figure again, exactly (records in `runs/`). Timing is from
+release 1.0 from run R16 (commit 7fee03d), of release 1.1 from run R19
+and of release 2.0 from run R22, unless stated. The release runs R17,
+R20 and R23 gave every figure again (records in `runs/`). Timing is from
 the sign-off's extracted parasitics with 5% OCV and the specification's
 uncertainty.
 
-| Target | Limit | Release 1.0 (R16) | Release 1.1 (R19) |
-|---|---|---|---|
-| Setup at ss, oct / lidar / shift / capture | 0 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.491 / +4.900 / +16.175 / +16.175 ns |
-| Hold, worst mode and corner (oct and lidar at ff) | 0 ns | +0.057 ns | +0.058 ns |
-| Hold, shift and capture at ff | 0 ns | +0.069 ns | +0.069 ns |
-| ADC inputs, from the mean clock and from the source pin | 5.0 ns oct, 8.0 ns lidar | met | met |
-| AHB inputs and outputs | 12.5 ns | met | met |
-| East outputs settled after the out_clk edge, ss | 5.625 ns (oct), 9.0 ns (lidar) | 1.681 ns | 1.681 ns |
-| Output window, 34 bits at the pin, ss | 1.0 ns | 0.406 ns | 0.406 ns |
-| clk_core insertion from either source pin, ss | 3.5 ns | 3.247 ns oct, 3.224 ns lidar (out_clk 2.70 ns) | 3.247 ns oct, 3.224 ns lidar (out_clk 2.70 ns) |
-| Insertion legs matched | 0.3 ns | 0.023 ns | 0.023 ns |
-| clk_core skew, memory clock pins included, ss | 0.6 ns | 0.469 ns | 0.469 ns |
-| Static IR drop, 6 mW a macro | 3% a rail | 0.52% | 0.52% |
-| Scan chains | 6, within 10% | 6 of 843 or 844 flops | as release 1.0, the 4 new flops outside |
-| Utilization at the floorplan | 45% | 45.7% (47.2% placed) | as release 1.0 |
-| Die area | 5,002,000 um2 | 5,001,777 um2 | 5,001,777 um2 |
-| Reference to output latency | 64 cycles | 58 cycles (by construction) | 58 cycles (by construction) |
-| Throughput, sustained workload | 1.0 sample a cycle | 1.0 | 1.0 |
-| Synthesized cells | at most 1.5 x 44,000 | 21,329 at TAPS = 8 | 21,610 at TAPS = 8 |
-| Spare cells | about 1% | 279 (1.0%) in 31 clusters | 279, all free |
-| DRC, LVS | clean | 0 markers, clean | 0 markers, clean |
+| Target | Limit | Release 1.0 (R16) | Release 1.1 (R19) | Release 2.0 (R22) |
+|---|---|---|---|---|
+| Setup at ss, oct / lidar / shift / capture | 0 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.386 / +4.664 / +15.958 / +15.958 ns |
+| Hold, oct and lidar at ff | 0 ns | +0.057 ns | +0.058 ns | +0.060 ns |
+| Hold, shift and capture at ff | 0 ns | +0.069 ns | +0.069 ns | +0.052 ns |
+| ADC inputs, from the mean clock and from the source pin | 5.0 ns oct, 8.0 ns lidar | met | met | met |
+| AHB inputs and outputs | 12.5 ns | met | met | met |
+| East outputs settled after the out_clk edge, ss | 5.625 ns (oct), 9.0 ns (lidar) | 1.681 ns | 1.681 ns | 1.804 ns |
+| Output window, 34 bits at the pin, ss | 1.0 ns | 0.406 ns | 0.406 ns | 0.340 ns |
+| clk_core insertion from either source pin, ss | 3.5 ns | 3.247 ns oct, 3.224 ns lidar (out_clk 2.70 ns) | as release 1.0 | 3.217 ns oct, 3.192 ns lidar (out_clk 2.46 ns) |
+| Insertion legs matched | 0.3 ns | 0.023 ns | 0.023 ns | 0.026 ns |
+| clk_core skew, memory clock pins included, ss | 0.6 ns | 0.469 ns | 0.469 ns | 0.430 ns |
+| Static IR drop, 6 mW a macro, fed at the level's own core edges | 3% a rail | 0.52% | 0.52% | 0.33% |
+| Scan chains | 6, within 10% | 6 of 843 or 844 flops | as release 1.0, the 4 new flops outside | 6 of 843 or 844 flops, the 4 flag flops in |
+| Utilization at the floorplan | 45% (release 2.0: 65%, its own) | 45.7% (47.2% placed) | as release 1.0 | 65.1% (67.2% placed) |
+| Core aspect ratio | about 4 to one (release 2.0: its own) | 4.00 to one | as release 1.0 | 2.77 to one |
+| Die area | 5,002,000 um2 (release 2.0: 3,475,000 um2) | 5,001,777 um2 | 5,001,777 um2 | 3,473,169 um2 |
+| Reference to output latency | 64 cycles | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction) |
+| Throughput, sustained workload | 1.0 sample a cycle | 1.0 | 1.0 | 1.0 |
+| Synthesized cells | at most 1.5 x 44,000 | 21,329 at TAPS = 8 | 21,610 at TAPS = 8 | 21,610 at TAPS = 8 |
+| Spare cells | about 1% | 279 (1.0%) in 31 clusters | 279, all free | 270 (1.0%) in 27 clusters, each control register within 122.6 um of one |
+| DRC, LVS | clean | 0 markers, clean | 0 markers, clean | 0 markers, clean |
 
-The synthesized cells of release 1.1 are those of the patched RTL, which
-is the equivalence reference of the ECO. Its layout is that of release
-1.0 with fourteen cells added. Memory timing rests on the SRAM's typical
-view only, so every memory figure is an estimate.
+The synthesized cells of releases 1.1 and 2.0 are those of the patched
+RTL. The layout of release 1.1 is that of release 1.0 with fourteen cells
+added, and release 2.0 is laid out afresh from the patched netlist.
+Memory timing rests on the SRAM's typical view only, so every memory
+figure is an estimate.
 
 ## Use
 
@@ -74,7 +82,7 @@ implementation tools listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, bench, coverage and mutants under the sign-off for release 1.0 and for the patched sources of release 1.1, synthesis and its equivalence, placement with its checks, equivalence of the placed netlist (chains and spares in, scan_en low), the early sign-off check and the floorplan check |
+| `make ci` | The test command: model self-test, bench, coverage and mutants under the sign-off for release 1.0 and for the patched sources, synthesis and its equivalence, placement with its checks, equivalence of the placed netlist (chains and spares in, scan_en low), the early sign-off check and the floorplan check, and the placement, placed equivalence, early check and floorplan check of release 2.0 |
 | `make signoff` | Every result from the checkout to GDS: synthesis, layout, extraction of the base layout, the timing ECO, the whole sign-off of the ECO's layout, and the project's own clock report, scan shift and four-state reset simulations and floorplan check |
 | `make views` | Hand-off views of the final layout (GDS, LEF, Liberty and standalone SDC for each mode and corner, netlist, SPEF), each read back against the sign-off; after `make signoff` |
 | `make bench` | Every testbench run on the RTL |
@@ -91,6 +99,11 @@ implementation tools listed in [tools/README.rst](tools/README.rst).
 | `make views-switched` | Hand-off views of release 1.1, read back as for release 1.0, and its LEF compared with release 1.0's; after `make views` and `make signoff-switched` |
 | `make switched-src`, `make switched-bench`, `make switched-synth`, `make switched` | The patched copy of the sources in `build/switched/src`, its testbench, its synthesis, and the ECO alone (`SWITCHED_STYLE=metal` repeats the spare-cell attempt of R18) |
 | `make switched-image` | The picture of the ECO's area with the new cells marked |
+| `make signoff-compact` | Release 2.0 from the checkout to GDS: synthesis of the patched sources, layout on the compact outline, extraction, the timing ECO, the whole sign-off of `antigua_rsmp_compact`, its clock report, and its scan shift, four-state reset and floorplan checks |
+| `make views-compact` | Hand-off views of release 2.0, read back against its own sign-off; after `make signoff-compact` |
+| `make compact-synth`, `make compact-place`, `make compact-layout`, `make compact-base`, `make compact-eco` | The stages of release 2.0 alone, with the derivative's settings (`flow/compact.mk`) and folders |
+| `make compact-early`, `make compact-equivalence-placed`, `make compact-floorplan` | The early sign-off check, the equivalence of the placed netlist and the floorplan check of release 2.0 (`FLOORPLAN_DEF=` another DEF) |
+| `make compact-clock`, `make compact-checks`, `make compact-image` | Clock report, the project's own checks and the routed picture of release 2.0 |
 
 `build/` holds every result and may be a link to a folder elsewhere. A
 stage is redone when the content of its inputs changes.
@@ -99,9 +112,37 @@ stage is redone when the content of its inputs changes.
 
 - `doc/specification.rst`: function, memories, clocks, modes, resets, floorplan, spare cells, clock tree and timing closure
 - `doc/interface.rst`: ports, registers and the outcome of requests that meet
-- `doc/design_review.rst`: review findings, their fixes and the runs that cover them, with those of release 1.1
-- `doc/integration.rst`: outline, pins, power, clocks, resets, port timing, test, spares, hand-off views and the release 1.1 change for the chip
+- `doc/design_review.rst`: review findings, their fixes and the runs that cover them, with those of releases 1.1 and 2.0
+- `doc/integration.rst`: outline, pins, power, clocks, resets, port timing, test, spares, hand-off views, the release 1.1 change and the release 2.0 outline for the chip
 - `runs/runs.rst`: the table of runs and a record of each run that decided something
+
+## Release 2.0
+
+Release 2.0 is laid out afresh from the synthesis of the patched sources
+(`build/compact/synth`), by the scripts of release 1.0 with the settings
+of `flow/compact.mk`: 65% and a fixed core height of 1104.32 um for the
+outline, soft blockages at the west corners of the central channel, a
+trunk of two inverters, and spare clusters placed first over the control
+logic. The floorplan and spare scripts take these settings only where
+they are given, so release 1.0's layout is rebuilt unchanged. The layout
+stages write to their own flow variants (`compact`, `compact_eco`) and
+stamps, and share no folder with release 1.x.
+
+Its sign-off configuration, `signoff/antigua_rsmp_compact.toml`,
+includes the locked limits of its level (those of release 1.0 with a
+die-area goal of 3,475,000 um2), the modes, budgets and rules shared
+with release 1.x, and supply feed points at its own core edges (x =
+11.72 and 3072.58 um). Release 1.x's feed points moved unchanged into
+`signoff/antigua_rsmp.power.toml`. The floorplan check takes its bounds
+by level (`--level compact`: 65% and 2.7 to 2.85 to one), lists the
+distance from every control register and decode output to its nearest
+spare cluster in `build/compact/spares.rpt`, and fails beyond 150 um.
+
+The specification, section 10, derives the outline, the macro field,
+the clock trunk and the spare clusters, and the integration notes,
+section 11, give the outline, pins and supply feed for the chip. Runs
+R21 (outline, spares and first routing), R22 (closure sign-off from a
+clean checkout) and R23 (release run) are recorded in `runs/`.
 
 ## Release 1.1
 
@@ -119,17 +160,19 @@ goals of 14 cells added and none removed, moved or resized.
 ![Release 1.1 change beside the AHB logic, new cells marked](doc/images/antigua_rsmp_switched_eco.png)
 
 The picture (from `make switched-image`) shows 180 x 160 um around the
-AHB logic with the fourteen new cells marked. The ECO stage
-(`flow/switched.tcl`) runs on the release 1.0 final database. It finds its taps by register and port names, places the new
-cells in free sites within 30 um of them, joins the new flops to the
-nearest hclk leaf and hresetn branch, reroutes only the changed nets,
-stops on router, antenna, slew and load violations, redraws the met1 to
-met4 fill, and times the four modes at ss, tt and ff with the sign-off's
-parasitics of release 1.0 and the kit's RC rules on the changed nets.
-The metal-only style of the same stage, from the spare clusters, is
-recorded in R18: every arrangement broke the slew limit on the weakly
-driven taps, so every spare cell is still free. The specification,
-section 6.6, and the integration notes, section 10, describe the change.
+AHB logic, every cell as its outline with the wiring hidden and the
+fourteen new cells filled. The ECO stage (`flow/switched.tcl`) runs on
+the release 1.0 final database. It finds its taps by register and port
+names, places the new cells in free sites within 30 um of them, joins
+the new flops to the nearest hclk leaf and hresetn branch, reroutes only
+the changed nets, stops on router, antenna, slew and load violations,
+redraws the met1 to met4 fill, and times the four modes at ss, tt and ff
+with the sign-off's parasitics of release 1.0 and the kit's RC rules on
+the changed nets. The metal-only style of the same stage, from the spare
+clusters, is recorded in R18: every arrangement broke the slew limit on
+the weakly driven taps, so every spare cell is still free. The
+specification, section 6.6, and the integration notes, section 10,
+describe the change.
 
 The release run R20 was `make signoff SIGNOFF_ARGS=--release`,
 `make views`, `make signoff-switched SIGNOFF_ARGS=--release` and
@@ -158,7 +201,11 @@ Nothing stands in `signoff/pending`. The weaknesses below are known and
 written down in the records named.
 
 - The four flops of release 1.1 have no scan and stand outside the
-  chains, so scan test does not cover the flag (R19).
+  chains, so scan test does not cover the flag (R19). In release 2.0
+  they are in the chains.
+- Release 2.0's outline departs from the statement's 45% and four to
+  one on purpose, as its own locked target. Releases 1.0 and 1.1 are the
+  statement's deliverable.
 - The SWITCHED cases of the testbench rely on the bench's fixed clock
   phases to place a W1C clear in the very cycle of a set; a coverage
   check in the test fails if that case is not reached.
