@@ -53,7 +53,7 @@ off release 1.0.
 R18 was judged by the ECO stage, which stopped on the slew limit, so it
 has no DRC figure.
 
-R21 to R23 are release 2.0 runs, on the compact outline. R21 ran from
+R21 and R22 are release 2.0 runs, on the compact outline. R21 ran from
 the working tree before commit 344b5bc, whose files hold its last
 attempt; its timing is the flow's estimate after the clock tree, and its
 overflow is that of the first and the last routing attempt. R22 ran in a
