@@ -99,3 +99,11 @@ Latest clock sink, estimate    3.324 ns        3.296 ns
 With the corners kept free the layout routed with no overflow and no
 router or antenna violation, and the timing ECO then read the sign-off's
 parasitics of it (run R22).
+
+The placement picture of ``make compact-place`` draws the cell density
+(here from the CI run of commit 4f23ca1, whose placement is this one).
+The front end fills the west 374 um and the central channel, and the
+notches at the channel's west corners are the new blockages.
+
+.. image:: ../doc/images/antigua_rsmp_compact_density.png
+   :alt: Placement density of release 2.0

@@ -36,6 +36,7 @@ R19    fd62b39*   sign-off 1.1    +0.491     0         +0.058     0          0  
 R20    3d5b2c5    release 1.1     +0.491     0         +0.058     0          0      5,001,777   r20_release_1_1
 R21    344b5bc*   routing 2.0     +0.415     0         +0.061     1 to 0     0      3,473,169   r21_compact_placement
 R22    480c8ba    sign-off 2.0    +0.386     0         +0.052     0          0      3,473,169   r22_compact_signoff
+R23    1035c8c    release 2.0     +0.386     0         +0.052     0          0      3,473,169   r23_release_2_0
 =====  =========  ==============  =========  ========  =========  =========  =====  ==========  =====================
 
 The area of R01 is the synthesized cell and macro area, and that of R05
@@ -53,8 +54,9 @@ off release 1.0.
 R18 was judged by the ECO stage, which stopped on the slew limit, so it
 has no DRC figure.
 
-R21 and R22 are release 2.0 runs, on the compact outline. R21 ran from
+R21 to R23 are release 2.0 runs, on the compact outline. R21 ran from
 the working tree before commit 344b5bc, whose files hold its last
 attempt; its timing is the flow's estimate after the clock tree, and its
 overflow is that of the first and the last routing attempt. R22 ran in a
-clean clone of commit 480c8ba.
+clean clone of commit 480c8ba. R23 ran in two clean clones of commit
+1035c8c and also rebuilt and signed off releases 1.0 and 1.1.

@@ -12,9 +12,12 @@ and scan on scan_clk.
 
 ![Routed layout of release 2.0](doc/images/antigua_rsmp_compact_routed.png)
 
-**Status: release 2.0, signed off** by run R22 from a clean checkout,
-beside releases 1.0 and 1.1, which stay signed off and buildable as
-released. Release 2.0, the sign-off level `antigua_rsmp_compact`, puts
+**Status: release 2.0 (commit 1035c8c, tag release-2.0), signed off.**
+Its release run (R23), from clean checkouts beside the locked files with
+an empty HOME and an empty `build/`, gave SIGNOFF PASS for release 2.0
+(30 passed, with the release bars and the record) and again for
+releases 1.1 and 1.0, which stay signed off and buildable as released,
+and built and read back all three view sets. Release 2.0, the sign-off level `antigua_rsmp_compact`, puts
 the function of release 1.1 on a shorter outline of the same height
 (3084.30 x 1126.08 um, 31% less die area), for a chip that can give the
 resampler a shorter row. Its outline, at 65% starting utilization and
@@ -39,9 +42,8 @@ are one patch, `eco/switched.patch`, which release 2.0 also builds from.
 
 The table gives each target of the specification against the figures of
 release 1.0 from run R16 (commit 7fee03d), of release 1.1 from run R19
-and of release 2.0 from run R22, unless stated. The release runs R17
-and R20 gave every figure of releases 1.0 and 1.1 again, exactly
-(records in `runs/`). Timing is from
+and of release 2.0 from run R22, unless stated. The release runs R17,
+R20 and R23 gave every figure again, exactly (records in `runs/`). Timing is from
 the sign-off's extracted parasitics with 5% OCV and the specification's
 uncertainty.
 
@@ -142,8 +144,8 @@ spare cluster in `build/compact/spares.rpt`, and fails beyond 150 um.
 The specification, section 10, derives the outline, the macro field,
 the clock trunk and the spare clusters, and the integration notes,
 section 11, give the outline, pins and supply feed for the chip. Runs
-R21 (outline, spares and first routing) and R22 (closure sign-off from
-a clean checkout) are recorded in `runs/`.
+R21 (outline, spares and first routing), R22 (closure sign-off from a
+clean checkout) and R23 (release run) are recorded in `runs/`.
 
 ## Release 1.1
 
