@@ -100,6 +100,7 @@ VIEWS_RESULTS  = $(FINAL_RESULTS)
 -include tools/eco.mk
 -include tools/switched.mk
 -include tools/compact.mk
+-include tools/fast.mk
 
 # Mutants that change no output: the design beside an edited copy, every
 # output compared
@@ -116,6 +117,7 @@ PATHS_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 PATHS_DIR     ?= $(BUILD)/paths
 PATHS_MODES   ?= oct lidar shift capture
 PATHS_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
+PATHS_SDC_DIR ?= constraints
 
 .PHONY: paths
 
@@ -126,7 +128,7 @@ paths:
 	    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" \
 	  PATHS_DESIGN=$(PATHS_SIGNOFF)/layout/final.odb \
 	  PATHS_SPEF=$(PATHS_SIGNOFF)/parasitics/$$corner.spef \
-	  PATHS_SDC=constraints/$$mode.sdc \
+	  PATHS_SDC=$(PATHS_SDC_DIR)/$$mode.sdc \
 	  PATHS_COUNT=10 \
 	  PATHS_PREFIX=$(PATHS_DIR)/$${mode}_$$corner \
 	  openroad -no_splash -exit scripts/worst_paths.tcl > $(PATHS_DIR)/$${mode}_$$corner.log 2>&1 \

@@ -52,6 +52,15 @@ if {[info exists ::env(CORE_HEIGHT)]} {
   set core_height [expr {round($core_width * $aspect / $row_height) * $row_height}]
 }
 
+# A grade that must drop into an earlier outline takes its width as given,
+# and its utilization follows from the netlist
+if {[info exists ::env(CORE_WIDTH)]} {
+  set core_width  [expr {round($::env(CORE_WIDTH) / $site_width) * $site_width}]
+  set core_area   [expr {$core_width * $core_height}]
+  set utilization [expr {($cell_area + $macro_area) / $core_area}]
+  puts [format "Outline: given core width, starting utilization %.2f%%" [expr {$utilization * 100}]]
+}
+
 # Margins are whole sites and rows, so the rows start on the die grid
 set margin_x    [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y    [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]

@@ -5,7 +5,7 @@
 # ============================================================================
 """Check the floorplan rules of a placed antigua_rsmp DEF.
 
-Usage: check_floorplan.py [--level release|compact] [--def PLACED.def] [--config CONFIG.mk]
+Usage: check_floorplan.py [--level release|compact|fast] [--def PLACED.def] [--config CONFIG.mk]
                           [--used SPARES.rpt] [--unscanned PATTERN] [--spares-report FILE]
 """
 
@@ -57,11 +57,18 @@ SPARE_SPREAD_SLICES = 4
 
 # Bounds of each level. Releases 1.0 and 1.1 keep the statement's 45% and
 # four to one; the compact derivative has its own outline, at 65% and the
-# aspect that the release 1.0 height then gives.
+# aspect that the release 1.0 height then gives. The 100 MHz grade keeps
+# release 2.0's die and core exactly, and its netlist fills that core to
+# between 65% and 70%.
 LEVELS = {
     "release": {"config": "flow/config.mk", "utilization": 45.0, "aspect": (3.6, 4.2), "control_reach": None},
     "compact": {"config": "flow/compact.mk", "utilization": 65.0, "aspect": (2.7, 2.85), "control_reach": 150.0},
+    "fast": {"config": "flow/fast.mk", "utilization": None, "starting": (65.0, 70.0), "aspect": (2.7, 2.85),
+             "control_reach": 150.0, "die": (3084.30, 1126.08), "core": (10.12, 10.88, 3074.18, 1115.20)},
 }
+# Instances that synthesis names; the flow's buffers, tree cells, spares,
+# taps and fill have names of their own
+SYNTHESIZED = re.compile(r"^(_\d+_|u_)")
 CONTROL_PATTERN = "u_ahb.*"
 SPARE_BUFFER = re.compile(r"sky130_fd_sc_hd__buf_(8|12|16)$")
 # Repair buffers and delay cells carry a decode output but are not one, and
@@ -220,19 +227,56 @@ def check_outline(report, design, sizes, classes, settings, core, level):
             macro_area += width * height
         elif not re.search("WELLTAP|SPACER", classes.get(master, "")):
             cell_area += width * height
-    target = level["utilization"]
-    setting = float(settings.get("CORE_UTILIZATION", "nan"))
-    report.check("flow setting CORE_UTILIZATION is the level's", setting == target,
-                 f"{setting:g}% against {target:g}%")
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    low, high = target + PLACED_UTILIZATION_MARGIN[0], target + PLACED_UTILIZATION_MARGIN[1]
-    report.check("utilization of cells and macros over the core", low <= utilization <= high,
-                 f"{utilization:.1f}% against {low:.0f} to {high:.0f}%")
+    target = level["utilization"]
+    if target is not None:
+        setting = float(settings.get("CORE_UTILIZATION", "nan"))
+        report.check("flow setting CORE_UTILIZATION is the level's", setting == target,
+                     f"{setting:g}% against {target:g}%")
+        low, high = target + PLACED_UTILIZATION_MARGIN[0], target + PLACED_UTILIZATION_MARGIN[1]
+        report.check("utilization of cells and macros over the core", low <= utilization <= high,
+                     f"{utilization:.1f}% against {low:.0f} to {high:.0f}%")
+    else:
+        check_given_outline(report, design, sizes, classes, settings, core, level, utilization)
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     low, high = level["aspect"]
     report.check("core aspect ratio", low <= aspect <= high,
                  f"{aspect:.2f} to one against {low:g} to {high:g}, core {core[2] - core[0]:.2f} x "
                  f"{core[3] - core[1]:.2f} um")
+
+
+def check_given_outline(report, design, sizes, classes, settings, core, level, utilization):
+    dbu = design["dbu"]
+    die = tuple(value / dbu for value in design["die"])
+    width, height = level["die"]
+    report.check("die equal to the level's outline",
+                 die[0] == 0 and die[1] == 0 and abs(die[2] - width) < 0.001 and abs(die[3] - height) < 0.001,
+                 f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um against {width:.2f} x {height:.2f} um")
+    report.check("core equal to the level's core",
+                 all(abs(found - wanted) < 0.001 for found, wanted in zip(core, level["core"])),
+                 "rows span " + " ".join(f"{value:.2f}" for value in core) + " against "
+                 + " ".join(f"{value:.2f}" for value in level["core"]))
+    setting = float(settings.get("CORE_WIDTH", "nan"))
+    report.check("flow setting CORE_WIDTH is the level's core width",
+                 abs(setting - (level["core"][2] - level["core"][0])) < 0.001,
+                 f"{setting:g} um against {level['core'][2] - level['core'][0]:.2f} um")
+    # Starting utilization counts the cells that synthesis made, at their
+    # masters in this DEF, with the macros
+    start_area = 0.0
+    for name, component in design["components"].items():
+        master = component[0]
+        if master not in sizes or not SYNTHESIZED.match(name):
+            continue
+        if not classes.get(master, "").startswith("BLOCK") and not re.search("WELLTAP|SPACER", classes.get(master, "")):
+            start_area += sizes[master][0] * sizes[master][1]
+    macro_area = sum(sizes[component[0]][0] * sizes[component[0]][1]
+                     for component in design["components"].values()
+                     if component[0] in sizes and classes.get(component[0], "").startswith("BLOCK"))
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    starting = 100.0 * (start_area + macro_area) / core_area
+    low, high = level["starting"]
+    report.check("starting utilization of the synthesized cells and macros", low <= starting <= high,
+                 f"{starting:.1f}% against {low:g} to {high:g}% ({utilization:.1f}% with every placed cell)")
 
 
 def find_macros(design):

@@ -1,0 +1,7 @@
+# ============================================================================
+# capture.sdc
+# Sign-off mode capture of the 100 MHz grade
+# ============================================================================
+
+# The test modes run on scan_clk alone and are those of release 2.0
+source [file join [file dirname [info script]] .. capture.sdc]
