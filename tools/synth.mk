@@ -8,6 +8,7 @@ SYNTH_TAPS ?= 8
 SYNTH_RTL  ?= $(or $(RTL_FILES),$(sort $(wildcard rtl/*.sv)))
 SYNTH_SDC  ?= constraints/oct.sdc
 SYNTH_STAMP ?= synth_inputs
+SYNTH_EXTRA ?=
 
 KIT_LIBS   := $(PDK_ROOT)/sky130A/libs.ref
 CELL_LIB   := $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -22,7 +23,7 @@ SRAM_MODEL := $(KIT_LIBS)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32
 
 synth: $(SYNTH_DIR)/antigua_rsmp.v
 
-$(SYNTH_DIR)/antigua_rsmp.v: $(call content,$(SYNTH_STAMP),tools/synth.tcl $(SYNTH_RTL) $(wildcard constraints/*.sdc))
+$(SYNTH_DIR)/antigua_rsmp.v: $(call content,$(SYNTH_STAMP),tools/synth.tcl $(SYNTH_RTL) $(wildcard constraints/*.sdc) $(SYNTH_EXTRA))
 	mkdir -p $(SYNTH_DIR)/sdc
 	cp constraints/*.sdc $(SYNTH_DIR)/sdc/
 	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_TAPS) $(SYNTH_SDC) $(SYNTH_RTL) \
