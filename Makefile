@@ -221,5 +221,30 @@ views-compact:
 	$(MAKE) views VIEWS_RESULTS=$(COMPACT_RESULTS) VIEWS_SIGNOFF=$(abspath $(COMPACT_SIGNOFF)) \
 	  VIEWS_DIR=$(abspath $(COMPACT_DIR))/views
 
+# Release 3.0: the 100 MHz OCT grade on release 2.0's outline. Release
+# 2.0's final layout is built first where it is missing, because the
+# grade's sign-off compares its ports, pins and outline with it.
+.PHONY: signoff-fast views-fast
+
+signoff-fast:
+	$(MAKE) fast-frozen
+	$(MAKE) fast-layout
+	$(MAKE) fast-base
+	$(MAKE) fast-eco
+	@status=0; \
+	signoff run $(FAST_CFG) -j 8 $(SIGNOFF_ARGS) --out $(FAST_SIGNOFF) || status=1; \
+	$(MAKE) fast-clock || status=1; \
+	$(MAKE) fast-checks || status=1; \
+	exit $$status
+
+# The grade's views, read back against its own sign-off run. Its LEF must
+# give release 2.0's outline and pins, so that the chip takes it in the
+# same slot.
+views-fast:
+	$(MAKE) views VIEWS_RESULTS=$(FAST_RESULTS) VIEWS_SIGNOFF=$(abspath $(FAST_SIGNOFF)) \
+	  VIEWS_DIR=$(abspath $(FAST_DIR))/views VIEWS_SDC_DIR=$(FAST_SDC_DIR)
+	@test -f $(COMPACT_DIR)/views/lef/$(TOP).lef || { echo "views-fast: no release 2.0 LEF, run make views-compact first"; exit 1; }
+	python3 scripts/compare_lef.py $(COMPACT_DIR)/views/lef/$(TOP).lef $(FAST_DIR)/views/lef/$(TOP).lef
+
 clean:
 	rm -rf $(BUILD)/*

@@ -9,6 +9,7 @@ cd "$(dirname "$0")/.."
 
 placed_def=build/flow/results/sky130hd/antigua_rsmp/base/3_place.def
 compact_def=build/flow/results/sky130hd/antigua_rsmp/compact/3_place.def
+fast_def=build/flow/results/sky130hd/antigua_rsmp/fast/3_place.def
 
 # A step logs to build/ci/NAME.log and leaves its verdict in NAME.result,
 # so that steps in groups side by side are counted at the end
@@ -78,20 +79,39 @@ compact_group() {
   step_fails compact-floorplan-release-bounds python3 scripts/check_floorplan.py --level release --def "$compact_def"
 }
 
+# ----------------------------------------------------------------------------
+# Release 3.0: the 100 MHz grade
+# ----------------------------------------------------------------------------
+
+fast_group() {
+  step fast-src  make fast-src
+  step fast-function signoff run signoff/antigua_rsmp_fast.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci-fast
+  step fast-synth make fast-synth
+  step fast-place make fast-place
+  step fast-equivalence-placed make fast-equivalence-placed
+  step fast-early make fast-early
+  step fast-floorplan make fast-floorplan FLOORPLAN_DEF="$fast_def"
+}
+
 function_group > build/ci/function_group.out 2>&1 &
 function_pid=$!
 release_group > build/ci/release_group.out 2>&1 &
 release_pid=$!
 compact_group > build/ci/compact_group.out 2>&1 &
 compact_pid=$!
-wait $function_pid $release_pid $compact_pid
-cat build/ci/function_group.out build/ci/release_group.out build/ci/compact_group.out
+fast_group > build/ci/fast_group.out 2>&1 &
+fast_pid=$!
+wait $function_pid $release_pid $compact_pid $fast_pid
+cat build/ci/function_group.out build/ci/release_group.out build/ci/compact_group.out build/ci/fast_group.out
+
+# The grade's outline check must fail on release 1.0's outline
+step_fails fast-floorplan-other-outline python3 scripts/check_floorplan.py --level fast --def "$placed_def"
 
 grep -h -E "^(PASS|FAIL|SIGNOFF)" build/ci/function.log build/ci/function-switched.log build/ci/early.log \
-  build/ci/compact-early.log 2>/dev/null || true
-grep -h -E "^FAIL" build/ci/compact-floorplan-release-bounds.log 2>/dev/null || true
+  build/ci/compact-early.log build/ci/fast-function.log build/ci/fast-early.log 2>/dev/null || true
+grep -h -E "^FAIL" build/ci/compact-floorplan-release-bounds.log build/ci/fast-floorplan-other-outline.log 2>/dev/null || true
 passed=$(grep -l '^pass$' build/ci/*.result | wc -l)
 failed=$(grep -l '^fail$' build/ci/*.result | wc -l)
 echo "failed steps: $(grep -l '^fail$' build/ci/*.result | xargs -r -n1 basename | sed 's/\.result$//' | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 16 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 24 ]
