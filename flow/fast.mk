@@ -19,6 +19,20 @@ export CORE_WIDTH             = 3064.06
 export MACRO_WEST_MOUTH       = 40 20
 
 # ----------------------------------------------------------------------------
+# ADC input padding
+# ----------------------------------------------------------------------------
+
+# Each ADC input reaches its capture register through a fixed chain that
+# must outlast the clock insertion at every corner for hold and stay under
+# 5.3 ns at ss for setup. clkdlybuf4s50_1 scales from ss to ff by 2.56,
+# as the clock tree does (2.60), so the window holds at every corner. The
+# chain is inserted after the scan swap and kept from the flow's repairs.
+export POST_FLOORPLAN_TCL     = $(DESIGN_DIR)/floorplan_fast.tcl
+export ADC_PADDING_CELLS      = sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_1 \
+                                sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_1 \
+                                sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+
+# ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
 
