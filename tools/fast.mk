@@ -28,6 +28,7 @@ FAST_MAKE = $(MAKE) --no-print-directory \
   PNR_CONFIG=$(PNR_ROOT)/flow/fast.mk \
   PNR_NETLIST=$(abspath $(FAST_SYNTH))/antigua_rsmp.v \
   PNR_SDC_DIR=$(FAST_SDC_DIR) \
+  PNR_HOOKS_FLOORPLAN_EXTRA="$(PNR_ROOT)/flow/floorplan_fast.tcl $(PNR_ROOT)/flow/adc_padding.tcl" \
   SYNTH_DIR=$(FAST_SYNTH) \
   SYNTH_STAMP=fast_synth_inputs \
   SYNTH_SDC=constraints/fast/oct.sdc \

@@ -34,7 +34,8 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   MODE_SDC_FILES="$(PNR_SDC_FILES)"
 
 PNR_HOOKS_FLOORPLAN = $(sort $(PNR_ROOT)/flow/config.mk $(PNR_CONFIG)) \
-                      $(addprefix $(PNR_ROOT)/flow/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl)
+                      $(addprefix $(PNR_ROOT)/flow/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl) \
+                      $(PNR_HOOKS_FLOORPLAN_EXTRA)
 PNR_HOOKS_PLACE     = $(addprefix $(PNR_ROOT)/flow/,regions.tcl scan_stitch.tcl padding.tcl detail_place.tcl spares.tcl)
 PNR_HOOKS_CTS       = $(addprefix $(PNR_ROOT)/flow/,padding.tcl clock_trunk.tcl clock_balance.tcl clock_hclk.tcl cts.tcl)
 
