@@ -200,6 +200,13 @@ global_route -start_incremental
 
 source [file join [file dirname [info script]] eco_hclk.tcl]
 
+# Gated branches of a grade that asks for it are balanced here, after the
+# snapshot and inside the incremental route, so that their cells are
+# legalized and their nets rerouted with the rest
+if {[info exists ::env(ECO_GATE_BALANCE)]} {
+  source [file join [file dirname [info script]] eco_gates.tcl]
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

@@ -18,6 +18,12 @@ export CORE_WIDTH             = 3064.06
 
 export MACRO_WEST_MOUTH       = 40 20
 
+# Pins exactly as release 2.0 has them, read from its placed DEF, because
+# the pin placer follows the netlist and would move pins that the chip
+# has already wired
+export FOOTPRINT_TCL          = $(DESIGN_DIR)/pins_given.tcl
+export PIN_SOURCE_DEF         = $(WORK_HOME)/results/sky130hd/antigua_rsmp/compact/3_place.def
+
 # ----------------------------------------------------------------------------
 # ADC input padding
 # ----------------------------------------------------------------------------
@@ -46,3 +52,13 @@ export SPARE_BUFFER           = sky130_fd_sc_hd__buf_8
 
 export CTS_TRUNK_X            = 20 1550
 export CTS_GATE_LINE_X        = 393
+
+# ----------------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------------
+
+# The interpolator's gated branches are balanced with the sign-off's
+# parasitics: a branch whose registers capture a path under 0.5 ns at ss
+# gets a cell ahead of its gate where the paths it launches can give the
+# time, the latest sink and every scene's slack permitting
+export ECO_GATE_BALANCE       = u_interp.* 0.5

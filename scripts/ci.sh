@@ -87,6 +87,11 @@ fast_group() {
   step fast-src  make fast-src
   step fast-function signoff run signoff/antigua_rsmp_fast.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci-fast
   step fast-synth make fast-synth
+  # The grade takes its pins from release 2.0's placed DEF, which the
+  # compact group makes
+  while [ ! -f build/ci/compact-place.result ]; do
+    sleep 5
+  done
   step fast-place make fast-place
   step fast-equivalence-placed make fast-equivalence-placed
   step fast-early make fast-early

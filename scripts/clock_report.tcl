@@ -325,6 +325,63 @@ if {![[$latest_inst getMaster] isBlock]} {
   report_checks -from [get_cells [$latest_inst getName]] -format full_clock_expanded -fields {fanout cap slew} -digits 3 >> $::env(CLOCK_REPORT)
 }
 
+# ----------------------------------------------------------------------------
+# Gated branches of the interpolator
+# ----------------------------------------------------------------------------
+
+# Sinks below a net as pairs of sink and the clock gate above it, if any
+proc gated_sinks {net gate} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst   [$iterm getInst]
+    set output [output_net $inst]
+    if {![[$inst getMaster] isBlock] && $output ne "NULL"} {
+      if {[llength [$output getBTerms]] > 0} continue
+      set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+      if {[$inst findITerm GCLK] ne "NULL"} {
+        lappend found {*}[gated_sinks $output [$inst getName]]
+        continue
+      }
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        lappend found {*}[gated_sinks $output $gate]
+        continue
+      }
+    }
+    lappend found [$inst getName]/[[$iterm getMTerm] getName] $gate
+  }
+  return $found
+}
+
+set free     {}
+set branches {}
+foreach {name gate} [gated_sinks [[[$block findInst u_clkmux.u_clock_or] findITerm X] getNet] ""] {
+  if {![dict exists $sinks $name]} continue
+  if {$gate eq ""} {
+    lappend free [lindex [dict get $sinks $name] 0]
+  } elseif {[string match u_interp.* $gate]} {
+    dict lappend branches [string map {\\ {}} $gate] [lindex [dict get $sinks $name] 0]
+  }
+}
+
+set output [open $::env(CLOCK_REPORT) a]
+puts $output ""
+if {[llength $free] == 0 || [dict size $branches] == 0} {
+  puts $output "Gated branches of u_interp: [dict size $branches] clock gates and [llength $free] free sinks found."
+} else {
+  set free_mean [mean $free]
+  puts $output [format "Gated branches of u_interp against the mean of the %d free sinks, %.3f ns. The offset is the branch's mean less that." \
+                  [llength $free] $free_mean]
+  puts $output ""
+  puts $output [format "%-64s %6s %8s %8s %8s %8s" "clock gate" sinks mean earliest latest offset]
+  foreach gate [lsort -dictionary [dict keys $branches]] {
+    set values [dict get $branches $gate]
+    puts $output [format "%-64s %6d %8.3f %8.3f %8.3f %+8.3f" $gate [llength $values] [mean $values] \
+                    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[mean $values] - $free_mean}]]
+  }
+}
+close $output
+
 if {[llength $failures] > 0} {
   error "clock_report: $mode at $::env(CLOCK_CORNER): [join $failures {, }]"
 }
