@@ -29,7 +29,8 @@ ECO_THREADS := 4
 
 ECO_RESULTS = $(PNR_WORK)/results/sky130hd/antigua_rsmp/$(ECO_VARIANT)
 ECO_LAYERS  = $(PNR_WORK)/objects/sky130hd/antigua_rsmp/$(ECO_VARIANT)/final_layers.lyt
-ECO_HOOKS   = $(PNR_ROOT)/tools/eco.mk $(sort $(PNR_ROOT)/flow/config.mk $(PNR_CONFIG)) $(addprefix $(PNR_ROOT)/flow/,eco.tcl eco_hclk.tcl route.tcl padding.tcl final_names.tcl)
+ECO_HOOKS   = $(PNR_ROOT)/tools/eco.mk $(sort $(PNR_ROOT)/flow/config.mk $(PNR_CONFIG)) $(addprefix $(PNR_ROOT)/flow/,eco.tcl eco_hclk.tcl route.tcl padding.tcl final_names.tcl) \
+              $(ECO_HOOKS_EXTRA)
 
 ECO_FLOW = $(PNR_FLOW) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
 

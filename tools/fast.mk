@@ -28,12 +28,14 @@ FAST_MAKE = $(MAKE) --no-print-directory \
   PNR_CONFIG=$(PNR_ROOT)/flow/fast.mk \
   PNR_NETLIST=$(abspath $(FAST_SYNTH))/antigua_rsmp.v \
   PNR_SDC_DIR=$(FAST_SDC_DIR) \
-  PNR_HOOKS_FLOORPLAN_EXTRA="$(PNR_ROOT)/flow/floorplan_fast.tcl $(PNR_ROOT)/flow/adc_padding.tcl" \
+  PNR_HOOKS_FLOORPLAN_EXTRA="$(PNR_ROOT)/flow/floorplan_fast.tcl $(PNR_ROOT)/flow/adc_padding.tcl \
+    $(PNR_ROOT)/flow/pins_given.tcl $(abspath $(COMPACT_PLACED))" \
   SYNTH_DIR=$(FAST_SYNTH) \
   SYNTH_STAMP=fast_synth_inputs \
   SYNTH_SDC=constraints/fast/oct.sdc \
   SYNTH_RTL="$(FAST_RTL)" \
   ECO_VARIANT=$(FAST_FINAL) \
+  ECO_HOOKS_EXTRA=$(PNR_ROOT)/flow/eco_gates.tcl \
   FINAL_VARIANT=$(FAST_FINAL) \
   EQ_PLACED_DIR=$(abspath $(FAST_DIR))/equivalence \
   SCAN_SIM_DIR=$(abspath $(FAST_DIR))/scan_sim \
@@ -95,7 +97,8 @@ fast-equivalence: fast-synth
 # Placement and its checks
 # ----------------------------------------------------------------------------
 
-fast-place: fast-synth
+# The pins come from release 2.0's placed DEF
+fast-place: fast-synth compact-place
 	$(FAST_MAKE) place place-check
 
 fast-equivalence-placed: fast-place
@@ -114,7 +117,7 @@ fast-floorplan:
 # Layout, parasitics of the routed base and the timing ECO
 # ----------------------------------------------------------------------------
 
-fast-layout: fast-synth
+fast-layout: fast-synth compact-place
 	$(FAST_MAKE) layout
 
 fast-base:
