@@ -33,15 +33,15 @@ all: place
 # $(call content,NAME,FILES) names a stamp whose date moves only when the
 # content of FILES changes, so a stage is redone on a real edit and never on
 # a touched date. The files stay prerequisites, so generated ones are made
-# first.
+# first. Each make writes its own temporary file, because makes that run
+# side by side can judge the same stamp.
 .PHONY: FORCE
 FORCE:
 
 define content_rule
 $(BUILD)/stamps/$(1).sha: $(2) FORCE
 	@mkdir -p $$(dir $$@)
-	@cat $(2) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; cat $(2) | sha256sum > $$$$new; if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 content = $(eval $(call content_rule,$(1),$(2)))$(BUILD)/stamps/$(1).sha
