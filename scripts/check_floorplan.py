@@ -74,6 +74,8 @@ SPARE_BUFFER = re.compile(r"sky130_fd_sc_hd__buf_(8|12|16)$")
 # Repair buffers and delay cells carry a decode output but are not one, and
 # a flop that drives a D pin is a register of its own
 DECODE_EXCLUDED = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|probe)\w*_\d+$|__s?e?df|" + SRAM)
+# Timing repair also buffers with pairs of inverters, which it names itself
+REPAIR_INVERTER = re.compile(r"__(inv|clkinv)_\d+$")
 
 
 class Report:
@@ -718,6 +720,7 @@ def check_control_spares(report, design, sizes, reach, report_path):
             for inst, driver_pin in design["nets"].get(pin_net.get((name, pin)), []):
                 master = design["components"].get(inst, (None,))[0]
                 if (inst != "PIN" and master in sizes and not DECODE_EXCLUDED.search(master)
+                        and not (REPAIR_INVERTER.search(master) and not SYNTHESIZED.match(inst))
                         and driver_pin in ("X", "Y")):
                     decoders.add(inst)
     cells += [(name, "decode") for name in sorted(decoders - set(registers))]
