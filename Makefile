@@ -137,6 +137,21 @@ paths:
 	python3 scripts/worst_paths.py $(PATHS_DIR)/*.json > $(PATHS_DIR)/worst_paths.txt
 	@echo "worst paths in $(PATHS_DIR)/worst_paths.txt"
 
+# Worst setup path of each path class in oct at ss, from the layout and
+# parasitics of a sign-off run
+.PHONY: classes
+
+classes:
+	@mkdir -p $(PATHS_DIR)
+	REPORT_MODE=oct REPORT_STAGE=signoff REPORT_SDC=$(PATHS_SDC_DIR)/oct.sdc \
+	  REPORT_DB=$(PATHS_SIGNOFF)/layout/final.odb REPORT_SPEF=$(PATHS_SIGNOFF)/parasitics/ss_100C_1v60.spef \
+	  REPORTS_DIR=$(abspath $(PATHS_DIR)) \
+	  SLOW_LIB_FILES="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" \
+	  openroad -no_splash -exit flow/report_classes.tcl > $(PATHS_DIR)/classes.log 2>&1 \
+	  || { tail -5 $(PATHS_DIR)/classes.log; exit 1; }
+	@cat $(PATHS_DIR)/classes_signoff_oct.rpt
+
 # ----------------------------------------------------------------------------
 # Sign-off and CI
 # ----------------------------------------------------------------------------

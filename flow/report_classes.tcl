@@ -10,15 +10,24 @@ set report $::env(REPORTS_DIR)/classes_${stage}_$mode.rpt
 foreach liberty $::env(SLOW_LIB_FILES) {
   read_liberty $liberty
 }
-read_db $::env(RESULTS_DIR)/$stage.odb
+# A stage's database with the placement estimate, or a routed layout with
+# its extracted parasitics
+if {[info exists ::env(REPORT_SPEF)]} {
+  read_db $::env(REPORT_DB)
+  read_spef $::env(REPORT_SPEF)
+} else {
+  read_db $::env(RESULTS_DIR)/$stage.odb
+}
 
 # After the tree the port budgets count from the mean clock arrival
 if {$stage ne "3_place"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(REPORT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {![info exists ::env(REPORT_SPEF)]} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Endpoints by class
