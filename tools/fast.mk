@@ -184,4 +184,4 @@ fast-image:
 	$(FAST_MAKE) layout-image
 
 fast-paths:
-	$(FAST_MAKE) paths
+	$(FAST_MAKE) paths classes
