@@ -315,3 +315,85 @@ fourth (C2) was measured and does not arise.
        buf_8 for new nets between clusters.
      - The spares report of the floorplan check, which fails beyond
        150 um (runs R21 and R22)
+
+4. Release 3.0
+==============
+
+Release 3.0 times OCT at 100 MHz on release 2.0's outline. The plan for
+it was reviewed before the grade's first synthesis. Four serious faults
+were confirmed by reading the constraints, the sign-off configurations
+and the floorplan script, and the plan was fixed for each.
+
+.. list-table:: Release 3.0 findings
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Release 2.0's worst oct path is an ADC input, +0.386 ns at 12.5 ns
+       with a 5.0 ns budget. At 10 ns, 4.0 ns and 0.30 ns of uncertainty
+       the same padding gives -1.04 ns. The padding must exceed the
+       capture clock's insertion (about 3.4 ns at ss and 1.3 ns at ff)
+       and stay under about 5.3 ns at ss, and the flow's hold repair made
+       it about 6.7 ns. No adder or register stage applies to a path from
+       a pin.
+     - serious
+     - The ADC inputs are a path class of their own. Each input gets a
+       fixed chain of clkdlybuf4s50_1 cells, whose ss to ff ratio (2.56)
+       tracks the clock tree's (2.60), inserted after the floorplan and
+       kept from the flow's repairs.
+     - ADC setup at ss and hold at ss, tt and ff at the first placed
+       trial (R24, R25) and in the grade's sign-off (R26), with the
+       window per corner in R25
+   * - F2
+     - The compact flow sizes the core at 65% of its netlist, so added
+       cells move the width: 54 um2 more moves it by a site and fails
+       the frozen outline, 1,044 um2 more fails the die goal. Pinning the
+       die instead fails the floorplan check's 65% setting.
+     - serious
+     - The grade takes release 2.0's die and core as given
+       (``CORE_WIDTH`` and ``CORE_HEIGHT``) and reports the starting
+       utilization that follows. The floorplan check gains the level
+       ``fast``: die and core equal to release 2.0's, starting
+       utilization within 65% to 70%.
+     - The floorplan check at the grade's level, which fails on release
+       1.0's DEF (R24 and CI), and the sign-off's frozen outline and
+       die-area goal (R26)
+   * - F3
+     - The statement's acceptance asks for no mux-output phase under
+       6.25 ns. Every ordinary phase of a 10 ns clk_oct is 5.0 ns, so the
+       grade would fail that check in every cycle.
+     - serious
+     - The grade's acceptance figure is its own, 5.0 ns, half its faster
+       source's period, and its documents say so. The grade's testbench
+       patch takes the figure from the OCT period. Releases 1.x and 2.0
+       keep 6.25 ns through the frozen testbench.
+     - The mode-switch run at 10 ns on the RTL and on both netlists in
+       the grade's sign-off (R26), and the frozen testbench in the
+       release run of releases 1.x and 2.0 (R27)
+   * - F4
+     - The shared mode table reads constraints that create clk_oct at
+       12.5 ns, longer than the grade's limit of 10 ns, and the shared
+       scan-port budget of 5.0 ns in oct fails against 4.0 ns. Included
+       sign-off files cannot override each other.
+     - serious
+     - The grade has its own mode table and constraints
+       (``constraints/fast``) with clk_oct at 10 ns in oct and lidar and
+       scan-port budgets of 4.0 ns in oct. The files of releases 1.x and
+       2.0 stay as released.
+     - The sdc check of the grade's sign-off (R26), and the release run
+       of releases 1.x and 2.0 with their files unchanged (R27)
+
+Four risks were taken into the plan without a failing case. The
+one-cycle loops and the CORDIC iterations might need faster adders. The
+clock-gate enables on the early gate-line branches lose about 1 ns to
+insertion. The ADC budget assumes that the faster ADC's output delay
+scales to 40% of its period. The zero-delay netlist simulation does not
+show the mux's duty distortion at ss. The first trial (R24) found every
+path class within its period, with the gate enables at +4.5 ns, so no
+RTL change followed. The duty distortion is measured by the clock report
+and given in the integration notes.

@@ -363,3 +363,79 @@ nearest cluster.
 ``make views-compact`` builds the views of section 9 for the derivative
 into ``build/compact/views/`` and reads them back against the
 derivative's own sign-off run in the same way.
+
+12. Release 3.0, 100 MHz OCT grade
+==================================
+
+Release 3.0 is ``antigua_rsmp`` timed with a 10.0 ns clk_oct in OCT mode
+(100 MHz) on release 2.0's outline, for a receiver whose swept source
+needs a faster ADC clock. A chip that holds release 2.0 takes the grade
+in the same slot. Figures in this section come from run R26 unless
+stated.
+
+For the chip, the following stay as in release 2.0: the outline and the
+die, every pin's layer, shape and position and the pin order, the supply
+straps and their feed points, the port list, every register and its
+reset value, the modes and their selection, the lidar clock and its
+budgets, the AHB timing at 25 ns, the scan protocol and timing, and the
+reset order. The LEF's outline and pins are checked equal to release
+2.0's by ``make views-fast``. The following change: the clk_oct
+frequency, the ADC and east output budgets in OCT mode, out_clk's phases,
+and the GDS, LEF obstructions, netlist, SPEF, Liberty and standalone SDC.
+
+The OCT budgets follow the statement's rules at 10 ns. They are given
+below beside release 2.0's.
+
+=========================================  ===========  ===========
+Figure in OCT mode                         Release 2.0  Release 3.0
+=========================================  ===========  ===========
+clk_oct period                             12.5 ns      10.0 ns
+ADC output delay allowed, from the pin     0 to 5.0 ns  0 to 4.0 ns
+East outputs settled after out_clk         5.625 ns     4.5 ns
+East output window                         1.0 ns       1.0 ns
+Shortest mux-output phase, acceptance      6.25 ns      5.0 ns
+=========================================  ===========  ===========
+
+The acceptance figure is the grade's own. The statement asks for no phase
+at the mux output shorter than 6.25 ns, half of 80 MHz, and every
+ordinary phase of a 10 ns clock is 5.0 ns. The grade is accepted at half
+its faster source's period, in a netlist simulation at 10 ns that
+switches modes both ways mid-sweep.
+
+The mux and the tree delay out_clk's fall more than its rise at ss, so
+the phases that the FFT engine sees are not equal. The table gives
+out_clk at its pin from the hand-off views, in ns: rise and fall from the
+source clock pin (the fall from the falling source edge), and the high
+and low phases that follow at the source's 50% duty cycle.
+
+=======  ======  ========  =======  =======  ======  ======
+Mode     Corner  Source    Rise     Fall     High    Low
+=======  ======  ========  =======  =======  ======  ======
+oct      ss      clk_oct   2.500    2.934    5.434   4.566
+oct      tt      clk_oct   1.410    1.613    5.203   4.797
+oct      ff      clk_oct   0.949    1.053    5.104   4.896
+lidar    ss      clk_lid   2.482    2.891    10.409  9.591
+lidar    ff      clk_lid   0.945    1.038    10.093  9.907
+=======  ======  ========  =======  =======  ======  ======
+
+The low phase of out_clk in OCT mode is therefore 4.57 ns at ss, and an
+FFT engine that uses both edges must accept it. The east outputs change
+from 1.244 to 1.599 ns after the out_clk rise at its pin at ss (window
+0.355 ns), well within 4.5 ns, so capture on the falling edge or later
+keeps its margin.
+
+The ADC interface must launch its data within 0 to 4.0 ns of the source
+clock edge at the pin. Inside the block each ADC input passes a fixed
+delay chain of about 4.2 ns at ss before its capture register, which
+holds the data against the clock tree's insertion at every corner (the
+specification, section 11.4), so the chip must not add its own hold
+buffers on these nets.
+
+With 6 mW in each macro the block's own static drop is 0.37% on each
+rail at 10 ns, so the chip grid may take up to 2.63% of the supply up to
+the strap ends, 0.04 points less than for release 2.0. The power of the
+sustained OCT workload at 10 ns is 140.7 mW (124.6 mW at 12.5 ns).
+
+``make views-fast`` builds the views of section 9 for the grade into
+``build/fast/views/``, reads them back against the grade's own sign-off
+run, and compares the LEF's outline and pins with release 2.0's.

@@ -813,3 +813,189 @@ Skew, memory clock pins included (0.6 ns)      0.469 ns      0.430 ns
 East outputs, last change (limit 5.625 ns)     1.681 ns      1.804 ns
 East outputs, window (limit 1.0 ns)            0.406 ns      0.340 ns
 =============================================  ============  ============
+
+11. 100 MHz OCT grade
+=====================
+
+11.1 Purpose
+------------
+
+Swept sources with a faster ADC clock need a faster resampler. Release
+3.0, the level ``antigua_rsmp_fast``, times OCT mode at 100 MHz on
+release 2.0's die, pins and supply feed, so a chip that holds release 2.0
+takes the grade in the same slot. Its function is that of release 1.1:
+the same registers, ports, modes and output stream, and the same latency.
+
+The grade departs from the statement in one figure of its own. The
+statement's acceptance asks for no phase at the mux output shorter than
+6.25 ns, which is half of 80 MHz. At a 10 ns clk_oct every ordinary OCT
+phase is 5.0 ns, so the grade's acceptance figure is 5.0 ns, half its
+faster source's period, in a netlist simulation at 10 ns that switches
+modes both ways mid-sweep. Releases 1.x and 2.0 keep 6.25 ns through the
+frozen testbench. Every other target of the statement holds for the
+grade, and its outline is release 2.0's (section 10).
+
+11.2 Clocks and budgets
+-----------------------
+
+The statement's rules give the grade's budgets from its periods, as
+below. Lidar, hclk and scan keep their periods and budgets. The clock
+targets are absolute and do not change.
+
+=====================================  ==========  ============  ============
+Figure                                 Rule        Oct           Lidar
+=====================================  ==========  ============  ============
+clk_oct, clk_core and out_clk period   target      10.0 ns       20.0 ns
+Setup uncertainty                      3%          0.30 ns       0.60 ns
+Hold uncertainty                       fixed       0.05 ns       0.05 ns
+ADC input delay                        40%         4.0 ns        8.0 ns
+East outputs settled after out_clk     45%         4.5 ns        9.0 ns
+East output window                     fixed       1.0 ns        1.0 ns
+Scan ports outside shift               ADC budget  4.0 ns        8.0 ns
+AHB inputs and outputs                 at 25 ns    12.5 ns       12.5 ns
+clk_core insertion, either source      fixed       3.5 ns        3.5 ns
+Legs, skew                             fixed       0.3, 0.6 ns   0.3, 0.6 ns
+=====================================  ==========  ============  ============
+
+clk_oct runs at 10 ns in lidar mode too, as the idle leg of the mux. The
+grade's constraints are ``constraints/fast``, whose oct and lidar files
+create clk_oct at 10 ns and whose shift and capture files are release
+2.0's.
+
+11.3 Logic and latency
+----------------------
+
+The grade's RTL is release 1.1's. Synthesis at 10 ns builds each sum,
+product and compare for the clock, with wide carry networks where a path
+is short of time, so the interpolator's final adders, the pair tree, the
+CORDIC iterations and the one-cycle loops of the search, which were
+ripple chains at 12.5 ns, come out fast enough. The first trial (run R24)
+found every path class within its period after placement and after the
+clock tree, the worst an ADC input at +0.390 ns and the worst internal
+path a product register at +0.468 ns, so no class called for a faster
+adder or a register stage. The target update is still one 32-bit compare
+and the selection of the next target in one cycle, and no exception was
+added. The reference-to-output latency stays at 58 cycles, and the
+testbench measures the close of a sweep 57 cycles after the next start
+is captured, against the limit of 64.
+
+Synthesis at 10 ns gives 23,607 cells (23,597 by the sign-off's count)
+and 264,636 um2 of standard cells, against 21,620 cells and 260,487 um2
+at 12.5 ns. The 5,099 registers are the same.
+
+11.4 ADC input padding
+----------------------
+
+The ADC inputs are timed against the mean register clock with the 4.0 ns
+budget and from the source pin with a minimum delay of 0, so the delay
+from a pin to its capture register must exceed the capture clock's
+insertion at every corner for hold, and stay below the period less the
+budget, the uncertainty and the register's setup for setup:
+
+    insertion x 1.05 + 0.05 ns + hold  <  delay x 0.95
+    delay x 1.05  <  10.0 - 4.0 - 0.30 - setup (about 5.3 ns at ss)
+
+Each of the 43 inputs therefore reaches its register through a fixed
+chain of five clkdlybuf4s50_1 and one clkdlybuf4s18_1, about 4.2 ns at
+ss. The cell was chosen because its delay scales from ss to ff by 2.56,
+close to the clock tree's 2.60, so the chain follows the insertion from
+corner to corner. The chain is inserted after the floorplan
+(``flow/adc_padding.tcl``), placed by global placement between the pin
+and its register, and kept from port buffering and hold repair by
+dont_touch. Its first cell drives the port net. The window of the first
+placed trial (run R25) is given below, in ns, with the placement
+estimate after the clock tree, the minimum delay early-derated and the
+maximum late-derated.
+
+======  ===============  ===============  ===========  ==========
+Corner  Pin to register  Capture clock    ADC setup    ADC hold
+======  ===============  ===============  ===========  ==========
+ss      3.666 to 4.691   2.864 to 3.178   +0.303       +0.926
+tt      2.139 to 2.744   1.613 to 1.794   +2.588       +0.540
+ff      1.412 to 1.832   1.101 to 1.228   +3.594       +0.294
+======  ===============  ===============  ===========  ==========
+
+On the routed layout the capture registers came out about 0.3 ns
+earlier in the tree, so the window moved toward setup. With the
+sign-off's parasitics (run R26) the ADC setup is +0.172 ns at ss, and
+the hold +1.238 ns at ss, +0.733 ns at tt and +0.445 ns at ff.
+
+11.5 Outline and floorplan
+--------------------------
+
+The grade keeps release 2.0's core of 3064.06 x 1104.32 um and die of
+3084.30 x 1126.08 um as given (``CORE_WIDTH`` and ``CORE_HEIGHT``). Sizing
+the core at 65% of the grade's own netlist would move the width by a
+site for every 54 um2 of added cells and fail the frozen outline. The
+starting utilization then follows from the netlist: 296,541 um2 of
+standard cells at scan-twin area and 1,907,126 um2 of macros fill the
+core to 65.13%. The floorplan check at the level ``fast`` holds the die
+and core to release 2.0's and the starting utilization to 65% to 70%.
+
+The macro field, the front end of 374 um, the central channel, the soft
+blockages, the pins and the supply feed points are those of release 2.0,
+placed by the same scripts. The column channels stay at 60 um, because
+the front end holds the grade's 2,000 extra cells at release 2.0's
+density.
+
+11.6 Clock tree
+---------------
+
+The tree is release 2.0's (section 10.5), with the same trunk, taps, gate
+lines and balance cells. In the first trial (run R24) the capture
+registers of the worst multiplier and pair-tree paths sat on gated
+branches that arrived 0.1 to 0.4 ns before the registers that launch
+into them, which is the loss that run R15 found at 80 MHz.
+
+The timing ECO therefore balances the interpolator's gated branches with
+the sign-off's extracted parasitics (``ECO_GATE_BALANCE``). For each
+clock gate it takes the worst setup at ss of the paths that its branch
+captures from outside and of those that it launches to outside. A branch
+whose capture side is under 0.5 ns and whose launch side has more gets a
+buffer ahead of its gate's clock pin, sized to split the two, if every
+scene keeps its setup, hold stays at the ECO's margin and the branch
+stays under the tree's latest sink, so that insertion and skew cannot
+grow. A gate that shares its clock net with the rest of its gate line is
+left alone, because a buffer there would move every gate on the line. On
+the trial layout the step delayed one branch and the worst path then
+ended on the latest branch. On the grade's final layout it found no
+branch to move (run R25), because the worst path that a gated branch
+captures has +0.489 ns and its gate shares the gate line's net. The
+clock report lists every gate's branch against the mean of the free
+sinks, so the balance can be read on every layout.
+
+11.7 Test
+---------
+
+The chains are those of section 10.7, six of 843 or 844 flops, the four
+registers of STATUS.SWITCHED included. The grade's testbench is release
+1.1's with one patch (``eco/fast.patch``). It takes the shortest allowed
+phase at the mux output as half of the OCT period, 5.0 ns at 10 ns and
+6.25 ns at 12.5 ns, and runs at ``+period_ns=10``.
+
+11.8 Measured figures
+---------------------
+
+The table gives the grade's figures at ss beside release 2.0's, from the
+project's clock report and the sign-off on each final layout (runs R22
+and R26).
+
+=============================================  ============  ============
+Figure at ss                                   Release 2.0   Release 3.0
+=============================================  ============  ============
+clk_oct period                                 12.5 ns       10.0 ns
+Setup in oct                                   +0.386 ns     +0.172 ns
+Worst setup path                               ADC input     ADC input
+Latest sink from clk_oct (limit 3.5 ns)        3.217 ns      3.209 ns
+Latest sink from clk_lid (limit 3.5 ns)        3.192 ns      3.190 ns
+out_clk port                                   2.461 ns      2.500 ns
+Legs, largest difference (limit 0.3 ns)        0.026 ns      0.019 ns
+Skew, memory clock pins included (0.6 ns)      0.430 ns      0.497 ns
+East outputs, last change                      1.804 ns      1.599 ns
+East outputs, window (limit 1.0 ns)            0.340 ns      0.355 ns
+=============================================  ============  ============
+
+The skew is 0.07 ns wider than release 2.0's, because the Hilbert FIR's
+registers in the front end come out 0.1 ns below the balance window with
+extracted parasitics (earliest sink 2.711 ns against a window from
+2.809 ns).

@@ -37,6 +37,9 @@ R20    3d5b2c5    release 1.1     +0.491     0         +0.058     0          0  
 R21    344b5bc*   routing 2.0     +0.415     0         +0.061     1 to 0     0      3,473,169   r21_compact_placement
 R22    480c8ba    sign-off 2.0    +0.386     0         +0.052     0          0      3,473,169   r22_compact_signoff
 R23    1035c8c    release 2.0     +0.386     0         +0.052     0          0      3,473,169   r23_release_2_0
+R24    c9af28b    timing 3.0      +0.411     0         +0.055     0          -      3,473,169   r24_fast_trial
+R25    7b4cac6*   sign-off 3.0    +0.172     0         +0.051     0          0      3,473,169   r25_fast_padding
+R26    dd9e3f4    sign-off 3.0    +0.172     0         +0.051     0          0      3,473,169   r26_fast_signoff
 =====  =========  ==============  =========  ========  =========  =========  =====  ==========  =====================
 
 The area of R01 is the synthesized cell and macro area, and that of R05
@@ -60,3 +63,10 @@ attempt; its timing is the flow's estimate after the clock tree, and its
 overflow is that of the first and the last routing attempt. R22 ran in a
 clean clone of commit 480c8ba. R23 ran in two clean clones of commit
 1035c8c and also rebuilt and signed off releases 1.0 and 1.1.
+
+R24 to R26 are release 3.0 runs, with clk_oct at 10 ns in oct. R24 timed
+the base layout of release 1.1's sources synthesized at 10 ns, without
+the ECO stage; its hold is that of oct at ff. R25 ran from the working
+tree at commit 7b4cac6 and covers the padding trial, the first full
+sign-off (which failed frozen on the pins) and the run of variant fastq.
+R26 ran in a clean clone of commit dd9e3f4.

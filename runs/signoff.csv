@@ -31,6 +31,22 @@ antigua_rsmp_compact,setup_slack_ns,0.386429
 antigua_rsmp_compact,synth_cells,21610
 antigua_rsmp_compact,timed_endpoints,45240
 antigua_rsmp_compact,wire_length_um,1.7548e+06
+antigua_rsmp_fast,bench_cycles,9333
+antigua_rsmp_fast,bench_samples_per_cycle,1
+antigua_rsmp_fast,cell_area_um2,358664
+antigua_rsmp_fast,core_area_um2,3.3837e+06
+antigua_rsmp_fast,die_area_um2,3.47317e+06
+antigua_rsmp_fast,excepted_endpoints,1472
+antigua_rsmp_fast,exceptions,29
+antigua_rsmp_fast,hold_slack_ns,0.05099
+antigua_rsmp_fast,max_delays_ns,85
+antigua_rsmp_fast,multicycles,-1
+antigua_rsmp_fast,period_ns,10
+antigua_rsmp_fast,power_mw,140.669
+antigua_rsmp_fast,setup_slack_ns,0.172262
+antigua_rsmp_fast,synth_cells,23597
+antigua_rsmp_fast,timed_endpoints,45240
+antigua_rsmp_fast,wire_length_um,1.80336e+06
 antigua_rsmp_switched,bench_cycles,9333
 antigua_rsmp_switched,bench_samples_per_cycle,1
 antigua_rsmp_switched,cell_area_um2,351562

@@ -8,11 +8,23 @@ history banks) and emits one 32-bit output pair per target crossing. It is
 one flat sky130hd block, `antigua_rsmp`, with ten
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros, an 80 MHz (OCT) and a 50 MHz
 (lidar) sample clock behind a glitch-free mux, an AHB-Lite slave on hclk
-and scan on scan_clk.
+and scan on scan_clk. Release 3.0 is a grade of the same block with a
+100 MHz OCT clock.
 
-![Routed layout of release 2.0](doc/images/antigua_rsmp_compact_routed.png)
+![Routed layout of release 3.0](doc/images/antigua_rsmp_fast_routed.png)
 
-**Status: release 2.0 (commit 1035c8c, tag release-2.0), signed off.**
+**Status: release 3.0, the 100 MHz OCT grade, signed off.** Release 3.0,
+the sign-off level `antigua_rsmp_fast`, times OCT mode with a 10.0 ns
+clk_oct on release 2.0's die, pins and supply feed, so a chip that holds
+release 2.0 takes it in the same slot. Its function, registers and
+latency are release 1.1's. Its OCT budgets follow the statement's rules
+at 10 ns (ADC inputs 4.0 ns, east outputs settled 4.5 ns after out_clk),
+and its acceptance figure for the shortest phase at the mux output is
+its own, 5.0 ns, half of its faster source's period, where the statement
+asks for 6.25 ns, half of 80 MHz. The closure run R26 gave SIGNOFF PASS
+from a clean checkout. The picture above is release 3.0.
+
+**Release 2.0 (commit 1035c8c, tag release-2.0), signed off.**
 Its release run (R23), from clean checkouts beside the locked files with
 an empty HOME and an empty `build/`, gave SIGNOFF PASS for release 2.0
 (30 passed, with the release bars and the record) and again for
@@ -24,8 +36,9 @@ resampler a shorter row. Its outline, at 65% starting utilization and
 2.77 to one, is its own target and not the statement's, which asks for
 45% and about four to one. Releases 1.0 and 1.1 remain the statement's
 deliverable and are still checked against it. Every other target of the
-statement holds for release 2.0 unchanged. The picture above is release
-2.0, and release 1.0's is
+statement holds for release 2.0 unchanged. Release 2.0's picture is
+[doc/images/antigua_rsmp_compact_routed.png](doc/images/antigua_rsmp_compact_routed.png),
+and release 1.0's is
 [doc/images/antigua_rsmp_routed.png](doc/images/antigua_rsmp_routed.png).
 
 Release 1.1 (commit 3d5b2c5, tag release-1.1) adds STATUS.SWITCHED, a
@@ -41,38 +54,43 @@ are one patch, `eco/switched.patch`, which release 2.0 also builds from.
 ## Targets and results
 
 The table gives each target of the specification against the figures of
-release 1.0 from run R16 (commit 7fee03d), of release 1.1 from run R19
-and of release 2.0 from run R22, unless stated. The release runs R17,
-R20 and R23 gave every figure again, exactly (records in `runs/`). Timing is from
-the sign-off's extracted parasitics with 5% OCV and the specification's
-uncertainty.
+release 1.0 from run R16 (commit 7fee03d), of release 1.1 from run R19,
+of release 2.0 from run R22 and of release 3.0 from run R26, unless
+stated. The release runs R17, R20 and R23 gave every figure again,
+exactly (records in `runs/`). Timing is from the sign-off's extracted
+parasitics with 5% OCV and the specification's uncertainty. Release
+3.0's own targets are marked: its OCT period and the OCT budgets that
+follow from it, its 5.0 ns mux-output phase, and release 2.0's outline.
 
-| Target | Limit | Release 1.0 (R16) | Release 1.1 (R19) | Release 2.0 (R22) |
-|---|---|---|---|---|
-| Setup at ss, oct / lidar / shift / capture | 0 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.386 / +4.664 / +15.958 / +15.958 ns |
-| Hold, oct and lidar at ff | 0 ns | +0.057 ns | +0.058 ns | +0.060 ns |
-| Hold, shift and capture at ff | 0 ns | +0.069 ns | +0.069 ns | +0.052 ns |
-| ADC inputs, from the mean clock and from the source pin | 5.0 ns oct, 8.0 ns lidar | met | met | met |
-| AHB inputs and outputs | 12.5 ns | met | met | met |
-| East outputs settled after the out_clk edge, ss | 5.625 ns (oct), 9.0 ns (lidar) | 1.681 ns | 1.681 ns | 1.804 ns |
-| Output window, 34 bits at the pin, ss | 1.0 ns | 0.406 ns | 0.406 ns | 0.340 ns |
-| clk_core insertion from either source pin, ss | 3.5 ns | 3.247 ns oct, 3.224 ns lidar (out_clk 2.70 ns) | as release 1.0 | 3.217 ns oct, 3.192 ns lidar (out_clk 2.46 ns) |
-| Insertion legs matched | 0.3 ns | 0.023 ns | 0.023 ns | 0.026 ns |
-| clk_core skew, memory clock pins included, ss | 0.6 ns | 0.469 ns | 0.469 ns | 0.430 ns |
-| Static IR drop, 6 mW a macro, fed at the level's own core edges | 3% a rail | 0.52% | 0.52% | 0.33% |
-| Scan chains | 6, within 10% | 6 of 843 or 844 flops | as release 1.0, the 4 new flops outside | 6 of 843 or 844 flops, the 4 flag flops in |
-| Utilization at the floorplan | 45% (release 2.0: 65%, its own) | 45.7% (47.2% placed) | as release 1.0 | 65.1% (67.2% placed) |
-| Core aspect ratio | about 4 to one (release 2.0: its own) | 4.00 to one | as release 1.0 | 2.77 to one |
-| Die area | 5,002,000 um2 (release 2.0: 3,475,000 um2) | 5,001,777 um2 | 5,001,777 um2 | 3,473,169 um2 |
-| Reference to output latency | 64 cycles | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction) |
-| Throughput, sustained workload | 1.0 sample a cycle | 1.0 | 1.0 | 1.0 |
-| Synthesized cells | at most 1.5 x 44,000 | 21,329 at TAPS = 8 | 21,610 at TAPS = 8 | 21,610 at TAPS = 8 |
-| Spare cells | about 1% | 279 (1.0%) in 31 clusters | 279, all free | 270 (1.0%) in 27 clusters, each control register within 122.6 um of one |
-| DRC, LVS | clean | 0 markers, clean | 0 markers, clean | 0 markers, clean |
+| Target | Limit | Release 1.0 (R16) | Release 1.1 (R19) | Release 2.0 (R22) | Release 3.0 (R26) |
+|---|---|---|---|---|---|
+| Setup at ss, oct / lidar / shift / capture | 0 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.386 / +4.664 / +15.958 / +15.958 ns | +0.172 / +5.874 / +15.822 / +15.822 ns (oct at 10 ns) |
+| Hold, oct and lidar at ff | 0 ns | +0.057 ns | +0.058 ns | +0.060 ns | +0.064 ns |
+| Hold, shift and capture at ff | 0 ns | +0.069 ns | +0.069 ns | +0.052 ns | +0.051 ns |
+| ADC inputs, from the mean clock and from the source pin | 5.0 ns oct, 8.0 ns lidar; release 3.0: 4.0 ns oct | met | met | met | met at 4.0 ns oct (own), 8.0 ns lidar |
+| AHB inputs and outputs | 12.5 ns | met | met | met | met |
+| East outputs settled after the out_clk edge, ss | 5.625 ns (oct), 9.0 ns (lidar); release 3.0: 4.5 ns (oct) | 1.681 ns | 1.681 ns | 1.804 ns | 1.599 ns (limit 4.5 ns oct, own) |
+| Output window, 34 bits at the pin, ss | 1.0 ns | 0.406 ns | 0.406 ns | 0.340 ns | 0.355 ns |
+| clk_core insertion from either source pin, ss | 3.5 ns | 3.247 ns oct, 3.224 ns lidar (out_clk 2.70 ns) | as release 1.0 | 3.217 ns oct, 3.192 ns lidar (out_clk 2.46 ns) | 3.209 ns oct, 3.190 ns lidar (out_clk 2.50 ns) |
+| Insertion legs matched | 0.3 ns | 0.023 ns | 0.023 ns | 0.026 ns | 0.019 ns |
+| clk_core skew, memory clock pins included, ss | 0.6 ns | 0.469 ns | 0.469 ns | 0.430 ns | 0.497 ns |
+| Static IR drop, 6 mW a macro, fed at the level's own core edges | 3% a rail | 0.52% | 0.52% | 0.33% | 0.37% |
+| Scan chains | 6, within 10% | 6 of 843 or 844 flops | as release 1.0, the 4 new flops outside | 6 of 843 or 844 flops, the 4 flag flops in | 6 of 843 or 844 flops, the 4 flag flops in |
+| Utilization at the floorplan | 45% (release 2.0: 65%, its own; release 3.0: 65% to 70%) | 45.7% (47.2% placed) | as release 1.0 | 65.1% (67.2% placed) | 65.1% on release 2.0's core (67.6% placed) |
+| Core aspect ratio | about 4 to one (releases 2.0 and 3.0: their own) | 4.00 to one | as release 1.0 | 2.77 to one | 2.77 to one (release 2.0's) |
+| Die area | 5,002,000 um2 (releases 2.0 and 3.0: 3,475,000 um2) | 5,001,777 um2 | 5,001,777 um2 | 3,473,169 um2 | 3,473,169 um2 (release 2.0's outline) |
+| Reference to output latency | 64 cycles | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction; bench: close 57 cycles after the next start) |
+| Throughput, sustained workload | 1.0 sample a cycle | 1.0 | 1.0 | 1.0 | 1.0 |
+| Shortest mux-output phase, mode-switch netlist simulation | 6.25 ns (release 3.0: 5.0 ns, its own) | met | met | met | met, 5.000 ns at 10 ns |
+| Synthesized cells | at most 1.5 x 44,000 | 21,329 at TAPS = 8 | 21,610 at TAPS = 8 | 21,610 at TAPS = 8 | 23,597 at TAPS = 8, synthesized for 10 ns |
+| Spare cells | about 1% | 279 (1.0%) in 31 clusters | 279, all free | 270 (1.0%) in 27 clusters, each control register within 122.6 um of one | 290 (1.0%) in 29 clusters, each control register within 129.6 um of one |
+| DRC, LVS | clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean |
 
-The synthesized cells of releases 1.1 and 2.0 are those of the patched
-RTL. The layout of release 1.1 is that of release 1.0 with fourteen cells
-added, and release 2.0 is laid out afresh from the patched netlist.
+The synthesized cells of releases 1.1, 2.0 and 3.0 are those of the
+patched RTL, synthesized at 12.5 ns for releases 1.1 and 2.0 and at
+10 ns for release 3.0. The layout of release 1.1 is that of release 1.0
+with fourteen cells added, and releases 2.0 and 3.0 are laid out afresh
+from their netlists.
 Memory timing rests on the SRAM's typical view only, so every memory
 figure is an estimate.
 
@@ -85,7 +103,7 @@ implementation tools listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, bench, coverage and mutants under the sign-off for release 1.0 and for the patched sources, synthesis and its equivalence, placement with its checks, equivalence of the placed netlist (chains and spares in, scan_en low), the early sign-off check and the floorplan check, and the placement, placed equivalence, early check and floorplan check of release 2.0 |
+| `make ci` | The test command: model self-test, bench, coverage and mutants under the sign-off for release 1.0, for release 1.1's sources and for release 3.0's at 10 ns, synthesis and its equivalence, placement with its checks, equivalence of the placed netlist (chains and spares in, scan_en low), the early sign-off check and the floorplan check, the same for releases 2.0 and 3.0, and the floorplan checks that must fail on another level's outline |
 | `make signoff` | Every result from the checkout to GDS: synthesis, layout, extraction of the base layout, the timing ECO, the whole sign-off of the ECO's layout, and the project's own clock report, scan shift and four-state reset simulations and floorplan check |
 | `make views` | Hand-off views of the final layout (GDS, LEF, Liberty and standalone SDC for each mode and corner, netlist, SPEF), each read back against the sign-off; after `make signoff` |
 | `make bench` | Every testbench run on the RTL |
@@ -107,17 +125,59 @@ implementation tools listed in [tools/README.rst](tools/README.rst).
 | `make compact-synth`, `make compact-place`, `make compact-layout`, `make compact-base`, `make compact-eco` | The stages of release 2.0 alone, with the derivative's settings (`flow/compact.mk`) and folders |
 | `make compact-early`, `make compact-equivalence-placed`, `make compact-floorplan` | The early sign-off check, the equivalence of the placed netlist and the floorplan check of release 2.0 (`FLOORPLAN_DEF=` another DEF) |
 | `make compact-clock`, `make compact-checks`, `make compact-image` | Clock report, the project's own checks and the routed picture of release 2.0 |
+| `make signoff-fast` | Release 3.0 from the checkout to GDS: release 2.0's final layout where it is missing, synthesis of the grade's sources at 10 ns, layout on release 2.0's outline with its pins, extraction, the timing ECO, the whole sign-off of `antigua_rsmp_fast`, its clock report, and its scan shift, four-state reset and floorplan checks |
+| `make views-fast` | Hand-off views of release 3.0, read back against its own sign-off, and its LEF outline and pins compared with release 2.0's; after `make views-compact` and `make signoff-fast` |
+| `make fast-src`, `make fast-bench`, `make fast-synth`, `make fast-place`, `make fast-layout`, `make fast-base`, `make fast-eco` | The stages of release 3.0 alone, with the grade's settings (`flow/fast.mk`), constraints (`constraints/fast`) and folders |
+| `make fast-early`, `make fast-equivalence`, `make fast-equivalence-placed`, `make fast-floorplan` | The early sign-off check, the equivalence of the synthesized and the placed netlist, and the floorplan check at the grade's level |
+| `make fast-clock`, `make fast-checks`, `make fast-paths`, `make fast-image` | Clock report, the project's own checks, the worst paths and path classes, and the routed picture of release 3.0 |
 
 `build/` holds every result and may be a link to a folder elsewhere. A
 stage is redone when the content of its inputs changes.
 
 ## Documents
 
-- `doc/specification.rst`: function, memories, clocks, modes, resets, floorplan, spare cells, clock tree and timing closure
+- `doc/specification.rst`: function, memories, clocks, modes, resets, floorplan, spare cells, clock tree and timing closure, and the derivations of releases 2.0 and 3.0
 - `doc/interface.rst`: ports, registers and the outcome of requests that meet
-- `doc/design_review.rst`: review findings, their fixes and the runs that cover them, with those of releases 1.1 and 2.0
-- `doc/integration.rst`: outline, pins, power, clocks, resets, port timing, test, spares, hand-off views, the release 1.1 change and the release 2.0 outline for the chip
+- `doc/design_review.rst`: review findings, their fixes and the runs that cover them, with those of releases 1.1, 2.0 and 3.0
+- `doc/integration.rst`: outline, pins, power, clocks, resets, port timing, test, spares, hand-off views, the release 1.1 change, the release 2.0 outline and the release 3.0 grade for the chip
 - `runs/runs.rst`: the table of runs and a record of each run that decided something
+
+## Release 3.0
+
+Release 3.0 builds from release 1.1's sources with a second patch,
+`eco/fast.patch`, applied after `eco/switched.patch` to a copy in
+`build/fast/src`. The patch changes the testbench only: it takes the
+shortest allowed mux-output phase from the OCT period. The RTL is
+release 1.1's. Synthesized for 10 ns, its sums and products come
+out as carry networks fast enough for the period, and the first trial
+(R24) found every path class met after placement and after the clock
+tree, so no RTL change was made and the latency stays at 58 cycles.
+
+The grade's layout is built by the scripts of release 2.0 with the
+settings of `flow/fast.mk` and the constraints of `constraints/fast`:
+
+- Release 2.0's die and core are taken as given (`CORE_WIDTH`,
+  `CORE_HEIGHT`), which the netlist fills to 65.1%.
+- Every signal pin is copied from release 2.0's placed DEF and fixed
+  (`flow/pins_given.tcl`).
+- Each ADC input reaches its capture register through a fixed chain of
+  five clkdlybuf4s50_1 and one clkdlybuf4s18_1, about 4.2 ns at ss, whose
+  delay scales between corners as the clock tree does, kept from the
+  flow's repairs (`flow/adc_padding.tcl`).
+- The timing ECO balances the interpolator's gated branches with the
+  sign-off's parasitics (`flow/eco_gates.tcl`), and the clock report
+  lists every branch.
+
+Its sign-off configuration, `signoff/antigua_rsmp_fast.toml`, includes
+the locked limits of its level, has its own mode table and scan-port
+budgets at 10 ns, freezes ports, pins, pin order and outline against
+release 2.0's final layout, and feeds the supply at release 2.0's
+points. The specification, section 11, derives the budgets, the ADC
+window and the clock figures, and the integration notes, section 12,
+give the chip what changes (the OCT frequency and budgets, out_clk's
+phases, every view) and what does not. Runs R24 (first trial by path
+class), R25 (padding, pins and first sign-off) and R26 (closure) are
+recorded in `runs/`.
 
 ## Release 2.0
 
@@ -221,6 +281,21 @@ written down in the records named.
   0.4 ns at ss (integration notes, section 4).
 - The equal-trace simulation of `make equal-trace` runs in Verilator, like
   the sign-off's own bench.
+- Release 3.0's acceptance figure of 5.0 ns for the shortest mux-output
+  phase departs from the statement's 6.25 ns on purpose, as its own
+  target. At ss out_clk's low phase is 4.57 ns at its pin in OCT mode,
+  which the zero-delay netlist simulation does not show (integration
+  notes, section 12).
+- Release 3.0's worst setup, +0.172 ns in oct at ss, is an ADC input. Its
+  window is not centred (hold at ff +0.445 ns), because the capture
+  registers came out 0.3 ns earlier in the tree than in the trial. A
+  shorter chain that would centre it stopped the spare script, which
+  found no free point within 125 um of a control cell (R25).
+- Release 3.0's clock skew is 0.497 ns at ss, against 0.430 ns in
+  release 2.0, because the Hilbert FIR's registers fall below the balance
+  window with extracted parasitics.
+- Mutants 104 and 108 survive in release 3.0 as in every release; they
+  change no output (R06).
 
 This design is one flat level, so flat timing across a hierarchy and a
 split of the IR-drop limit between levels do not arise. The integration
