@@ -971,7 +971,16 @@ The chains are those of section 10.7, six of 843 or 844 flops, the four
 registers of STATUS.SWITCHED included. The grade's testbench is release
 1.1's with one patch (``eco/fast.patch``). It takes the shortest allowed
 phase at the mux output as half of the OCT period, 5.0 ns at 10 ns and
-6.25 ns at 12.5 ns, and runs at ``+period_ns=10``.
+6.25 ns at 12.5 ns, and runs at ``+period_ns=10``. Its ``apply`` run
+streams twice, the second pass enabled an odd number of hclk cycles
+after the first, so that the APPLY trains reach the window in which a
+new APPLY must wait for the previous handshake to close at both clock
+phases (run R25). At 10 ns the sweep starts of one pass all fall at the
+same phase of clk_oct against hclk, and at one of the two phases the
+acknowledge has already been seen low when a train's APPLY is queued.
+A coverage check fails the run if the accepted writes of a pass do not
+fill three neighbouring hclk cycles or if the passes are not an odd
+number of cycles apart.
 
 11.8 Measured figures
 ---------------------

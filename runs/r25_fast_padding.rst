@@ -126,8 +126,32 @@ control cell 129.6 um from a cluster, and release 1.0's DEF still fails.
 
 At 10 ns the testbench left three control mutants alive. Mutants 104 and
 108 also survive at 12.5 ns and change no output (R06). Mutant 110
-(``apply_raise`` without ``~apply_ack_seen``) is caught at 12.5 ns by an
-APPLY train of the ``apply`` test, whose placement against the
-acknowledge relies on the bench's clock phases, and at 10 ns no train
-reached that window. The bars passed (30 of 30 and 17 of 20), and the
-case is answered by a better test in the grade's testbench patch (R26).
+(``apply_raise`` without ``~apply_ack_seen``) raises a new APPLY request
+while the old acknowledge is still seen. It is caught at 12.5 ns by an
+APPLY train of the ``apply`` test, and at 10 ns no train reached the
+window. The bars passed (30 of 30 and 17 of 20), and the mutant was
+answered with a better test.
+
+The acknowledge falls at the core two clk_core edges after the request,
+counted from the first core edge after the hclk edge that drops the
+request. Against hclk (25 ns) that gap is 0.6 or 5.6 ns at 10 ns,
+depending on the phase, and the slave then sees the acknowledge for two
+or three hclk cycles. Only the three-cycle case lets the mutant's early
+request be seen. The ``apply`` test's sweep starts lie 5,000 ns apart at
+10 ns, a whole number of 50 ns patterns, so every train of the run fell
+at the two-cycle phase. The grade's bench now streams the case twice,
+the second pass enabled an odd number of hclk cycles after the first, and
+checks that each pass had an APPLY accepted in the first free hclk cycle
+and that the passes lie at both phases.
+
+With the mutant built by hand, the ``apply`` run fails at both periods::
+
+    BENCH FAIL 148215.40 ns  APPLY train at 1540: 2 writes accepted, expected one    (10 ns, pass 2)
+    BENCH FAIL 124315.40 ns  APPLY train at 2040: 2 writes accepted, expected one    (12.5 ns)
+
+The sign-off's function checks, rerun with the new patch on the fastq
+layout (``--only lock,design,bench,coverage,mutants,gatesim``), passed
+with mutants 104 and 108 as the only survivors (30 of 30, 18 of 20), and
+every run passed on the synthesized and the final netlist at 10 ns. The
+coverage check stands in for the window, which cannot be seen at the
+ports, and holds only for periods that repeat against hclk every 50 ns.

@@ -99,5 +99,6 @@ found in release 1.0. The ECO stage keeps both at its 0.05 ns margin.
 The kit's density rules were not run, and memory timing rests on the
 SRAM's typical view. The clock report's balance section lists the gated
 branches but judges nothing. The testbench of this run is the one of
-commit dd9e3f4, which leaves mutant 110 alive at 10 ns (R25); its answer
-came after this run and was tested in the release run (R27).
+commit dd9e3f4, which leaves mutant 110 alive at 10 ns. Its answer, the
+two-pass ``apply`` run of R25, came after this run and was checked by the
+sign-off's function checks on the same layout.

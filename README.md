@@ -147,8 +147,10 @@ stage is redone when the content of its inputs changes.
 Release 3.0 builds from release 1.1's sources with a second patch,
 `eco/fast.patch`, applied after `eco/switched.patch` to a copy in
 `build/fast/src`. The patch changes the testbench only: it takes the
-shortest allowed mux-output phase from the OCT period. The RTL is
-release 1.1's. Synthesized for 10 ns, its sums and products come
+shortest allowed mux-output phase from the OCT period, and streams the
+`apply` run twice at both phases of clk_oct against hclk, so that at
+10 ns its APPLY trains still reach the case that release 1.1's bench
+reached at 12.5 ns (mutant 110, R25). The RTL is release 1.1's. Synthesized for 10 ns, its sums and products come
 out as carry networks fast enough for the period, and the first trial
 (R24) found every path class met after placement and after the clock
 tree, so no RTL change was made and the latency stays at 58 cycles.
@@ -296,6 +298,11 @@ written down in the records named.
   window with extracted parasitics.
 - Mutants 104 and 108 survive in release 3.0 as in every release; they
   change no output (R06).
+- The coverage check of the grade's `apply` run proves that the APPLY
+  trains land at both phases and in the first free hclk cycle, which
+  reaches the handshake window only for periods that repeat against hclk
+  every 50 ns (10 and 12.5 ns). The window itself cannot be seen at the
+  ports, and the argument rests on zero-delay simulation (R25).
 
 This design is one flat level, so flat timing across a hierarchy and a
 split of the IR-drop limit between levels do not arise. The integration
