@@ -934,9 +934,11 @@ and core to release 2.0's and the starting utilization to 65% to 70%.
 
 The macro field, the front end of 374 um, the central channel, the soft
 blockages, the pins and the supply feed points are those of release 2.0,
-placed by the same scripts. The column channels stay at 60 um, because
-the front end holds the grade's 2,000 extra cells at release 2.0's
-density.
+placed by the same scripts. The column channels stay at 60 um. The
+grade's 2,000 extra cells went into the front end and the central
+channel, which the placement picture shows with free rows left at the
+front end's west edge, and the final global route of every grade run
+ended without overflow, so no run called for narrower channels.
 
 11.6 Clock tree
 ---------------

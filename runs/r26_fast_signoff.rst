@@ -34,7 +34,10 @@ report passed at ss, tt and ff in oct and lidar, the scan shift passed
 all six chains and failed on a copy with one flop bypassed, the
 four-state reset passed on both netlists and failed with the sweep-open
 and SWITCHED resets cut, and the floorplan check passed 85 items at the
-grade's level.
+grade's level. The equivalence checker proved the synthesized netlist
+and the placed netlist (chains and spares in, scan_en low) equal to the
+grade's RTL, as ``make fast-equivalence`` and CI's
+``make fast-equivalence-placed`` do.
 
 2. Against release 2.0
 ======================
