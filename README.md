@@ -150,10 +150,11 @@ Release 3.0 builds from release 1.1's sources with a second patch,
 shortest allowed mux-output phase from the OCT period, and streams the
 `apply` run twice at both phases of clk_oct against hclk, so that at
 10 ns its APPLY trains still reach the case that release 1.1's bench
-reached at 12.5 ns (mutant 110, R25). The RTL is release 1.1's. Synthesized for 10 ns, its sums and products come
-out as carry networks fast enough for the period, and the first trial
-(R24) found every path class met after placement and after the clock
-tree, so no RTL change was made and the latency stays at 58 cycles.
+reached at 12.5 ns (mutant 110, R25). The RTL is release 1.1's.
+Synthesized for 10 ns, its sums and products come out as carry networks
+fast enough for the period, and the first trial (R24) found every path
+class met after placement and after the clock tree, so no RTL change was
+made and the latency stays at 58 cycles.
 
 The grade's layout is built by the scripts of release 2.0 with the
 settings of `flow/fast.mk` and the constraints of `constraints/fast`:
