@@ -13,7 +13,7 @@ and scan on scan_clk. Release 3.0 is a grade of the same block with a
 
 ![Routed layout of release 3.0](doc/images/antigua_rsmp_fast_routed.png)
 
-**Status: release 3.0, the 100 MHz OCT grade, signed off.** Release 3.0,
+**Status: release 3.0 (tag release-3.0), the 100 MHz OCT grade, signed off.** Release 3.0,
 the sign-off level `antigua_rsmp_fast`, times OCT mode with a 10.0 ns
 clk_oct on release 2.0's die, pins and supply feed, so a chip that holds
 release 2.0 takes it in the same slot. Its function, registers and
