@@ -40,6 +40,7 @@ R23    1035c8c    release 2.0     +0.386     0         +0.052     0          0  
 R24    c9af28b    timing 3.0      +0.411     0         +0.055     0          -      3,473,169   r24_fast_trial
 R25    7b4cac6*   sign-off 3.0    +0.172     0         +0.051     0          0      3,473,169   r25_fast_padding
 R26    dd9e3f4    sign-off 3.0    +0.172     0         +0.051     0          0      3,473,169   r26_fast_signoff
+R27    58871da    release 3.0     +0.172     0         +0.051     0          0      3,473,169   r27_release_3_0
 =====  =========  ==============  =========  ========  =========  =========  =====  ==========  =====================
 
 The area of R01 is the synthesized cell and macro area, and that of R05
@@ -69,4 +70,6 @@ the base layout of release 1.1's sources synthesized at 10 ns, without
 the ECO stage; its hold is that of oct at ff. R25 ran from the working
 tree at commit 7b4cac6 and covers the padding trial, the first full
 sign-off (which failed frozen on the pins) and the run of variant fastq.
-R26 ran in a clean clone of commit dd9e3f4.
+R26 ran in a clean clone of commit dd9e3f4. R27 ran in two clean clones
+of commit 58871da and also rebuilt and signed off releases 1.0, 1.1 and
+2.0.

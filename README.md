@@ -13,7 +13,7 @@ and scan on scan_clk. Release 3.0 is a grade of the same block with a
 
 ![Routed layout of release 3.0](doc/images/antigua_rsmp_fast_routed.png)
 
-**Status: release 3.0 (tag release-3.0), the 100 MHz OCT grade, signed off.** Release 3.0,
+**Status: release 3.0 (commit 58871da, tag release-3.0), the 100 MHz OCT grade, signed off.** Release 3.0,
 the sign-off level `antigua_rsmp_fast`, times OCT mode with a 10.0 ns
 clk_oct on release 2.0's die, pins and supply feed, so a chip that holds
 release 2.0 takes it in the same slot. Its function, registers and
@@ -22,7 +22,12 @@ at 10 ns (ADC inputs 4.0 ns, east outputs settled 4.5 ns after out_clk),
 and its acceptance figure for the shortest phase at the mux output is
 its own, 5.0 ns, half of its faster source's period, where the statement
 asks for 6.25 ns, half of 80 MHz. The closure run R26 gave SIGNOFF PASS
-from a clean checkout. The picture above is release 3.0.
+from a clean checkout. The release run R27, from clean checkouts beside
+the locked files with an empty HOME and an empty `build/`, gave SIGNOFF
+PASS for release 3.0 (31 passed, with the release bars and the record)
+and again for releases 2.0, 1.1 and 1.0, which stay signed off and
+buildable as released, and built and read back all four view sets. The
+picture above is release 3.0.
 
 **Release 2.0 (commit 1035c8c, tag release-2.0), signed off.**
 Its release run (R23), from clean checkouts beside the locked files with
@@ -56,7 +61,7 @@ are one patch, `eco/switched.patch`, which release 2.0 also builds from.
 The table gives each target of the specification against the figures of
 release 1.0 from run R16 (commit 7fee03d), of release 1.1 from run R19,
 of release 2.0 from run R22 and of release 3.0 from run R26, unless
-stated. The release runs R17, R20 and R23 gave every figure again,
+stated. The release runs R17, R20, R23 and R27 gave every figure again,
 exactly (records in `runs/`). Timing is from the sign-off's extracted
 parasitics with 5% OCV and the specification's uncertainty. Release
 3.0's own targets are marked: its OCT period and the OCT budgets that
@@ -179,8 +184,8 @@ points. The specification, section 11, derives the budgets, the ADC
 window and the clock figures, and the integration notes, section 12,
 give the chip what changes (the OCT frequency and budgets, out_clk's
 phases, every view) and what does not. Runs R24 (first trial by path
-class), R25 (padding, pins and first sign-off) and R26 (closure) are
-recorded in `runs/`.
+class), R25 (padding, pins and first sign-off), R26 (closure) and R27
+(release run) are recorded in `runs/`.
 
 ## Release 2.0
 
