@@ -36,8 +36,10 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PNR_HOOKS_FLOORPLAN = $(sort $(PNR_ROOT)/flow/config.mk $(PNR_CONFIG)) \
                       $(addprefix $(PNR_ROOT)/flow/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl) \
                       $(PNR_HOOKS_FLOORPLAN_EXTRA)
-PNR_HOOKS_PLACE     = $(addprefix $(PNR_ROOT)/flow/,regions.tcl scan_stitch.tcl padding.tcl detail_place.tcl spares.tcl)
-PNR_HOOKS_CTS       = $(addprefix $(PNR_ROOT)/flow/,padding.tcl clock_trunk.tcl clock_balance.tcl clock_hclk.tcl cts.tcl)
+PNR_HOOKS_PLACE     = $(addprefix $(PNR_ROOT)/flow/,regions.tcl scan_stitch.tcl padding.tcl detail_place.tcl spares.tcl) \
+                      $(PNR_HOOKS_PLACE_EXTRA)
+PNR_HOOKS_CTS       = $(addprefix $(PNR_ROOT)/flow/,padding.tcl clock_trunk.tcl clock_balance.tcl clock_hclk.tcl cts.tcl) \
+                      $(PNR_HOOKS_CTS_EXTRA)
 
 .PHONY: floorplan place place-check cts-trial pnr-clean
 
@@ -229,3 +231,10 @@ $(PNR_REPORTS)/clock_final_$(1)_$(2).rpt: $(CLOCK_RESULTS)/6_final.odb $(PNR_ROO
 endef
 
 $(foreach corner,$(PNR_CLOCK_CORNERS),$(foreach mode,$(PNR_MODES),$(eval $(call pnr_clock_final,$(mode),$(corner)))))
+
+# The class table of the tree stage, with the placement estimate
+.PHONY: pnr-run-classes
+
+pnr-run-classes: $(PNR_RESULTS)/4_cts.odb
+	$(PNR_FLOW) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_classes.tcl RUN_LOG_NAME_STEM=4_classes \
+	  REPORT_MODE=$(firstword $(PNR_MODES)) REPORT_STAGE=4_cts REPORT_SDC=$(PNR_SDC_DIR)/$(firstword $(PNR_MODES)).sdc
