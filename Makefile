@@ -101,6 +101,7 @@ VIEWS_RESULTS  = $(FINAL_RESULTS)
 -include tools/switched.mk
 -include tools/compact.mk
 -include tools/fast.mk
+-include tools/lowpower.mk
 
 # Mutants that change no output: the design beside an edited copy, every
 # output compared
@@ -151,6 +152,25 @@ classes:
 	  openroad -no_splash -exit flow/report_classes.tcl > $(PATHS_DIR)/classes.log 2>&1 \
 	  || { tail -5 $(PATHS_DIR)/classes.log; exit 1; }
 	@cat $(PATHS_DIR)/classes_signoff_oct.rpt
+
+# Port gates, hold into every macro's inputs and the ADC window at each
+# corner, from the layout and parasitics of a sign-off run
+GATED_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+.PHONY: gated
+
+gated:
+	@mkdir -p $(PATHS_DIR)
+	@for corner in $(GATED_CORNERS); do \
+	  REPORT_CORNER=$$corner REPORT_FILE=$(PATHS_DIR)/gated_$$corner.rpt \
+	  REPORT_LIBERTY="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib \
+	    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" \
+	  REPORT_DB=$(PATHS_SIGNOFF)/layout/final.odb REPORT_SPEF=$(PATHS_SIGNOFF)/parasitics/$$corner.spef \
+	  REPORT_SDC=$(PATHS_SDC_DIR)/oct.sdc \
+	  openroad -no_splash -exit flow/report_gated.tcl > $(PATHS_DIR)/gated_$$corner.log 2>&1 \
+	  || { tail -5 $(PATHS_DIR)/gated_$$corner.log; exit 1; }; \
+	done
+	@cat $(foreach corner,$(GATED_CORNERS),$(PATHS_DIR)/gated_$(corner).rpt)
 
 # ----------------------------------------------------------------------------
 # Sign-off and CI
@@ -260,6 +280,31 @@ views-fast:
 	  VIEWS_DIR=$(abspath $(FAST_DIR))/views VIEWS_SDC_DIR=$(FAST_SDC_DIR)
 	@test -f $(COMPACT_DIR)/views/lef/$(TOP).lef || { echo "views-fast: no release 2.0 LEF, run make views-compact first"; exit 1; }
 	python3 scripts/compare_lef.py $(COMPACT_DIR)/views/lef/$(TOP).lef $(FAST_DIR)/views/lef/$(TOP).lef
+
+# Release 4.0: the power grade on release 2.0's outline, laid out afresh
+# from the gated netlist. Release 2.0's final layout is built first where
+# it is missing, as for release 3.0.
+.PHONY: signoff-lowpower views-lowpower
+
+signoff-lowpower:
+	$(MAKE) fast-frozen
+	$(MAKE) lowpower-layout
+	$(MAKE) lowpower-base
+	$(MAKE) lowpower-eco
+	@status=0; \
+	signoff run $(LOWPOWER_CFG) -j 8 $(SIGNOFF_ARGS) --out $(LOWPOWER_SIGNOFF) || status=1; \
+	$(MAKE) lowpower-clock || status=1; \
+	$(MAKE) lowpower-checks || status=1; \
+	$(MAKE) lowpower-power || status=1; \
+	exit $$status
+
+# The grade's views, read back against its own sign-off run. Its LEF must
+# give release 2.0's outline and pins, as release 3.0's does.
+views-lowpower:
+	$(MAKE) views VIEWS_RESULTS=$(LOWPOWER_RESULTS) VIEWS_SIGNOFF=$(abspath $(LOWPOWER_SIGNOFF)) \
+	  VIEWS_DIR=$(abspath $(LOWPOWER_DIR))/views VIEWS_SDC_DIR=$(LOWPOWER_SDC_DIR)
+	@test -f $(COMPACT_DIR)/views/lef/$(TOP).lef || { echo "views-lowpower: no release 2.0 LEF, run make views-compact first"; exit 1; }
+	python3 scripts/compare_lef.py $(COMPACT_DIR)/views/lef/$(TOP).lef $(LOWPOWER_DIR)/views/lef/$(TOP).lef
 
 clean:
 	rm -rf $(BUILD)/*

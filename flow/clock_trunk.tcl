@@ -64,16 +64,34 @@ proc clusters {pins size span} {
 # Loads of clk_core
 # ----------------------------------------------------------------------------
 
+# A gate whose clock reaches only macro pins gates a macro port. It stays
+# beside its macro and is fed from the trunk below; the others go onto the
+# gate lines with their registers.
+proc drives_macros_only {gate} {
+  set loads 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+    incr loads
+  }
+  return [expr {$loads > 0}]
+}
+
 set root  [[[$block findInst u_clkmux.u_clock_or] findITerm X] getNet]
 set plain {}
 set gates {}
+set port_gates {}
 foreach iterm [$root getITerms] {
   if {[$iterm isOutputSignal]} continue
   set inst [$iterm getInst]
-  if {[$inst findITerm GCLK] ne "NULL"} {
-    lappend gates $inst
-  } else {
+  if {[$inst findITerm GCLK] eq "NULL"} {
     lappend plain [concat $iterm [pin_location $iterm]]
+  } elseif {[drives_macros_only $inst]} {
+    lappend port_gates [concat $iterm [pin_location $iterm]]
+  } else {
+    lappend gates $inst
   }
 }
 if {[llength $plain] == 0 || [llength $gates] == 0} {
@@ -260,6 +278,36 @@ for {set slice 0} {$slice < $slices} {incr slice} {
 }
 
 # ----------------------------------------------------------------------------
+# Macro port gates
+# ----------------------------------------------------------------------------
+
+# The port gates of each slice get a tap of their own on the trunk beside
+# the slice's tap. Their nets are not given to the tree builder, which
+# would put the gates at the level of the registers and add the gate's
+# delay to the macro pin. Fed from the trunk, the gates start early, and
+# the balance step delays each port tap until the macro pins behind its
+# gates arrive where the other sinks do.
+set port_gate_loads {}
+foreach load $port_gates {
+  lassign $load iterm x
+  dict lappend port_gate_loads [expr {max(0, min($slices - 1, int(($x - $first_x) / $pitch)))}] $iterm
+}
+set port_taps 0
+dict for {slice members} $port_gate_loads {
+  set x [expr {round($first_x + ($slice + 0.5) * $pitch)}]
+  lassign [tap_on $segments $x $::env(CTS_TAP_CELLS)] net cell
+  set net [clock_cell clk_port_tap_$slice $cell $net [expr {$x + round(20 * $dbu)}] $trunk_y]
+  foreach iterm $members {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr port_taps
+}
+if {[llength $port_gates] > 0} {
+  puts "clock_trunk: [llength $port_gates] macro port gates on $port_taps taps of their own"
+}
+
+# ----------------------------------------------------------------------------
 # Other clock nets
 # ----------------------------------------------------------------------------
 
@@ -326,6 +374,9 @@ lappend tree_nets [[[$hclk_mux findITerm X] getNet] getName]
 # would copy the taps that drive registers. Timing repair once cloned the
 # hclk mux, which splits the hclk tree at its root.
 set_dont_touch [get_cells {clk_trunk_* clk_gate_line_* clk_gated_* clk_out_tap clk_tap_* clk_*_flops clk_*_port clk_scan_*}]
+if {$port_taps > 0} {
+  set_dont_touch [get_cells clk_port_tap_*]
+}
 set_dont_touch [get_cells [$hclk_mux getName]]
 
 # ----------------------------------------------------------------------------

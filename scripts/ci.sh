@@ -10,6 +10,7 @@ cd "$(dirname "$0")/.."
 placed_def=build/flow/results/sky130hd/antigua_rsmp/base/3_place.def
 compact_def=build/flow/results/sky130hd/antigua_rsmp/compact/3_place.def
 fast_def=build/flow/results/sky130hd/antigua_rsmp/fast/3_place.def
+lowpower_def=build/flow/results/sky130hd/antigua_rsmp/lowpower/3_place.def
 
 # A step logs to build/ci/NAME.log and leaves its verdict in NAME.result,
 # so that steps in groups side by side are counted at the end
@@ -98,6 +99,29 @@ fast_group() {
   step fast-floorplan make fast-floorplan FLOORPLAN_DEF="$fast_def"
 }
 
+# ----------------------------------------------------------------------------
+# Release 4.0: the power grade
+# ----------------------------------------------------------------------------
+
+lowpower_group() {
+  # Release 3.0's sources are patched, so the fast group makes them first
+  while [ ! -f build/ci/fast-src.result ]; do
+    sleep 5
+  done
+  step lowpower-src make lowpower-src
+  step lowpower-function signoff run signoff/antigua_rsmp_lowpower.toml --only lock,design,bench,coverage,mutants -j 4 \
+    --out build/signoff-ci-lowpower
+  step lowpower-synth make lowpower-synth
+  step lowpower-equivalence make lowpower-equivalence
+  while [ ! -f build/ci/compact-place.result ]; do
+    sleep 5
+  done
+  step lowpower-place make lowpower-place
+  step lowpower-equivalence-placed make lowpower-equivalence-placed
+  step lowpower-early make lowpower-early
+  step lowpower-floorplan make lowpower-floorplan FLOORPLAN_DEF="$lowpower_def"
+}
+
 function_group > build/ci/function_group.out 2>&1 &
 function_pid=$!
 release_group > build/ci/release_group.out 2>&1 &
@@ -106,17 +130,21 @@ compact_group > build/ci/compact_group.out 2>&1 &
 compact_pid=$!
 fast_group > build/ci/fast_group.out 2>&1 &
 fast_pid=$!
-wait $function_pid $release_pid $compact_pid $fast_pid
-cat build/ci/function_group.out build/ci/release_group.out build/ci/compact_group.out build/ci/fast_group.out
+lowpower_group > build/ci/lowpower_group.out 2>&1 &
+lowpower_pid=$!
+wait $function_pid $release_pid $compact_pid $fast_pid $lowpower_pid
+cat build/ci/function_group.out build/ci/release_group.out build/ci/compact_group.out build/ci/fast_group.out \
+  build/ci/lowpower_group.out
 
 # The grade's outline check must fail on release 1.0's outline
 step_fails fast-floorplan-other-outline python3 scripts/check_floorplan.py --level fast --def "$placed_def"
 
 grep -h -E "^(PASS|FAIL|SIGNOFF)" build/ci/function.log build/ci/function-switched.log build/ci/early.log \
-  build/ci/compact-early.log build/ci/fast-function.log build/ci/fast-early.log 2>/dev/null || true
+  build/ci/compact-early.log build/ci/fast-function.log build/ci/fast-early.log \
+  build/ci/lowpower-function.log build/ci/lowpower-early.log 2>/dev/null || true
 grep -h -E "^FAIL" build/ci/compact-floorplan-release-bounds.log build/ci/fast-floorplan-other-outline.log 2>/dev/null || true
 passed=$(grep -l '^pass$' build/ci/*.result | wc -l)
 failed=$(grep -l '^fail$' build/ci/*.result | wc -l)
 echo "failed steps: $(grep -l '^fail$' build/ci/*.result | xargs -r -n1 basename | sed 's/\.result$//' | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 24 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 32 ]

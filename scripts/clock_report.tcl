@@ -380,6 +380,30 @@ if {[llength $free] == 0 || [dict size $branches] == 0} {
                     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[mean $values] - $free_mean}]]
   }
 }
+
+# Macro clock pins behind port gates, each with its gate's clock pin. The
+# pins count as sinks in the figures above.
+set ported {}
+foreach {name gate} [gated_sinks [[[$block findInst u_clkmux.u_clock_or] findITerm X] getNet] ""] {
+  if {$gate eq "" || ![dict exists $sinks $name]} continue
+  set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+  if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+    lappend ported [list [string map {\\ {}} $name] [string map {\\ {}} $gate] [lindex [dict get $sinks $name] 0]]
+  }
+}
+if {[llength $ported] > 0} {
+  puts $output ""
+  puts $output [format "Macro clock pins behind their port gates: %d. Latency as above; the gate's is at its CLK pin." [llength $ported]]
+  puts $output ""
+  puts $output [format "%-40s %-52s %8s %8s %8s" "macro pin" "port gate" gate pin offset]
+  foreach entry [lsort -dictionary -index 0 $ported] {
+    lassign $entry name gate latency
+    set times [arrival $source [get_pins $gate/CLK]]
+    set gate_latency [expr {[llength $times] == 2 ? [format %8.3f [mean $times]] : "    none"}]
+    puts $output [format "%-40s %-52s %8s %8.3f %+8.3f" $name $gate $gate_latency $latency \
+                    [expr {[llength $free] > 0 ? $latency - [mean $free] : 0.0}]]
+  }
+}
 close $output
 
 if {[llength $failures] > 0} {
