@@ -5,9 +5,10 @@
 
 source [file join [file dirname [info script]] regions.tcl]
 
-set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
-set gap   [expr {round($::env(PORT_GATE_GAP) * $dbu)}]
+set block  [ord::get_db_block]
+set dbu    [$block getDefUnits]
+set gap    [expr {round($::env(PORT_GATE_GAP) * $dbu)}]
+set master [[ord::get_db] findMaster $::env(PORT_GATE_CELL)]
 
 # ----------------------------------------------------------------------------
 # Gates and their macro pins
@@ -69,6 +70,9 @@ proc overlaps {obstacles x1 y1 x2 y2} {
 # the nearest free place.
 foreach entry $gates {
   lassign $entry gate pin
+  if {[$gate getMaster] ne $master} {
+    $gate swapMaster $master
+  }
   set macro [[$pin getInst] getBBox]
   lassign [$pin getAvgXY] found pin_x pin_y
   if {!$found} {

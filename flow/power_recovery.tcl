@@ -23,12 +23,12 @@ foreach pattern $::env(DONT_USE_CELLS) {
     dict set barred [get_name $cell] 1
   }
 }
-set sizes {}
+set ::recovery_sizes {}
 foreach master [$db getLibs] {
   foreach cell [$master getMasters] {
     set name [$cell getName]
     if {[regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} $name -> family size] && ![dict exists $barred $name]} {
-      dict lappend sizes $family [list $size $name]
+      dict lappend ::recovery_sizes $family [list $size $name]
     }
   }
 }
@@ -37,9 +37,12 @@ proc smaller {master} {
   if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} $master -> family size]} {
     return ""
   }
+  if {![dict exists $::recovery_sizes $family]} {
+    return ""
+  }
   set best ""
   set best_size 0
-  foreach entry [dict get $::sizes $family] {
+  foreach entry [dict get $::recovery_sizes $family] {
     lassign $entry other name
     if {$other < $size && $other > $best_size} {
       set best $name
@@ -74,7 +77,7 @@ proc slew_of {pins} {
 
 proc candidates {floor} {
   set found {}
-  foreach inst [$::block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name   [$inst getName]
     if {[$master isBlock] || [$inst isDoNotTouch] || [$inst isFixed]} continue
