@@ -458,12 +458,13 @@ def check_scan(report, design, unscanned=()):
                      f"{len(outside)}: {' '.join(sorted(outside))}")
     # Port buffers and the repaired fanout tree, with inverter pairs, sit
     # between scan_en and SCE. Hold repair may turn a buffer of a chain
-    # into a delay cell, and antenna repair hangs diodes on the nets.
+    # into a delay cell, slew repair may put a double buffer (bufbuf) on
+    # a chain's net, and antenna repair hangs diodes on the nets.
     drivers = {}
     for net, connections in design["nets"].items():
         for inst, pin in connections:
             master = design["components"].get(inst, ("",))[0] or ""
-            match = re.match(r"sky130_fd_sc_hd__(clkbuf|buf|dlygate\w*|clkdlybuf\w*|dlymetal\w*|bufinv|clkinv|inv)_", master)
+            match = re.match(r"sky130_fd_sc_hd__(clkbuf|buf|bufbuf|dlygate\w*|clkdlybuf\w*|dlymetal\w*|bufinv|clkinv|inv)_", master)
             if match and pin in ("X", "Y"):
                 drivers[net] = (inst, match.group(1) in ("bufinv", "clkinv", "inv"))
 

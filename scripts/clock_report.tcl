@@ -399,7 +399,10 @@ if {[llength $ported] > 0} {
   foreach entry [lsort -dictionary -index 0 $ported] {
     lassign $entry name gate latency
     set times [arrival $source [get_pins $gate/CLK]]
-    set gate_latency [expr {[llength $times] == 2 ? [format %8.3f [mean $times]] : "    none"}]
+    set gate_latency "    none"
+    if {[llength $times] == 2} {
+      set gate_latency [format %8.3f [mean $times]]
+    }
     puts $output [format "%-40s %-52s %8s %8.3f %+8.3f" $name $gate $gate_latency $latency \
                     [expr {[llength $free] > 0 ? $latency - [mean $free] : 0.0}]]
   }
