@@ -47,6 +47,22 @@ antigua_rsmp_fast,setup_slack_ns,0.172262
 antigua_rsmp_fast,synth_cells,23597
 antigua_rsmp_fast,timed_endpoints,45240
 antigua_rsmp_fast,wire_length_um,1.80336e+06
+antigua_rsmp_lowpower,bench_cycles,9333
+antigua_rsmp_lowpower,bench_samples_per_cycle,1
+antigua_rsmp_lowpower,cell_area_um2,348478
+antigua_rsmp_lowpower,core_area_um2,3.3837e+06
+antigua_rsmp_lowpower,die_area_um2,3.47317e+06
+antigua_rsmp_lowpower,excepted_endpoints,1480
+antigua_rsmp_lowpower,exceptions,29
+antigua_rsmp_lowpower,hold_slack_ns,0.051737
+antigua_rsmp_lowpower,max_delays_ns,85
+antigua_rsmp_lowpower,multicycles,-1
+antigua_rsmp_lowpower,period_ns,10
+antigua_rsmp_lowpower,power_mw,101.524
+antigua_rsmp_lowpower,setup_slack_ns,0.207894
+antigua_rsmp_lowpower,synth_cells,23582
+antigua_rsmp_lowpower,timed_endpoints,45258
+antigua_rsmp_lowpower,wire_length_um,1.81581e+06
 antigua_rsmp_switched,bench_cycles,9333
 antigua_rsmp_switched,bench_samples_per_cycle,1
 antigua_rsmp_switched,cell_area_um2,351562
