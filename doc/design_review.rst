@@ -397,3 +397,88 @@ show the mux's duty distortion at ss. The first trial (R24) found every
 path class within its period, with the gate enables at +4.5 ns, so no
 RTL change followed. The duty distortion is measured by the clock report
 and given in the integration notes.
+
+5. Release 4.0
+==============
+
+Release 4.0 cuts the 100 MHz grade's power on the same outline, pins and
+timing. Two reviewers read its plan and the draft limits of its level
+before design work, recomputed the power estimate from the SRAM view's
+clock-pin energy and the workload's select rates (about 107.9 mW against
+the 110 mW goal) and found it sound. Both reported the first two faults
+below. The faults were confirmed by reading the interpolator's RTL and
+the trunk script, and the plan was fixed for each.
+
+.. list-table:: Release 4.0 findings
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan gated coefficient port 0 by host access alone, as a write
+       port. Port 0 is read at every event for taps 0 to 3 (its select is
+       the event valid or a host access), so with the gate shut on an
+       event the macro sees no edge, dout0 keeps the last host word and
+       every output pair mismatches the model.
+     - serious
+     - Every port's gate is enabled by exactly the select that the SRAM
+       wrapper receives (``p0_en``, ``p1_en``), and ``csb`` stays the
+       inverse of the same select.
+     - The twelve bench runs on the RTL and on both netlists at 10 ns,
+       the workload among them (R29 on the RTL, R31 in the sign-off's
+       bench and gatesim)
+   * - P2
+     - The trunk script of release 2.0 takes every cell with a gated
+       clock output on clk_core as a gate-line gate, swaps it to the
+       line's cell and moves it to a line next to the trunk. The twenty
+       port gates would leave their macros, and the clk0 pins on the
+       outer edges would hang on gated nets about 0.5 mm long on lines
+       that already set the latest sink.
+     - serious
+     - The trunk script puts on the gate lines only the gates whose
+       clock reaches registers. A gate that drives only macro clock pins
+       stays where the port-gate script placed it, beside its pin, and
+       hangs on a tap of its own beside its slice's tap on the trunk.
+       Releases 1.0 to 3.0 have no such gate and take the same path as
+       before.
+     - Gate positions and gated net lengths in the placement log, the
+       clock report's list of gated macro pins (R29, R31), and the
+       release run of releases 1.0 to 3.0 (R32)
+   * - P3
+     - Balanced like the macro pin it replaced, the gate's clock pin would
+       put the gate's delay (0.32 to 0.45 ns at ss) on the macro pin.
+       Release 3.0 leaves 0.29 ns to the insertion limit and 0.10 ns of
+       skew margin, and its macro pins arrive at 2.75 to 3.04 ns against
+       an earliest sink at 2.71 ns, so the skew would reach about
+       0.78 ns.
+     - serious
+     - The port gates' taps are not given to the tree builder, so the
+       gates start early, and the balance step delays each port tap
+       until the macro pins behind it arrive in the window of the other
+       sinks. The gate's clock pin then arrives earlier than the sinks by
+       the gate's own delay. Release 3.0's macro pin arrivals are listed
+       in R28.
+     - Clock report at ss, tt and ff on the tree trial (R29) and on the
+       final layout (R31): insertion, legs and skew with the gated macro
+       pins
+   * - P4
+     - A gate on the east output registers would make 32 of the 34 port
+       registers at least 0.3 ns later than out_valid and out_sweep_end,
+       against the port-register skew and the 1.0 ns output window.
+     - minor
+     - The east output registers stay on the free tree.
+     - Output window in the clock report and the sign-off's clock checks
+       (R31)
+
+Three risks were taken into the plan without a failing case: hold at ff
+into the macros' select, address and data pins when their clocks move,
+the ADC window on a fresh layout, and a mutant that forces a port's gate
+on, which changes only power. The first two are tabulated at the tree
+trial and on the final layout (R29, R31). For the third, the bench's own
+SRAM model counts the edges of every macro clock and fails on an edge at
+a port that is not selected, which a copy of the RTL with one gate forced
+on showed (R29).

@@ -439,3 +439,53 @@ sustained OCT workload at 10 ns is 140.7 mW (124.6 mW at 12.5 ns).
 ``make views-fast`` builds the views of section 9 for the grade into
 ``build/fast/views/``, reads them back against the grade's own sign-off
 run, and compares the LEF's outline and pins with release 2.0's.
+
+13. Release 4.0, power grade
+============================
+
+Release 4.0 is the 100 MHz grade of release 3.0 with its macro ports and
+idle registers clock-gated, for a chip that needs the resampler's power
+down. A chip that holds release 2.0 or 3.0 takes it in the same slot.
+Figures in this section come from run R31 unless stated.
+
+For the chip, everything stays as in release 3.0: the outline and the
+die, every pin's layer, shape and position and the pin order, the supply
+straps and their feed points, the port list, every register and its
+reset value, the modes and their selection, the clock frequencies and
+every port budget, the 5.0 ns acceptance figure of the mux output, the
+scan protocol and timing, and the reset order. The LEF's outline and
+pins are checked equal to release 2.0's by ``make views-lowpower``. What
+changes is the power and every view: the GDS, LEF obstructions, netlist,
+SPEF, Liberty and standalone SDC.
+
+The power of the sustained OCT workload at 10 ns is given below beside
+release 3.0's, by the sign-off's power check (tt, extracted parasitics)
+with each macro taken at the statement's fixed 6 mW on top of its view.
+
+=====================================  ===========  ===========
+Group                                  Release 3.0  Release 4.0
+=====================================  ===========  ===========
+Macros, fixed share                    60.0 mW      60.0 mW
+Macro clock pins                       38.4 mW      6.3 mW
+Clock tree and gates                   10.6 mW      9.1 mW
+Registers                              17.3 mW      15.2 mW
+Logic                                  14.2 mW      10.7 mW
+Macro switching and leakage            0.2 mW       0.2 mW
+Total                                  140.7 mW     101.5 mW
+=====================================  ===========  ===========
+
+A macro port is now clocked only in the cycles in which it is selected,
+so the block's power follows the workload more closely than before. On
+a workload that selects the ports more often the macro clock pins cost
+up to the 38.4 mW of release 3.0, 1.92 mW a port at 100% of the cycles.
+
+With 6 mW in each macro the block's own static drop is 0.25% on each
+rail, so the chip grid may take up to 2.75% of the supply up to the strap
+ends. out_clk leaves the block at 2.500 ns after clk_oct at ss in OCT
+mode, as in release 3.0, and the east outputs change from 1.563 to
+1.933 ns after it (window 0.370 ns), within 4.5 ns.
+
+``make views-lowpower`` builds the views of section 9 for the grade into
+``build/lowpower/views/``, reads them back against the grade's own
+sign-off run, and compares the LEF's outline and pins with release 2.0's.
+

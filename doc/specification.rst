@@ -1010,3 +1010,154 @@ The skew is 0.07 ns wider than release 2.0's, because the Hilbert FIR's
 registers in the front end come out 0.1 ns below the balance window with
 extracted parasitics (earliest sink 2.711 ns against a window from
 2.809 ns).
+
+12. Power grade
+===============
+
+12.1 Purpose
+------------
+
+A chip that takes the 100 MHz grade spends 140.7 mW on the resampler on
+the sustained OCT workload, and most of it on cycles that do no work.
+Release 4.0, the level ``antigua_rsmp_lowpower``, cuts that power on
+release 3.0's outline, pins and timing. The goal is at most 110.0 mW on
+the sign-off's workload at 10 ns, the release's own target. Function,
+registers, ports, modes, latency and output stream are release 3.0's,
+bit for bit, and every other target of release 3.0 holds unchanged.
+
+12.2 Where the power goes
+-------------------------
+
+The sign-off's power of release 3.0 is grouped below by its instance
+report (run R28). The macro's view charges 9.59 pJ on each edge of a
+port's clock whatever the port's select, so each of the twenty ports
+costs 1.92 mW at 10 ns. Every port was clocked every cycle, though on
+the workload a history bank is written one cycle in eight and every
+other port is selected in 18.8% of the cycles.
+
+======================================  ===========
+Group, release 3.0                      mW
+======================================  ===========
+Macros, fixed share (6 mW each)         60.000
+Macro clock pins, 20 ports              38.358
+Clock tree and gates                    10.603
+Registers                               17.321
+Logic                                   14.207
+Macro switching and leakage             0.181
+Total                                   140.669
+======================================  ===========
+
+12.3 Gates and their enables
+----------------------------
+
+The gates below are added by ``eco/power.patch``. Each is the wrapper's
+latch-based gate (sdlclkp), so its enable is held through the high phase.
+Every enable is a register or a decode of registers from the cycle
+before, and ``scan_en`` opens every gate. No register changes its value
+on a cycle on which release 3.0 uses it.
+
+=================================  =======  ==========================================
+Registers or port                  Gates    Enable
+=================================  =======  ==========================================
+Macro port 0 (clk0), each macro    10       The port's select as the wrapper
+                                            receives it (``p0_en``): the bank's write
+                                            decode, or for a coefficient RAM the event
+                                            valid or a host access
+Macro port 1 (clk1), each macro    10       ``p1_en``: the history read valid, or the
+                                            event valid
+History read words, each bank      8        The read valid of the cycle before
+Search sweep settings (80 bits)    1        The settings' load (``full_take``)
+Search point count (16 bits)       1        A sweep start or an emitted target
+Divider stages (183 bits)          6        The stage's own valid bit
+=================================  =======  ==========================================
+
+A history word is read at edge k and captured at edge k + 1, and the
+multipliers load it only at edge k + 2 with the event's valid, so a word
+held on the other cycles is never used. The coefficient registers beside
+the RAMs, the interpolator's pipeline and the east output registers keep
+their gates or free clocks of release 3.0. The east registers stay on
+the free tree, because a gate would make 32 of the 34 port registers
+later than out_valid and out_sweep_end and widen the output window.
+Hilbert, CORDIC and capture registers take a new sample every cycle.
+
+12.4 Clock tree
+---------------
+
+The tree is release 3.0's (sections 10.5 and 11.6) with one change for
+the port gates. Each gate is placed by ``flow/port_gates.tcl`` in the
+first free site beside its macro's clock pin, 14 to 20 um away: clk0 in
+the outer channel, clk1 at the central channel's edge. The gate is
+swapped to sdlclkp_2, which keeps the macro pin's slew within 0.15 ns at
+tt.
+
+The trunk script puts on the gate lines only the gates whose clock
+reaches registers. A gate that drives only macro pins stays beside its
+macro and hangs on a tap of its own (``clk_port_tap_N``) beside its
+slice's tap on the trunk. The tree builder is not given these nets, so
+the gate's clock pin starts earlier than the registers of the slice.
+The balance step then delays each port tap until the macro pins behind
+it arrive in the window of the other sinks. The gate's clock pin thus
+arrives earlier than the free sinks by the gate's own delay (0.34 to
+0.43 ns at ss), and each macro pin lands where release 3.0's did.
+
+12.5 Power recovery and tree buffers
+------------------------------------
+
+After the tree stage's repair, ``flow/power_recovery.tcl`` tries every
+cell of logic and every register whose paths keep more than 0.15 ns of
+setup slack in oct at ss one size down, most slack first, and keeps the
+smaller size only if those paths still meet 0.15 ns and the cell's output
+slew stays within 0.5 ns. Clock cells, gates, port cells, the ADC
+padding and dont_touch cells keep their sizes. The tree builder uses
+clkbuf_4 and clkbuf_8 only, where release 3.0 took clkbuf_16 for its
+leaves.
+
+12.6 Test
+---------
+
+The bench is release 3.0's with one addition in the same patch: the
+bench's own model of the SRAM (``tb/rsmp_tb_sram.sv``) behaves as the
+kit's and counts every rising edge of each macro clock. Once both resets
+have been released and while ``scan_en`` is low, an edge at a port whose
+select is inactive fails the run at once, and each run prints the edge
+counts and fails if no edge was counted. A gate that opens when its port
+is not selected changes no output and only power, so this is what
+catches it. The sign-off uses the model on the RTL and on both netlists.
+The check fails every run on release 3.0's RTL and on a copy with one
+gate enabled by a constant 1 (run R29). A gate that stays shut too often
+is caught by the output stream.
+
+12.7 Measured figures
+---------------------
+
+The table gives the grade's figures beside release 3.0's, from the
+sign-off and the project's clock report on each final layout (runs R26
+and R31). Power is the sign-off's, on the sustained OCT workload at
+10 ns, with each macro at the statement's fixed 6 mW on top of its view.
+
+=============================================  ============  ============
+Figure                                         Release 3.0   Release 4.0
+=============================================  ============  ============
+Power, sustained OCT workload (goal 110 mW)    140.7 mW      101.5 mW
+Macro clock pins                               38.4 mW       6.3 mW
+Setup in oct at ss                             +0.172 ns     +0.208 ns
+Worst setup path                               ADC input     ADC input
+Hold at ff, all modes                          +0.051 ns     +0.052 ns
+Latest sink from clk_oct (limit 3.5 ns)        3.209 ns      3.241 ns
+Latest sink from clk_lid (limit 3.5 ns)        3.190 ns      3.221 ns
+Macro clock pins from clk_oct                  2.75 to 3.04  2.93 to 3.21
+Legs, largest difference (limit 0.3 ns)        0.019 ns      0.020 ns
+Skew, memory clock pins included (0.6 ns)      0.497 ns      0.452 ns
+East outputs, last change (limit 4.5 ns)       1.599 ns      1.933 ns
+East outputs, window (limit 1.0 ns)            0.355 ns      0.370 ns
+Static IR drop (limit 3%)                      0.37%         0.25%
+=============================================  ============  ============
+
+Of the 39.1 mW saved, 32.1 mW are the macro ports, 1.5 mW the clock
+network, 2.1 mW the registers (mostly the history read words and the
+search unit) and 3.5 mW the logic, which toggles less behind the held
+registers. The downsizing gave about 0.4 mW and the smaller leaf buffers
+about 0.2 mW (run R30). The worst
+clock-gate enable is a port gate's, +1.346 ns at ss, because the gate's
+clock pin arrives early by design and the history write decode includes
+the core reset.

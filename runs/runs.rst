@@ -41,6 +41,10 @@ R24    c9af28b    timing 3.0      +0.411     0         +0.055     0          -  
 R25    7b4cac6*   sign-off 3.0    +0.172     0         +0.051     0          0      3,473,169   r25_fast_padding
 R26    dd9e3f4    sign-off 3.0    +0.172     0         +0.051     0          0      3,473,169   r26_fast_signoff
 R27    58871da    release 3.0     +0.172     0         +0.051     0          0      3,473,169   r27_release_3_0
+R28    eef745a    power table     +0.172     0         +0.051     -          -      3,473,169   r28_power_table
+R29    479d494*   tree trial 4.0  +0.138 est 0         +0.052 est 0          -      3,473,169   r29_lowpower_trial
+R30    255fff0*   levers 4.0      +0.150 est 0         +0.052 est 2 to 0     -      3,473,169   r30_lowpower_levers
+R31    a64df3e    sign-off 4.0    +0.208     0         +0.052     0          0      3,473,169   r31_lowpower_signoff
 =====  =========  ==============  =========  ========  =========  =========  =====  ==========  =====================
 
 The area of R01 is the synthesized cell and macro area, and that of R05
@@ -73,3 +77,17 @@ sign-off (which failed frozen on the pins) and the run of variant fastq.
 R26 ran in a clean clone of commit dd9e3f4. R27 ran in two clean clones
 of commit 58871da and also rebuilt and signed off releases 1.0, 1.1 and
 2.0.
+
+R28 to R31 are release 4.0 runs, the power grade at 10 ns. R28 groups the
+power report of R27's release 3.0 sign-off and takes its timing figures.
+R29 and R30 ran from the working tree. R29 ran before commit 479d494,
+whose files differ from its own only in the downsizing step, which R29
+left out (its tree stage called the repair's own recovery, which
+resized nothing). R30 ran between commits 479d494 and 255fff0, whose
+files hold its last attempt. Their timing is the flow's placement
+estimate after the clock tree, oct at ss for setup and oct at ff for
+hold, and R30's overflow is that of the first routing after the
+downsizing and of the routing with the wider corner blockage.
+R31 ran from the working tree with the files of commit a64df3e, and its
+sign-off was run a second time on the same layout with ``--record``.
+

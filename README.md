@@ -9,11 +9,22 @@ one flat sky130hd block, `antigua_rsmp`, with ten
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros, an 80 MHz (OCT) and a 50 MHz
 (lidar) sample clock behind a glitch-free mux, an AHB-Lite slave on hclk
 and scan on scan_clk. Release 3.0 is a grade of the same block with a
-100 MHz OCT clock.
+100 MHz OCT clock, and release 4.0 the same grade with its power cut.
 
-![Routed layout of release 3.0](doc/images/antigua_rsmp_fast_routed.png)
+![Routed layout of release 4.0](doc/images/antigua_rsmp_lowpower_routed.png)
 
-**Status: release 3.0 (commit 58871da, tag release-3.0), the 100 MHz OCT grade, signed off.** Release 3.0,
+**Status: release 4.0, the power grade, signed off.** Release 4.0, the
+sign-off level `antigua_rsmp_lowpower`, is the 100 MHz grade with each
+macro port's clock gated by its own select and the history read
+registers and the search unit's idle registers gated by their enables.
+On the sustained OCT workload at 10 ns it spends 101.5 mW, against
+140.7 mW for release 3.0 and its own goal of 110 mW, on release 3.0's
+outline, pins, timing and function. The closure run R31 gave SIGNOFF
+PASS (30 passed, the power goal included) and passed the project's own
+checks. The picture above is release 4.0.
+
+**Release 3.0 (commit 58871da, tag release-3.0), the 100 MHz OCT grade,
+signed off.** Release 3.0,
 the sign-off level `antigua_rsmp_fast`, times OCT mode with a 10.0 ns
 clk_oct on release 2.0's die, pins and supply feed, so a chip that holds
 release 2.0 takes it in the same slot. Its function, registers and
@@ -26,8 +37,9 @@ from a clean checkout. The release run R27, from clean checkouts beside
 the locked files with an empty HOME and an empty `build/`, gave SIGNOFF
 PASS for release 3.0 (31 passed, with the release bars and the record)
 and again for releases 2.0, 1.1 and 1.0, which stay signed off and
-buildable as released, and built and read back all four view sets. The
-picture above is release 3.0.
+buildable as released, and built and read back all four view sets.
+Release 3.0's picture is
+[doc/images/antigua_rsmp_fast_routed.png](doc/images/antigua_rsmp_fast_routed.png).
 
 **Release 2.0 (commit 1035c8c, tag release-2.0), signed off.**
 Its release run (R23), from clean checkouts beside the locked files with
@@ -60,36 +72,41 @@ are one patch, `eco/switched.patch`, which release 2.0 also builds from.
 
 The table gives each target of the specification against the figures of
 release 1.0 from run R16 (commit 7fee03d), of release 1.1 from run R19,
-of release 2.0 from run R22 and of release 3.0 from run R26, unless
-stated. The release runs R17, R20, R23 and R27 gave every figure again,
-exactly (records in `runs/`). Timing is from the sign-off's extracted
-parasitics with 5% OCV and the specification's uncertainty. Release
-3.0's own targets are marked: its OCT period and the OCT budgets that
-follow from it, its 5.0 ns mux-output phase, and release 2.0's outline.
+of release 2.0 from run R22, of release 3.0 from run R26 and of release
+4.0 from run R31 (commit a64df3e), unless stated. The release runs R17,
+R20, R23 and R27 gave every figure again, exactly (records in `runs/`).
+Timing is from the sign-off's extracted parasitics with 5% OCV and the
+specification's uncertainty. Release 3.0's own targets are marked: its
+OCT period and the OCT budgets that follow from it, its 5.0 ns
+mux-output phase, and release 2.0's outline. Release 4.0 keeps every
+target of release 3.0, and its power goal of 110 mW on the sustained
+OCT workload is its own; the power of the other releases is given at
+their own periods for comparison.
 
-| Target | Limit | Release 1.0 (R16) | Release 1.1 (R19) | Release 2.0 (R22) | Release 3.0 (R26) |
-|---|---|---|---|---|---|
-| Setup at ss, oct / lidar / shift / capture | 0 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.386 / +4.664 / +15.958 / +15.958 ns | +0.172 / +5.874 / +15.822 / +15.822 ns (oct at 10 ns) |
-| Hold, oct and lidar at ff | 0 ns | +0.057 ns | +0.058 ns | +0.060 ns | +0.064 ns |
-| Hold, shift and capture at ff | 0 ns | +0.069 ns | +0.069 ns | +0.052 ns | +0.051 ns |
-| ADC inputs, from the mean clock and from the source pin | 5.0 ns oct, 8.0 ns lidar; release 3.0: 4.0 ns oct | met | met | met | met at 4.0 ns oct (own), 8.0 ns lidar |
-| AHB inputs and outputs | 12.5 ns | met | met | met | met |
-| East outputs settled after the out_clk edge, ss | 5.625 ns (oct), 9.0 ns (lidar); release 3.0: 4.5 ns (oct) | 1.681 ns | 1.681 ns | 1.804 ns | 1.599 ns (limit 4.5 ns oct, own) |
-| Output window, 34 bits at the pin, ss | 1.0 ns | 0.406 ns | 0.406 ns | 0.340 ns | 0.355 ns |
-| clk_core insertion from either source pin, ss | 3.5 ns | 3.247 ns oct, 3.224 ns lidar (out_clk 2.70 ns) | as release 1.0 | 3.217 ns oct, 3.192 ns lidar (out_clk 2.46 ns) | 3.209 ns oct, 3.190 ns lidar (out_clk 2.50 ns) |
-| Insertion legs matched | 0.3 ns | 0.023 ns | 0.023 ns | 0.026 ns | 0.019 ns |
-| clk_core skew, memory clock pins included, ss | 0.6 ns | 0.469 ns | 0.469 ns | 0.430 ns | 0.497 ns |
-| Static IR drop, 6 mW a macro, fed at the level's own core edges | 3% a rail | 0.52% | 0.52% | 0.33% | 0.37% |
-| Scan chains | 6, within 10% | 6 of 843 or 844 flops | as release 1.0, the 4 new flops outside | 6 of 843 or 844 flops, the 4 flag flops in | 6 of 843 or 844 flops, the 4 flag flops in |
-| Utilization at the floorplan | 45% (release 2.0: 65%, its own; release 3.0: 65% to 70%) | 45.7% (47.2% placed) | as release 1.0 | 65.1% (67.2% placed) | 65.1% on release 2.0's core (67.6% placed) |
-| Core aspect ratio | about 4 to one (releases 2.0 and 3.0: their own) | 4.00 to one | as release 1.0 | 2.77 to one | 2.77 to one (release 2.0's) |
-| Die area | 5,002,000 um2 (releases 2.0 and 3.0: 3,475,000 um2) | 5,001,777 um2 | 5,001,777 um2 | 3,473,169 um2 | 3,473,169 um2 (release 2.0's outline) |
-| Reference to output latency | 64 cycles | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction; bench: close 57 cycles after the next start) |
-| Throughput, sustained workload | 1.0 sample a cycle | 1.0 | 1.0 | 1.0 | 1.0 |
-| Shortest mux-output phase, mode-switch netlist simulation | 6.25 ns (release 3.0: 5.0 ns, its own) | met | met | met | met, 5.000 ns at 10 ns |
-| Synthesized cells | at most 1.5 x 44,000 | 21,329 at TAPS = 8 | 21,610 at TAPS = 8 | 21,610 at TAPS = 8 | 23,597 at TAPS = 8, synthesized for 10 ns |
-| Spare cells | about 1% | 279 (1.0%) in 31 clusters | 279, all free | 270 (1.0%) in 27 clusters, each control register within 122.6 um of one | 290 (1.0%) in 29 clusters, each control register within 129.6 um of one |
-| DRC, LVS | clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean |
+| Target | Limit | Release 1.0 (R16) | Release 1.1 (R19) | Release 2.0 (R22) | Release 3.0 (R26) | Release 4.0 (R31) |
+|---|---|---|---|---|---|---|
+| Setup at ss, oct / lidar / shift / capture | 0 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.386 / +4.664 / +15.958 / +15.958 ns | +0.172 / +5.874 / +15.822 / +15.822 ns (oct at 10 ns) | +0.208 / +5.780 / +16.531 / +16.531 ns (oct at 10 ns) |
+| Hold, oct and lidar at ff | 0 ns | +0.057 ns | +0.058 ns | +0.060 ns | +0.064 ns | +0.064 ns |
+| Hold, shift and capture at ff | 0 ns | +0.069 ns | +0.069 ns | +0.052 ns | +0.051 ns | +0.052 ns |
+| ADC inputs, from the mean clock and from the source pin | 5.0 ns oct, 8.0 ns lidar; release 3.0: 4.0 ns oct | met | met | met | met at 4.0 ns oct (own), 8.0 ns lidar | met at 4.0 ns oct, 8.0 ns lidar |
+| AHB inputs and outputs | 12.5 ns | met | met | met | met | met |
+| East outputs settled after the out_clk edge, ss | 5.625 ns (oct), 9.0 ns (lidar); release 3.0: 4.5 ns (oct) | 1.681 ns | 1.681 ns | 1.804 ns | 1.599 ns (limit 4.5 ns oct, own) | 1.933 ns (limit 4.5 ns oct) |
+| Output window, 34 bits at the pin, ss | 1.0 ns | 0.406 ns | 0.406 ns | 0.340 ns | 0.355 ns | 0.370 ns |
+| clk_core insertion from either source pin, ss | 3.5 ns | 3.247 ns oct, 3.224 ns lidar (out_clk 2.70 ns) | as release 1.0 | 3.217 ns oct, 3.192 ns lidar (out_clk 2.46 ns) | 3.209 ns oct, 3.190 ns lidar (out_clk 2.50 ns) | 3.241 ns oct, 3.221 ns lidar (out_clk 2.50 ns) |
+| Insertion legs matched | 0.3 ns | 0.023 ns | 0.023 ns | 0.026 ns | 0.019 ns | 0.020 ns |
+| clk_core skew, memory clock pins included, ss | 0.6 ns | 0.469 ns | 0.469 ns | 0.430 ns | 0.497 ns | 0.452 ns |
+| Static IR drop, 6 mW a macro, fed at the level's own core edges | 3% a rail | 0.52% | 0.52% | 0.33% | 0.37% | 0.25% |
+| Scan chains | 6, within 10% | 6 of 843 or 844 flops | as release 1.0, the 4 new flops outside | 6 of 843 or 844 flops, the 4 flag flops in | 6 of 843 or 844 flops, the 4 flag flops in | 6 of 844 flops |
+| Utilization at the floorplan | 45% (release 2.0: 65%, its own; release 3.0: 65% to 70%) | 45.7% (47.2% placed) | as release 1.0 | 65.1% (67.2% placed) | 65.1% on release 2.0's core (67.6% placed) | 65.1% on release 2.0's core (66.7% placed) |
+| Core aspect ratio | about 4 to one (releases 2.0 and 3.0: their own) | 4.00 to one | as release 1.0 | 2.77 to one | 2.77 to one (release 2.0's) | 2.77 to one (release 2.0's) |
+| Die area | 5,002,000 um2 (releases 2.0 and 3.0: 3,475,000 um2) | 5,001,777 um2 | 5,001,777 um2 | 3,473,169 um2 | 3,473,169 um2 (release 2.0's outline) | 3,473,169 um2 (release 2.0's outline) |
+| Reference to output latency | 64 cycles | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction; bench: close 57 cycles after the next start) | 58 cycles (by construction) |
+| Throughput, sustained workload | 1.0 sample a cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
+| Shortest mux-output phase, mode-switch netlist simulation | 6.25 ns (release 3.0: 5.0 ns, its own) | met | met | met | met, 5.000 ns at 10 ns | met at 5.0 ns |
+| Synthesized cells | at most 1.5 x 44,000 | 21,329 at TAPS = 8 | 21,610 at TAPS = 8 | 21,610 at TAPS = 8 | 23,597 at TAPS = 8, synthesized for 10 ns | 23,582 at TAPS = 8, synthesized for 10 ns |
+| Spare cells | about 1% | 279 (1.0%) in 31 clusters | 279, all free | 270 (1.0%) in 27 clusters, each control register within 122.6 um of one | 290 (1.0%) in 29 clusters, each control register within 129.6 um of one | 300 (0.98%) in 30 clusters, each control register within 128.1 um of one |
+| Power, sustained OCT workload at the level's period | 110 mW (release 4.0, its own) | 126.6 mW | 126.6 mW | 124.6 mW | 140.7 mW | 101.5 mW |
+| DRC, LVS | clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean |
 
 The synthesized cells of releases 1.1, 2.0 and 3.0 are those of the
 patched RTL, synthesized at 12.5 ns for releases 1.1 and 2.0 and at
@@ -108,7 +125,7 @@ implementation tools listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, bench, coverage and mutants under the sign-off for release 1.0, for release 1.1's sources and for release 3.0's at 10 ns, synthesis and its equivalence, placement with its checks, equivalence of the placed netlist (chains and spares in, scan_en low), the early sign-off check and the floorplan check, the same for releases 2.0 and 3.0, and the floorplan checks that must fail on another level's outline |
+| `make ci` | The test command: model self-test, bench, coverage and mutants under the sign-off for release 1.0, for release 1.1's sources and for releases 3.0's and 4.0's at 10 ns, synthesis and its equivalence, placement with its checks, equivalence of the placed netlist (chains and spares in, scan_en low), the early sign-off check and the floorplan check, the same for releases 2.0, 3.0 and 4.0, and the floorplan checks that must fail on another level's outline |
 | `make signoff` | Every result from the checkout to GDS: synthesis, layout, extraction of the base layout, the timing ECO, the whole sign-off of the ECO's layout, and the project's own clock report, scan shift and four-state reset simulations and floorplan check |
 | `make views` | Hand-off views of the final layout (GDS, LEF, Liberty and standalone SDC for each mode and corner, netlist, SPEF), each read back against the sign-off; after `make signoff` |
 | `make bench` | Every testbench run on the RTL |
@@ -135,17 +152,65 @@ implementation tools listed in [tools/README.rst](tools/README.rst).
 | `make fast-src`, `make fast-bench`, `make fast-synth`, `make fast-place`, `make fast-layout`, `make fast-base`, `make fast-eco` | The stages of release 3.0 alone, with the grade's settings (`flow/fast.mk`), constraints (`constraints/fast`) and folders |
 | `make fast-early`, `make fast-equivalence`, `make fast-equivalence-placed`, `make fast-floorplan` | The early sign-off check, the equivalence of the synthesized and the placed netlist, and the floorplan check at the grade's level |
 | `make fast-clock`, `make fast-checks`, `make fast-paths`, `make fast-image` | Clock report, the project's own checks, the worst paths and path classes, and the routed picture of release 3.0 |
+| `make signoff-lowpower` | Release 4.0 from the checkout to GDS: release 2.0's final layout where it is missing, the power patch on release 3.0's sources, their synthesis, layout on release 2.0's outline with its pins, extraction, the timing ECO, the whole sign-off of `antigua_rsmp_lowpower`, its clock report, its scan shift, four-state reset and floorplan checks, and its power table beside release 3.0's |
+| `make views-lowpower` | Hand-off views of release 4.0, read back against its own sign-off, and its LEF outline and pins compared with release 2.0's; after `make views-compact` and `make signoff-lowpower` |
+| `make lowpower-src`, `make lowpower-bench`, `make lowpower-synth`, `make lowpower-place`, `make lowpower-cts`, `make lowpower-layout`, `make lowpower-base`, `make lowpower-eco` | The stages of release 4.0 alone, with the grade's settings (`flow/lowpower.mk`) and folders |
+| `make lowpower-early`, `make lowpower-equivalence`, `make lowpower-equivalence-placed`, `make lowpower-floorplan` | The early sign-off check, the equivalence of the synthesized and the placed netlist, and the floorplan check at the grade's level |
+| `make lowpower-trial-report`, `make lowpower-clock`, `make lowpower-checks`, `make lowpower-paths`, `make lowpower-power`, `make lowpower-image` | Class table, port gates, macro input hold and ADC window on the tree stage; clock report, the project's own checks, the worst paths, classes and gate report of the final layout (`make gated`), the power table, and the routed picture of release 4.0 |
 
 `build/` holds every result and may be a link to a folder elsewhere. A
 stage is redone when the content of its inputs changes.
 
 ## Documents
 
-- `doc/specification.rst`: function, memories, clocks, modes, resets, floorplan, spare cells, clock tree and timing closure, and the derivations of releases 2.0 and 3.0
+- `doc/specification.rst`: function, memories, clocks, modes, resets, floorplan, spare cells, clock tree and timing closure, the derivations of releases 2.0 and 3.0, and release 4.0's power design
 - `doc/interface.rst`: ports, registers and the outcome of requests that meet
-- `doc/design_review.rst`: review findings, their fixes and the runs that cover them, with those of releases 1.1, 2.0 and 3.0
-- `doc/integration.rst`: outline, pins, power, clocks, resets, port timing, test, spares, hand-off views, the release 1.1 change, the release 2.0 outline and the release 3.0 grade for the chip
+- `doc/design_review.rst`: review findings, their fixes and the runs that cover them, with those of releases 1.1, 2.0, 3.0 and 4.0
+- `doc/integration.rst`: outline, pins, power, clocks, resets, port timing, test, spares, hand-off views, the release 1.1 change, the release 2.0 outline, the release 3.0 grade and the release 4.0 power grade for the chip
 - `runs/runs.rst`: the table of runs and a record of each run that decided something
+
+## Release 4.0
+
+Release 4.0 builds from release 3.0's sources with a third patch,
+`eco/power.patch`, applied after `eco/switched.patch` and
+`eco/fast.patch` to a copy in `build/lowpower/src`. In the RTL, each
+macro port's clock passes a gate of its own in the SRAM wrapper, enabled
+by exactly the select that the port receives, and the history read
+registers, the search unit's sweep settings and point count and the
+divider's six stages are gated by their enables. Every enable is a
+register or a decode of registers, `scan_en` opens every gate, and the
+function, registers, latency and output stream are release 3.0's. The
+bench gains its own SRAM model, which behaves as the kit's and fails on
+a macro clock edge at a port that is not selected, so that a gate left
+open is caught although it changes only power.
+
+The grade's layout is built by the scripts of release 3.0 with the
+settings of `flow/lowpower.mk` and release 3.0's constraints:
+
+- Each port gate is placed beside its macro's clock pin
+  (`flow/port_gates.tcl`) and swapped to sdlclkp_2 for the pin's slew.
+- The trunk script puts on the gate lines only the gates that clock
+  registers, and hangs the port gates on taps of their own, which the
+  balance step delays until the macro pins arrive among the other sinks.
+- After the tree stage's repair, cells with more than 0.15 ns of setup
+  slack at ss are downsized by script (`flow/power_recovery.tcl`), and
+  the tree builder uses clkbuf_4 and clkbuf_8 only.
+- The placer is kept 40 um clear of the north and south rows' west
+  corners, where the first routing overflowed by one track.
+
+Its sign-off configuration, `signoff/antigua_rsmp_lowpower.toml`,
+includes the locked limits of its level (release 3.0's and a power goal
+of 110 mW), uses release 3.0's constraints, mode table and scan-port
+budgets, names the bench's SRAM model for the macros, and freezes
+ports, pins, pin order and outline against release 2.0's final layout.
+`make lowpower-power` groups the sign-off's power report
+(`scripts/power_groups.py`) beside release 3.0's. The specification,
+section 12, describes the gates, their enables and the clock tree, the
+integration notes, section 13, give the chip what changes (the power and
+every view) and what does not, and the design review, section 5, gives
+findings P1 to P4. Runs R28 (release 3.0's power by group), R29 (first
+trial), R30 (the levers one by one), R31 (closure) and R32 (release run)
+are recorded in `runs/`.
 
 ## Release 3.0
 
@@ -309,6 +374,28 @@ written down in the records named.
   reaches the handshake window only for periods that repeat against hclk
   every 50 ns (10 and 12.5 ns). The window itself cannot be seen at the
   ports, and the argument rests on zero-delay simulation (R25).
+
+- Release 4.0's worst clock-gate enable is a port gate's, +1.346 ns in
+  oct at ss, against +4.992 ns for release 3.0's gates: the port gate's
+  clock pin arrives about 0.4 ns early by design, and the history write
+  decode includes the core reset's fanout tree (R31).
+- Release 4.0's macro clock pins arrive 0.17 ns later than release
+  3.0's at ss (2.93 to 3.21 ns), inside the window of the other sinks;
+  insertion is 3.241 ns against the 3.5 ns limit and the memory read
+  class keeps +2.365 ns (R31).
+- The bench's SRAM check rests while `scan_en` is high, and no bench
+  run raises `scan_en`, so a port gate's test-enable wiring is covered
+  by the scan shift simulation and the chain checks, not by the bench.
+  An extra gate opening whose cause no run reaches would not be seen
+  (R29).
+- The layout tool's own power recovery resized no cell on this design,
+  so the downsizing is a script of the project's, judged on the
+  placement estimate (R30).
+- Mutants 104 and 108 survive in release 4.0 as in every release; they
+  change no output (R06). Mutant 15 of release 4.0's draw, a coefficient
+  RAM's chip select held active while its port's gate follows the
+  select, changes only the RAM's idle pins and was set aside by the
+  sign-off's rule.
 
 This design is one flat level, so flat timing across a hierarchy and a
 split of the IR-drop limit between levels do not arise. The integration
