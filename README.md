@@ -13,7 +13,7 @@ and scan on scan_clk. Release 3.0 is a grade of the same block with a
 
 ![Routed layout of release 4.0](doc/images/antigua_rsmp_lowpower_routed.png)
 
-**Status: release 4.0, the power grade, signed off.** Release 4.0, the
+**Status: release 4.0 (tag release-4.0), the power grade, signed off.** Release 4.0, the
 sign-off level `antigua_rsmp_lowpower`, is the 100 MHz grade with each
 macro port's clock gated by its own select and the history read
 registers and the search unit's idle registers gated by their enables.
