@@ -1097,8 +1097,9 @@ slice's tap on the trunk. The tree builder is not given these nets, so
 the gate's clock pin starts earlier than the registers of the slice.
 The balance step then delays each port tap until the macro pins behind
 it arrive in the window of the other sinks. The gate's clock pin thus
-arrives earlier than the free sinks by the gate's own delay (0.34 to
-0.43 ns at ss), and each macro pin lands where release 3.0's did.
+arrives earlier than the free sinks by the gate's own delay (0.33 to
+0.44 ns at ss on the final layout), and each macro pin lands among the
+other sinks, as release 3.0's did (section 12.7).
 
 12.5 Power recovery and tree buffers
 ------------------------------------

@@ -103,7 +103,26 @@ the twenty gated macro pins: at ss in oct each gate's clock pin arrives
 0.32 ns above the mean of the free sinks. The slowest clock-pin slew at
 tt is 0.100 ns.
 
-4. Not checked
+4. Gates, macro inputs and ADC window
+=====================================
+
+``make lowpower-paths`` also runs the gate report on the sign-off layout
+and parasitics, one corner a session. The worst of each column is given
+below, in ns; the report lists every macro.
+
+======  =========  =========  ===============  ======================
+Corner  ADC setup  ADC hold   Gate enables     Macro inputs, hold
+======  =========  =========  ===============  ======================
+ss      +0.208     +0.974     +1.346 setup     +0.719 (din, bank 4)
+tt      +2.548     +0.611     +5.362 setup     +0.384 (addr, bank 6)
+ff      +3.615     +0.375     +6.912 setup     +0.260 (addr, bank 6)
+======  =========  =========  ===============  ======================
+
+Every gate's enable holds at least +0.420 ns at ff. Against release
+3.0's, the ADC window gained 0.036 ns of setup at ss and gave 0.070 ns of
+hold at ff, and it stays inside both limits at every corner.
+
+5. Not checked
 ==============
 
 The SRAM's timing rests on its typical view, as in every release. The

@@ -45,6 +45,7 @@ R28    eef745a    power table     +0.172     0         +0.051     -          -  
 R29    479d494*   tree trial 4.0  +0.138 est 0         +0.052 est 0          -      3,473,169   r29_lowpower_trial
 R30    255fff0*   levers 4.0      +0.150 est 0         +0.052 est 2 to 0     -      3,473,169   r30_lowpower_levers
 R31    a64df3e    sign-off 4.0    +0.208     0         +0.052     0          0      3,473,169   r31_lowpower_signoff
+R32    0b10e3d    release 4.0     +0.208     0         +0.052     0          0      3,473,169   r32_release_4_0
 =====  =========  ==============  =========  ========  =========  =========  =====  ==========  =====================
 
 The area of R01 is the synthesized cell and macro area, and that of R05
@@ -89,5 +90,7 @@ estimate after the clock tree, oct at ss for setup and oct at ff for
 hold, and R30's overflow is that of the first routing after the
 downsizing and of the routing with the wider corner blockage.
 R31 ran from the working tree with the files of commit a64df3e, and its
-sign-off was run a second time on the same layout with ``--record``.
+sign-off was run a second time on the same layout with ``--record``. R32
+ran in two clean clones of commit 0b10e3d and also rebuilt and signed
+off releases 1.0, 1.1, 2.0 and 3.0.
 

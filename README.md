@@ -13,15 +13,20 @@ and scan on scan_clk. Release 3.0 is a grade of the same block with a
 
 ![Routed layout of release 4.0](doc/images/antigua_rsmp_lowpower_routed.png)
 
-**Status: release 4.0 (tag release-4.0), the power grade, signed off.** Release 4.0, the
-sign-off level `antigua_rsmp_lowpower`, is the 100 MHz grade with each
-macro port's clock gated by its own select and the history read
-registers and the search unit's idle registers gated by their enables.
-On the sustained OCT workload at 10 ns it spends 101.5 mW, against
-140.7 mW for release 3.0 and its own goal of 110 mW, on release 3.0's
-outline, pins, timing and function. The closure run R31 gave SIGNOFF
-PASS (30 passed, the power goal included) and passed the project's own
-checks. The picture above is release 4.0.
+**Status: release 4.0 (commit 0b10e3d, tag release-4.0), the power
+grade, signed off.** Release 4.0, the sign-off level
+`antigua_rsmp_lowpower`, is the 100 MHz grade with each macro port's
+clock gated by its own select and the history read registers and the
+search unit's idle registers gated by their enables. On the sustained
+OCT workload at 10 ns it spends 101.5 mW, against 140.7 mW for release
+3.0 and its own goal of 110 mW, on release 3.0's outline, pins, timing
+and function. The closure run R31 gave SIGNOFF PASS (30 passed, the
+power goal included). The release run R32, from clean checkouts beside
+the locked files with an empty HOME and an empty `build/`, gave SIGNOFF
+PASS for release 4.0 (31 passed, with the release bars and the record)
+and again for releases 3.0, 2.0, 1.1 and 1.0, with every figure equal
+to their earlier runs, and built and read back all five view sets. The
+picture above is release 4.0.
 
 **Release 3.0 (commit 58871da, tag release-3.0), the 100 MHz OCT grade,
 signed off.** Release 3.0,
@@ -74,7 +79,8 @@ The table gives each target of the specification against the figures of
 release 1.0 from run R16 (commit 7fee03d), of release 1.1 from run R19,
 of release 2.0 from run R22, of release 3.0 from run R26 and of release
 4.0 from run R31 (commit a64df3e), unless stated. The release runs R17,
-R20, R23 and R27 gave every figure again, exactly (records in `runs/`).
+R20, R23, R27 and R32 gave every figure again, exactly (records in
+`runs/`).
 Timing is from the sign-off's extracted parasitics with 5% OCV and the
 specification's uncertainty. Release 3.0's own targets are marked: its
 OCT period and the OCT budgets that follow from it, its 5.0 ns
@@ -209,8 +215,9 @@ section 12, describes the gates, their enables and the clock tree, the
 integration notes, section 13, give the chip what changes (the power and
 every view) and what does not, and the design review, section 5, gives
 findings P1 to P4. Runs R28 (release 3.0's power by group), R29 (first
-trial), R30 (the levers one by one), R31 (closure) and R32 (release run)
-are recorded in `runs/`.
+trial), R30 (the levers one by one), R31 (closure) and R32 (release run,
+which also rebuilt and signed off releases 1.0 to 3.0) are recorded in
+`runs/`.
 
 ## Release 3.0
 
@@ -384,10 +391,11 @@ written down in the records named.
   insertion is 3.241 ns against the 3.5 ns limit and the memory read
   class keeps +2.365 ns (R31).
 - The bench's SRAM check rests while `scan_en` is high, and no bench
-  run raises `scan_en`, so a port gate's test-enable wiring is covered
-  by the scan shift simulation and the chain checks, not by the bench.
-  An extra gate opening whose cause no run reaches would not be seen
-  (R29).
+  run raises `scan_en`, so no run checks that `scan_en` opens the port
+  gates. Equivalence holds `scan_en` at 0, and the scan shift simulation
+  does not observe the macro clocks, so that wiring rests on the RTL as
+  written. An extra gate opening whose cause no run reaches would not be
+  seen either (R29).
 - The layout tool's own power recovery resized no cell on this design,
   so the downsizing is a script of the project's, judged on the
   placement estimate (R30).
