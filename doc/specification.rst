@@ -1071,6 +1071,12 @@ Search point count (16 bits)       1        A sweep start or an emitted target
 Divider stages (183 bits)          6        The stage's own valid bit
 =================================  =======  ==========================================
 
+The history write decode includes the synchronized core reset, which is
+a register's output but asserts asynchronously, so a reset can close a
+write gate in mid-cycle, as it deasserted the same select in release
+3.0. The coefficient port 0 select includes the host address's bank bit,
+an hclk register that holds through a host request.
+
 A history word is read at edge k and captured at edge k + 1, and the
 multipliers load it only at edge k + 2 with the event's valid, so a word
 held on the other cycles is never used. The coefficient registers beside
