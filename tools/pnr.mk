@@ -52,8 +52,13 @@ cts-trial: $(PNR_REPORTS)/cts_trial.rpt
 # Inputs
 # ----------------------------------------------------------------------------
 
-$(PNR_SRAM): $(PNR_ROOT)/flow/sram_views.tcl
-	tclsh $< $(dir $@)
+# The run-time SRAM views. A level on another macro names its own script,
+# which takes the same output folder.
+PNR_SRAM_VIEWS ?= tclsh $(PNR_ROOT)/flow/sram_views.tcl
+PNR_SRAM_INPUT ?= $(PNR_ROOT)/flow/sram_views.tcl
+
+$(PNR_SRAM): $(PNR_SRAM_INPUT)
+	$(PNR_SRAM_VIEWS) $(dir $@)
 
 # The netlist is taken as it is; the flow's own synthesis never runs.
 # The SDC is sourced from its folder so that its own sources resolve.
@@ -151,7 +156,7 @@ define pnr_clock_report
 $(PNR_REPORTS)/clock_$(1)_$(2).rpt: $(PNR_RESULTS)/4_cts.odb $(PNR_ROOT)/scripts/clock_report.tcl $(PNR_SDC_DIR)/$(1).sdc \
     $(if $(filter-out $(PNR_CLOCK_FIRST),$(1)),$(PNR_REPORTS)/clock_$(PNR_CLOCK_FIRST)_$(2).rpt)
 	CLOCK_DESIGN=$(PNR_RESULTS)/4_cts.odb \
-	CLOCK_LIBERTY="$(PNR_CLOCK_LIB_$(2)) $(PNR_CLOCK_SRAM)" \
+	CLOCK_LIBERTY="$(PNR_CLOCK_LIB_$(2)) $(or $(PNR_CLOCK_SRAM_$(2)),$(PNR_CLOCK_SRAM))" \
 	CLOCK_CORNER=$(2) \
 	CLOCK_SDC=$(PNR_SDC_DIR)/$(1).sdc \
 	CLOCK_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
@@ -216,7 +221,7 @@ define pnr_clock_final
 $(PNR_REPORTS)/clock_final_$(1)_$(2).rpt: $(CLOCK_RESULTS)/6_final.odb $(PNR_ROOT)/scripts/clock_report.tcl $(PNR_SDC_DIR)/$(1).sdc \
     $(CLOCK_SPEF_DIR)/$(PNR_CLOCK_NAME_$(2)).spef
 	CLOCK_DESIGN=$(CLOCK_RESULTS)/6_final.odb \
-	CLOCK_LIBERTY="$(PNR_CLOCK_LIB_$(2)) $(PNR_CLOCK_SRAM)" \
+	CLOCK_LIBERTY="$(PNR_CLOCK_LIB_$(2)) $(or $(PNR_CLOCK_SRAM_$(2)),$(PNR_CLOCK_SRAM))" \
 	CLOCK_CORNER=$(2) \
 	CLOCK_SDC=$(PNR_SDC_DIR)/$(1).sdc \
 	CLOCK_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \

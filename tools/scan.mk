@@ -55,7 +55,7 @@ equivalence-placed: $(SCAN_NETLIST) $(SYNTH_DIR)/antigua_rsmp.v
 	    --remove-port scan_out --findings $(EQ_PLACED_JOB)/ref.findings -o $(EQ_PLACED_JOB)/ref.v $(SYNTH_RTL) \
 	    2> $(EQ_PLACED_JOB)/ref.log
 	python3 $(PNR_ROOT)/scripts/drop_output.py $(SCAN_NETLIST) $(EQ_PLACED_JOB)/antigua_rsmp.v scan_out
-	sed -e 's#@PDK_ROOT@#$(PDK_ROOT)#g' -e 's#@JOB@#placed#g' \
+	sed -e 's#@PDK_ROOT@#$(PDK_ROOT)#g' -e 's#@JOB@#placed#g' -e 's#@SRAM_LIB@#$(SRAM_LIB)#g' \
 	    $(PNR_ROOT)/tools/eqcheck/antigua_rsmp_placed.yaml > $(EQ_PLACED_JOB)/eqcheck.yaml
 	cd $$(realpath $(EQ_PLACED_DIR)) && eqcheck --config placed/eqcheck.yaml
 

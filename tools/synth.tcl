@@ -16,11 +16,20 @@ set_thread_count 4
 # ----------------------------------------------------------------------------
 
 read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty $kit/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+# The SRAM's views, unless the make names another macro's
+set sram_lib   $kit/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+set sram_lef   $kit/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+set sram_model $kit/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+foreach {name variable} {SYNTH_SRAM_LIB sram_lib SYNTH_SRAM_LEF sram_lef SYNTH_SRAM_MODEL sram_model} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        set $variable $::env($name)
+    }
+}
+read_liberty $sram_lib
 
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef $kit/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+read_lef $sram_lef
 
 # Take the DONT_USE list from the platform so that layout never meets a barred cell
 set channel [open $platform/config.mk]
@@ -41,7 +50,7 @@ set_design_rules -same_polarity -keep_cells
 # Read as a library file, the model gives the parameter a home and the
 # Liberty cell still stands in its place.
 read_rtl -top antigua_rsmp -parameter TAPS=$taps \
-    -library_file $kit/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v {*}$sources
+    -library_file $sram_model {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Synthesis takes an input without a port delay to arrive at the end of the

@@ -137,7 +137,7 @@ define views_mode
 $(VIEWS_DIR)/sdc/antigua_rsmp_$(1)_$(2).sdc: $(VIEWS_DIR)/spef/antigua_rsmp_$(2).spef $(VIEWS_LAYOUT) \
     $(VIEWS_ROOT)/flow/views_sdc.tcl $(VIEWS_SOURCES)
 	mkdir -p $$(dir $$@) $(VIEWS_LOGS) $(VIEWS_CHECKS)
-	VIEWS_LIBERTY="$(call views_cells,$(2)) $(VIEWS_SRAM_LIB)" \
+	VIEWS_LIBERTY="$(call views_cells,$(2)) $(or $(VIEWS_SRAM_LIB_$(2)),$(VIEWS_SRAM_LIB))" \
 	VIEWS_DESIGN=$(VIEWS_DESIGN) \
 	VIEWS_SPEF=$$< \
 	VIEWS_SDC=$(VIEWS_SDC_DIR)/$(1).sdc \
@@ -152,7 +152,7 @@ $(VIEWS_DIR)/sdc/antigua_rsmp_$(1)_$(2).sdc: $(VIEWS_DIR)/spef/antigua_rsmp_$(2)
 $(VIEWS_DIR)/lib/antigua_rsmp_$(1)_$(2).lib: $(VIEWS_DIR)/sdc/antigua_rsmp_$(1)_$(2).sdc \
     $(VIEWS_DIR)/spef/antigua_rsmp_$(2).spef $(VIEWS_LAYOUT) $(VIEWS_ROOT)/flow/views_model.tcl
 	mkdir -p $$(dir $$@) $(VIEWS_LOGS)
-	VIEWS_LIBERTY="$(call views_cells,$(2)) $(VIEWS_SRAM_LIB)" \
+	VIEWS_LIBERTY="$(call views_cells,$(2)) $(or $(VIEWS_SRAM_LIB_$(2)),$(VIEWS_SRAM_LIB))" \
 	VIEWS_DESIGN=$(VIEWS_DESIGN) \
 	VIEWS_SDC=$$< \
 	VIEWS_SPEF=$(VIEWS_DIR)/spef/antigua_rsmp_$(2).spef \
@@ -178,7 +178,7 @@ $(VIEWS_CHECKS)/timing_$(1)_$(2).txt: $(VIEWS_DIR)/sdc/antigua_rsmp_$(1)_$(2).sd
     $(VIEWS_DIR)/spef/antigua_rsmp_$(2).spef $(VIEWS_DIR)/verilog/antigua_rsmp.v \
     $(VIEWS_DIR)/lef/antigua_rsmp.lef $(VIEWS_ROOT)/flow/views_timing.tcl
 	mkdir -p $$(dir $$@) $(VIEWS_LOGS)
-	VIEWS_LIBERTY="$(call views_cells,$(2)) $(VIEWS_SRAM_LIB)" \
+	VIEWS_LIBERTY="$(call views_cells,$(2)) $(or $(VIEWS_SRAM_LIB_$(2)),$(VIEWS_SRAM_LIB))" \
 	VIEWS_LEFS="$(VIEWS_LEFS)" \
 	VIEWS_BLOCK_LEF=$(VIEWS_DIR)/lef/antigua_rsmp.lef \
 	VIEWS_NETLIST=$(VIEWS_DIR)/verilog/antigua_rsmp.v \
