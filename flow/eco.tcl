@@ -12,12 +12,20 @@ set hold_goal  $::env(ECO_HOLD_MARGIN)
 # Libraries and layout
 # ----------------------------------------------------------------------------
 
+# A macro with a view for each corner names it in ECO_MACRO_LIB_<corner>;
+# otherwise every corner reads ADDITIONAL_LIBS
 set libraries {}
+set macro_libraries {}
 foreach corner $corners {
-  dict set libraries $corner [list $::env(ECO_LIB_DIR)/sky130_fd_sc_hd__$corner.lib {*}$::env(ADDITIONAL_LIBS)]
+  set macro_lib $::env(ADDITIONAL_LIBS)
+  if {[info exists ::env(ECO_MACRO_LIB_$corner)]} {
+    set macro_lib $::env(ECO_MACRO_LIB_$corner)
+  }
+  dict set libraries $corner [list $::env(ECO_LIB_DIR)/sky130_fd_sc_hd__$corner.lib {*}$macro_lib]
   read_liberty $::env(ECO_LIB_DIR)/sky130_fd_sc_hd__$corner.lib
+  lappend macro_libraries {*}$macro_lib
 }
-foreach liberty $::env(ADDITIONAL_LIBS) {
+foreach liberty [lsort -unique $macro_libraries] {
   read_liberty $liberty
 }
 read_db $::env(ECO_INPUT)

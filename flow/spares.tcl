@@ -88,8 +88,9 @@ proc outside_obstacles {obstacles x y margin} {
 # that reach took four clusters in five, because the coefficient read
 # registers run far along the central channel.
 
-# Repair buffers and delay cells carry a decode output but are not one
-set ::spare_not_decode {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|probe)\w*_\d+$|__s?e?df|sky130_sram}
+# Repair buffers, delay cells and the SRAMs carry a decode output but are
+# not one
+set ::spare_not_decode {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|probe)\w*_\d+$|__s?e?df|sky130_sram|^sram_1rw1r}
 
 proc control_cells {block patterns} {
   set found {}

@@ -1,0 +1,67 @@
+# ============================================================================
+# capture.sdc
+# Sign-off mode capture of release 5.0
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Scan clock
+# ----------------------------------------------------------------------------
+
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 1.200 [get_clocks scan_clk]
+set_clock_uncertainty -hold  0.050 [get_clocks scan_clk]
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+# Mode case analysis: capture holds scan_mode high and scan_en low. The scan
+# leg of the clock mux and the hclk scan mux give every register scan_clk,
+# while each flop takes its functional input and each clock gate its
+# functional enable. The hclk and clk_core trees therefore form one clock,
+# and every path between them is timed here.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+# Mode case analysis: the tester holds the functional clocks low during
+# capture as during shift, so the clock mux's own registers stand still.
+set_case_analysis 0 [get_ports {clk_oct clk_lid hclk}]
+# Mode case analysis: the patterns are applied with rst_n and hresetn held
+# high. In scan mode both domains take their reset straight from these pins,
+# so the resets are tested by their own patterns and stay timed in oct and
+# lidar.
+set_case_analysis 1 [get_ports {rst_n hresetn}]
+
+# ----------------------------------------------------------------------------
+# Forwarded clock
+# ----------------------------------------------------------------------------
+
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$tree_built} {
+    create_generated_clock -name out_clk -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 [get_ports out_clk]
+    set_clock_uncertainty -setup 1.200 [get_clocks out_clk]
+    set_clock_uncertainty -hold  0.050 [get_clocks out_clk]
+    set_propagated_clock [all_clocks]
+}
+
+source [file join [file dirname [info script]] environment.sdc]
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Tester ports
+# ----------------------------------------------------------------------------
+
+# The tester forces the data inputs and strobes the outputs against scan_clk,
+# with the shift mode's budget. scan_in feeds only the flops' scan inputs,
+# which scan_en closes here, and keeps its delay so that every port stays
+# constrained.
+set test_inputs [get_ports {adc_ref[*] adc_beat0[*] adc_beat1[*] adc_sweep_start
+                            hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready
+                            scan_in[*]}]
+set test_outputs [get_ports {out_data[*] out_valid out_sweep_end hreadyout hrdata[*] hresp scan_out[*]}]
+
+set outside [at_mean_arrival scan_clk]
+set_input_delay  {*}$outside -max 16.0 $test_inputs
+set_input_delay  {*}$outside -min 0.0  $test_inputs
+set_output_delay {*}$outside -max 16.0 $test_outputs
+set_output_delay {*}$outside -min 0.0  $test_outputs
