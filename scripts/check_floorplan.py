@@ -5,24 +5,29 @@
 # ============================================================================
 """Check the floorplan rules of a placed antigua_rsmp DEF.
 
-Usage: check_floorplan.py [--level release|compact|fast] [--def PLACED.def] [--config CONFIG.mk]
-                          [--used SPARES.rpt] [--unscanned PATTERN] [--spares-report FILE]
+Usage: check_floorplan.py [--level release|compact|fast|altmem] [--def PLACED.def] [--config CONFIG.mk]
+                          [--sram-lef SRAM.lef] [--used SPARES.rpt] [--unscanned PATTERN]
+                          [--spares-report FILE]
 """
 
 import argparse
 import fnmatch
+import math
 import os
 import re
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-DEFAULT_DEF = ROOT / "build/flow/results/sky130hd/antigua_rsmp/base/3_place.def"
+BUILD = ROOT / "build"
+DEFAULT_DEF = BUILD / "flow/results/sky130hd/antigua_rsmp/base/3_place.def"
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 CELL_LEF = FLOW_HOME / "platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"
 SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
 SRAM_LEF = PDK_ROOT / f"sky130A/libs.ref/sky130_sram_macros/lef/{SRAM}.lef"
+ALTMEM_SRAM = "sram_1rw1r_32_256_8_sky130"
+SRAM_MASTERS = "|".join((SRAM, ALTMEM_SRAM))
 
 # ----------------------------------------------------------------------------
 # Floorplan rules
@@ -59,12 +64,18 @@ SPARE_SPREAD_SLICES = 4
 # four to one; the compact derivative has its own outline, at 65% and the
 # aspect that the release 1.0 height then gives. The 100 MHz grade keeps
 # release 2.0's die and core exactly, and its netlist fills that core to
-# between 65% and 70%.
+# between 65% and 70%. Release 5.0 has an outline of its own for the
+# second SRAM, whose run-time LEF (the GDS extent) is written into the
+# build folder by the flow.
 LEVELS = {
     "release": {"config": "flow/config.mk", "utilization": 45.0, "aspect": (3.6, 4.2), "control_reach": None},
     "compact": {"config": "flow/compact.mk", "utilization": 65.0, "aspect": (2.7, 2.85), "control_reach": 150.0},
     "fast": {"config": "flow/fast.mk", "utilization": None, "starting": (65.0, 70.0), "aspect": (2.7, 2.85),
              "control_reach": 150.0, "die": (3084.30, 1126.08), "core": (10.12, 10.88, 3074.18, 1115.20)},
+    "altmem": {"config": "flow/altmem.mk", "utilization": None, "starting": (63.0, 68.0), "aspect": (2.0, 2.2),
+               "control_reach": 150.0, "die": (2570.94, 1226.72), "core": (10.12, 10.88, 2560.82, 1215.84),
+               "die_area": 3200000.0, "height_setting": True, "central_channel": True, "sram": ALTMEM_SRAM,
+               "sram_lef": BUILD / f"flow/sram_altmem/{ALTMEM_SRAM}.lef"},
 }
 # Instances that synthesis names; the flow's buffers, tree cells, spares,
 # taps and fill have names of their own
@@ -73,7 +84,7 @@ CONTROL_PATTERN = "u_ahb.*"
 SPARE_BUFFER = re.compile(r"sky130_fd_sc_hd__buf_(8|12|16)$")
 # Repair buffers and delay cells carry a decode output but are not one, and
 # a flop that drives a D pin is a register of its own
-DECODE_EXCLUDED = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|probe)\w*_\d+$|__s?e?df|" + SRAM)
+DECODE_EXCLUDED = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|probe)\w*_\d+$|__s?e?df|" + SRAM_MASTERS)
 # Timing repair also buffers with pairs of inverters, which it names itself
 REPAIR_INVERTER = re.compile(r"__(inv|clkinv)_\d+$")
 
@@ -254,6 +265,10 @@ def check_given_outline(report, design, sizes, classes, settings, core, level, u
     report.check("die equal to the level's outline",
                  die[0] == 0 and die[1] == 0 and abs(die[2] - width) < 0.001 and abs(die[3] - height) < 0.001,
                  f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um against {width:.2f} x {height:.2f} um")
+    if "die_area" in level:
+        area = (die[2] - die[0]) * (die[3] - die[1])
+        report.check("die area within the level's goal", area <= level["die_area"],
+                     f"{area:,.0f} um2 against at most {level['die_area']:,.0f} um2")
     report.check("core equal to the level's core",
                  all(abs(found - wanted) < 0.001 for found, wanted in zip(core, level["core"])),
                  "rows span " + " ".join(f"{value:.2f}" for value in core) + " against "
@@ -262,6 +277,11 @@ def check_given_outline(report, design, sizes, classes, settings, core, level, u
     report.check("flow setting CORE_WIDTH is the level's core width",
                  abs(setting - (level["core"][2] - level["core"][0])) < 0.001,
                  f"{setting:g} um against {level['core'][2] - level['core'][0]:.2f} um")
+    if level.get("height_setting"):
+        setting = float(settings.get("CORE_HEIGHT", "nan"))
+        report.check("flow setting CORE_HEIGHT is the level's core height",
+                     abs(setting - (level["core"][3] - level["core"][1])) < 0.001,
+                     f"{setting:g} um against {level['core'][3] - level['core'][1]:.2f} um")
     # Starting utilization counts the cells that synthesis made, at their
     # masters in this DEF, with the macros
     start_area = 0.0
@@ -281,18 +301,19 @@ def check_given_outline(report, design, sizes, classes, settings, core, level, u
                  f"{starting:.1f}% against {low:g} to {high:g}% ({utilization:.1f}% with every placed cell)")
 
 
-def find_macros(design):
+def find_macros(design, master):
     macros = {}
     for name, component in design["components"].items():
-        if component[0] == SRAM:
+        if component[0] == master:
             unit = name.rsplit(".u_macro", 1)[0]
             macros[unit] = (name, component)
     return macros
 
 
-def check_macros(report, design, sizes, settings, core):
+def check_macros(report, design, sizes, settings, core, level):
     dbu = design["dbu"]
-    macros = find_macros(design)
+    master = level.get("sram", SRAM)
+    macros = find_macros(design, master)
     wanted = NORTH_ROW + SOUTH_ROW
     report.check("ten SRAM macros by name", sorted(macros) == sorted(wanted),
                  f"found {len(macros)}: {', '.join(sorted(macros))}")
@@ -333,6 +354,17 @@ def check_macros(report, design, sizes, settings, core):
     for north, south in zip(NORTH_ROW, SOUTH_ROW):
         report.check(f"{north} above {south}", abs(boxes[north][0] - boxes[south][0]) < 1e-3
                      and boxes[north][1] > boxes[south][3])
+
+    # Central channel as the macro script derives it from the core and the
+    # macro height, both rows snapped to the routing-cell grid
+    if level.get("central_channel"):
+        height = sizes[master][1]
+        north_top = math.floor((core[3] - OUTER_CHANNEL - EDGE_OFFSET) / CELL_GRID) * CELL_GRID + EDGE_OFFSET
+        south_top = math.ceil((core[1] + OUTER_CHANNEL + height - EDGE_OFFSET) / CELL_GRID) * CELL_GRID + EDGE_OFFSET
+        wanted_gap = north_top - height - south_top
+        gap = boxes[NORTH_ROW[0]][1] - boxes[SOUTH_ROW[0]][3]
+        report.check("central channel as the macro rule gives it", abs(gap - wanted_gap) < 1e-3,
+                     f"{gap:.2f} um against {wanted_gap:.2f} um")
 
     # Keep-outs: no cell inside a macro halo, soft blockages in the channels
     halo_x, halo_y = (float(value) for value in settings.get("MACRO_PLACE_HALO", "0 0").split())
@@ -633,7 +665,7 @@ def check_spares(report, design, core, used=()):
               if name.startswith(SPARE_PREFIX) and not (component[0] or "").endswith("__conb_1")}
     logic = [name for name, component in design["components"].items()
              if not name.startswith(SPARE_PREFIX) and component[0]
-             and not re.search(r"__(tapvpwrvgnd|fill|decap|diode)|" + SRAM, component[0])]
+             and not re.search(r"__(tapvpwrvgnd|fill|decap|diode)|" + SRAM_MASTERS, component[0])]
     share = len(spares) / max(1, len(logic))
     report.check("spares about 1% of the logic cells", SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
                  f"{len(spares)} spares, {len(logic)} logic cells, {100 * share:.2f}%")
@@ -754,6 +786,7 @@ def main():
     parser.add_argument("--level", choices=sorted(LEVELS), default="release")
     parser.add_argument("--def", dest="def_path", type=Path, default=DEFAULT_DEF)
     parser.add_argument("--config", type=Path, help="flow settings, by default the level's")
+    parser.add_argument("--sram-lef", type=Path, help="SRAM LEF, by default the level's")
     parser.add_argument("--used", type=Path, help="spares report of a metal-only change")
     parser.add_argument("--unscanned", action="append", default=[],
                         help="name pattern of plain flops that a later change adds outside the chains")
@@ -762,22 +795,28 @@ def main():
     arguments = parser.parse_args()
     level = LEVELS[arguments.level]
     arguments.config = arguments.config or ROOT / level["config"]
+    sram_lef = arguments.sram_lef or level.get("sram_lef", SRAM_LEF)
 
-    for path in (arguments.def_path, arguments.config, CELL_LEF, SRAM_LEF, arguments.used or CELL_LEF):
+    for path in (arguments.def_path, arguments.config, CELL_LEF, sram_lef, arguments.used or CELL_LEF):
         if not path.is_file():
             print(f"FAIL  cannot read {path}")
             print("0 passed, 1 failed")
             return 1
 
     settings = read_config(arguments.config)
-    sizes, classes = read_lef_sizes([CELL_LEF, SRAM_LEF])
+    sizes, classes = read_lef_sizes([CELL_LEF, sram_lef])
+    master = level.get("sram", SRAM)
+    if not classes.get(master, "").startswith("BLOCK"):
+        print(f"FAIL  no BLOCK macro {master} in {sram_lef}")
+        print("0 passed, 1 failed")
+        return 1
     design = read_def(arguments.def_path)
     core = core_box(design)
     print(f"Checking {arguments.def_path} against the {arguments.level} level's bounds")
 
     report = Report()
     check_outline(report, design, sizes, classes, settings, core, level)
-    check_macros(report, design, sizes, settings, core)
+    check_macros(report, design, sizes, settings, core, level)
     check_pins(report, design)
     check_layers(report, design, settings)
     check_scan(report, design, arguments.unscanned)

@@ -38,8 +38,8 @@ class ReportError(Exception):
     pass
 
 
-def base_cell(cell):
-    if cell == MACRO_CELL:
+def base_cell(cell, macro_cells):
+    if cell in macro_cells:
         return "macro"
     if not cell.startswith(LIBRARY):
         raise ReportError(f"cell {cell} is neither the SRAM nor a {LIBRARY} cell")
@@ -157,7 +157,7 @@ def read_report(path):
 # Clock network
 # ----------------------------------------------------------------------------
 
-def trace_clocks(netlist, aliases):
+def trace_clocks(netlist, aliases, macro_cells):
     # Follow every clock root through buffers, gates and muxes to the
     # registers and macro pins, and collect the cells passed on the way.
     loads = collections.defaultdict(list)
@@ -177,7 +177,7 @@ def trace_clocks(netlist, aliases):
         reached = list(followers[net])
         for name, pin in loads[net]:
             cell, pins = netlist[name]
-            kind = base_cell(cell)
+            kind = base_cell(cell, macro_cells)
             if kind == "macro" or REGISTER.match(kind):
                 continue
             if CLOCK_GATE.match(kind):
@@ -234,12 +234,12 @@ def top_logic_row(name):
     return None
 
 
-def group_run(folder, macro_mw):
+def group_run(folder, macro_mw, macro_cells):
     instances = read_instances(os.path.join(folder, "power", "instances.tsv"))
     activity = read_activity(os.path.join(folder, "activity", "activity.tcl"))
     netlist, aliases = read_netlist(os.path.join(folder, "layout", "final.v"))
     figures = read_report(os.path.join(folder, "report.json"))
-    through = trace_clocks(netlist, aliases)
+    through = trace_clocks(netlist, aliases, macro_cells)
     unlisted = [name for name in netlist if name not in instances]
     if unlisted:
         raise ReportError(f"{len(unlisted)} netlist instances have no power row, the first {unlisted[0]}")
@@ -254,7 +254,7 @@ def group_run(folder, macro_mw):
             count += old_count or 0
         rows[label] = (count, old_power + power)
 
-    macros = sorted(name for name, fields in instances.items() if fields[0] == MACRO_CELL)
+    macros = sorted(name for name, fields in instances.items() if fields[0] in macro_cells)
     add("Macros", f"fixed share, {len(macros)} x {macro_mw:g} mW", len(macros) * macro_mw, len(macros))
 
     # The SRAM Liberty charges the same energy on every edge of either clock,
@@ -271,9 +271,9 @@ def group_run(folder, macro_mw):
         add("Macros", "macro switching and leakage", instances[name][2] + instances[name][3])
 
     for name, (cell, internal, switching, leakage, total) in instances.items():
-        if cell == MACRO_CELL:
+        if cell in macro_cells:
             continue
-        kind = base_cell(cell)
+        kind = base_cell(cell, macro_cells)
         if name not in netlist and not PHYSICAL.match(kind):
             raise ReportError(f"{name} ({cell}) is not in the netlist")
         role = through.get(name)
@@ -415,14 +415,17 @@ def print_rst(lines, headers):
 def main():
     parser = argparse.ArgumentParser(description="Group a sign-off run's power report, in mW.")
     parser.add_argument("out", help="sign-off output folder")
+    parser.add_argument("--macro", action="append", default=[], metavar="CELL",
+                        help=f"SRAM master besides {MACRO_CELL}, may be repeated")
     parser.add_argument("--macro-mw", type=float, default=6.0, help="fixed share per SRAM")
     parser.add_argument("--against", help="second run to compare")
     parser.add_argument("--rst", action="store_true", help="print a reST simple table")
     arguments = parser.parse_args()
 
     folders = [arguments.out] + ([arguments.against] if arguments.against else [])
+    macro_cells = {MACRO_CELL, *arguments.macro}
     try:
-        runs = [group_run(folder, arguments.macro_mw) for folder in folders]
+        runs = [group_run(folder, arguments.macro_mw, macro_cells) for folder in folders]
     except (ReportError, OSError, json.JSONDecodeError) as error:
         print(f"power_groups: error: {error}", file=sys.stderr)
         return 1
