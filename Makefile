@@ -102,6 +102,7 @@ VIEWS_RESULTS  = $(FINAL_RESULTS)
 -include tools/compact.mk
 -include tools/fast.mk
 -include tools/lowpower.mk
+-include tools/altmem.mk
 
 # Mutants that change no output: the design beside an edited copy, every
 # output compared
@@ -305,6 +306,37 @@ views-lowpower:
 	  VIEWS_DIR=$(abspath $(LOWPOWER_DIR))/views VIEWS_SDC_DIR=$(LOWPOWER_SDC_DIR)
 	@test -f $(COMPACT_DIR)/views/lef/$(TOP).lef || { echo "views-lowpower: no release 2.0 LEF, run make views-compact first"; exit 1; }
 	python3 scripts/compare_lef.py $(COMPACT_DIR)/views/lef/$(TOP).lef $(LOWPOWER_DIR)/views/lef/$(TOP).lef
+
+# Release 5.0: the power grade on the kit's second SRAM, on an outline of
+# its own. Release 2.0's final layout is built first where it is missing,
+# because the level's sign-off compares its ports and pin order with it.
+.PHONY: signoff-altmem views-altmem
+
+signoff-altmem:
+	$(MAKE) fast-frozen
+	$(MAKE) altmem-views-check
+	$(MAKE) altmem-layout
+	$(MAKE) altmem-base
+	$(MAKE) altmem-eco
+	@status=0; \
+	signoff run $(ALTMEM_CFG) -j 8 $(SIGNOFF_ARGS) --out $(ALTMEM_SIGNOFF) || status=1; \
+	$(MAKE) altmem-clock || status=1; \
+	$(MAKE) altmem-checks || status=1; \
+	$(MAKE) altmem-power || status=1; \
+	exit $$status
+
+# The level's views, read back against its own sign-off run, each corner
+# with its own view of the macro. Its LEF has the level's outline, and
+# release 2.0's pins on the same sides in the same order.
+views-altmem:
+	$(MAKE) views VIEWS_RESULTS=$(ALTMEM_RESULTS) VIEWS_SIGNOFF=$(abspath $(ALTMEM_SIGNOFF)) \
+	  VIEWS_DIR=$(abspath $(ALTMEM_DIR))/views VIEWS_SDC_DIR=$(ALTMEM_SDC_DIR) \
+	  VIEWS_SRAM_LIB_ss_100C_1v60=$(ALTMEM_LIB_SLOW) VIEWS_SRAM_LIB_tt_025C_1v80=$(ALTMEM_LIB_TYP) \
+	  VIEWS_SRAM_LIB_ff_n40C_1v95=$(ALTMEM_LIB_FAST) \
+	  VIEWS_LEFS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(ALTMEM_LEF)"
+	@test -f $(COMPACT_DIR)/views/lef/$(TOP).lef || { echo "views-altmem: no release 2.0 LEF, run make views-compact first"; exit 1; }
+	python3 scripts/compare_lef.py --outline 2570.94 1226.72 $(COMPACT_DIR)/views/lef/$(TOP).lef $(ALTMEM_DIR)/views/lef/$(TOP).lef
 
 clean:
 	rm -rf $(BUILD)/*
