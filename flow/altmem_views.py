@@ -20,6 +20,9 @@ CELLS = f"{PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/lib"
 LAYER_NAMES = {"m1": "met1", "m2": "met2", "m3": "met3", "m4": "met4"}
 GDS_LAYERS = {"li1": 67, "met1": 68, "met2": 69, "met3": 70, "met4": 71}
 SPACING = 0.3
+# The router holds wires 0.4 um from metal wider than 3 um, which is how
+# it sees an obstruction, so openings keep that much and a little more
+OPEN_MARGIN = 0.45
 WEST_STRIP = 0.5
 EAST_STRIP = 375.9
 FEED_LIMIT = 300
@@ -320,13 +323,13 @@ def read_gds(path):
 def signal_corridor(rect, extent):
     layer, x1, y1, x2, y2 = rect
     if layer == "met4" and y1 < 1.0:
-        return box_region(x1 - SPACING, 0, x2 + SPACING, y2)
+        return box_region(x1 - OPEN_MARGIN, 0, x2 + OPEN_MARGIN, y2)
     if layer == "met4" and y2 > extent.top - 1.0:
-        return box_region(x1 - SPACING, y1, x2 + SPACING, extent.top)
+        return box_region(x1 - OPEN_MARGIN, y1, x2 + OPEN_MARGIN, extent.top)
     if layer == "met3" and x1 < 1.0:
-        return box_region(0, y1 - SPACING, x2, y2 + SPACING)
+        return box_region(0, y1 - OPEN_MARGIN, x2, y2 + OPEN_MARGIN)
     if layer == "met3" and x2 > extent.right - 1.0:
-        return box_region(x1, y1 - SPACING, extent.right, y2 + SPACING)
+        return box_region(x1, y1 - OPEN_MARGIN, extent.right, y2 + OPEN_MARGIN)
     fail(f"pin shape {rect} is not at an edge")
 
 
@@ -339,6 +342,11 @@ def feed_lines(pins, metal, foreign, blocked, extent):
                 if layer == "met3":
                     region.insert(db.DBox(x1, y1, x2, y2).to_itype(0.001))
             shapes[pin["name"]] = region.merged()
+
+    all_shapes = db.Region()
+    for region in shapes.values():
+        all_shapes += region
+    all_shapes.merge()
 
     strips = (box_region(0, 0, WEST_STRIP, extent.top)
               + box_region(EAST_STRIP, 0, extent.right, extent.top))
@@ -368,7 +376,15 @@ def feed_lines(pins, metal, foreign, blocked, extent):
                     continue
                 if not (foreign & end).is_empty() or not (blocked & end).is_empty():
                     continue
-                ends.append((y1, y2, x_end, end))
+                if side == "west":
+                    opened = box_region(0, y1 - OPEN_MARGIN, WEST_STRIP, y2 + OPEN_MARGIN)
+                else:
+                    opened = box_region(EAST_STRIP, y1 - OPEN_MARGIN, extent.right, y2 + OPEN_MARGIN)
+                if not ((edge_metal & opened) - all_shapes).is_empty():
+                    continue
+                if not (blocked & opened).is_empty():
+                    continue
+                ends.append((y1, y2, x_end, opened))
             ends.sort()
             if len(ends) > FEED_LIMIT:
                 step = len(ends) / FEED_LIMIT
