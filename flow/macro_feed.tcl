@@ -21,7 +21,7 @@ lassign $::env(MACRO_FEED_BARS) bar_gap bar_width bar_space
 set gap     [expr {round($bar_gap * $dbu)}]
 set width   [expr {round($bar_width * $dbu)}]
 set space   [expr {round($bar_space * $dbu)}]
-set overlap [expr {round(0.3 * $dbu)}]
+set overlap [expr {round(0.1 * $dbu)}]
 set strip   [expr {round(($bar_gap + 2 * $bar_width + $bar_space + 0.3) * $dbu)}]
 set reach   [expr {round(1.0 * $dbu)}]
 
