@@ -482,3 +482,109 @@ trial and on the final layout (R29, R31). For the third, the bench's own
 SRAM model counts the edges of every macro clock and fails on an edge at
 a port that is not selected, which a copy of the RTL with one gate forced
 on showed (R29).
+
+6. Release 5.0
+==============
+
+Release 5.0 moves the power grade onto the kit's second SRAM, on an
+outline of its own. The review read the requirements, the plan (the
+specification, section 13) and the kit's views of both macros. It
+recomputed the outline, 3,143,000 um2 with the kit's macro size and
+about 3,154,000 um2 with the GDS's extent against the goal of
+3,200,000 um2, and the power estimate, 107.7 mW against 110 mW, and
+found both sound, so the draft limits of the level needed no change.
+Three serious faults were confirmed by reading the new macro's LEF and
+GDS, the technology LEF's via rules and the pin script, and the plan was
+fixed for each.
+
+.. list-table:: Release 5.0 findings
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The plan fed each macro from met5 straps dropped onto its met4
+       stripes. These are 0.38 um wide, vdd and gnd alternating at a
+       0.68 um pitch (gnd from 0.00 to 0.38 um, vdd from 0.68 to
+       1.06 um). A via4 (0.8 um cut, 0.19 um enclosure) needs a met4 pad
+       of 1.18 um, which covers both neighbours, so no via fits and every
+       supply pin of the macro stays open. The flow's supply check, the
+       sign-off's grid check, IR drop and LVS fail.
+     - serious
+     - The macro is fed through its met3 supply lines that end on its
+       west and east edges. Beside each side edge stands a met4 bar for
+       each net, the far net's lines are extended on met3 under the near
+       bar, each line takes a via3 on its bar, and the met5 straps drop
+       onto the bars. The plan asked for a proof on one macro first. It
+       was taken on the grid check of the full floorplan, and on the
+       sign-off's grid, IR drop and LVS of the first full layout.
+     - The flow's grid check (check_power_grid on VDD and VSS), and the
+       sign-off's grid, IR drop and LVS
+   * - M2
+     - The derived LEF blocked routing only inside the kit's outline
+       (376.48 x 446.235 um). The GDS draws gnd on met3 beyond it
+       (x 354.28 to 356.02 um and 376.04 to 377.10 um, y 446.235 to
+       447.14 um), on the edge that faces the central channel. A met3
+       route on the first track above the LEF's edge overlaps it by about
+       0.6 um, a short. The halo keeps out cells, not routes.
+     - serious
+     - The LEF covers the GDS's whole extent (377.10 x 447.14 um) on
+       every layer drawn outside the outline, and the views check
+       compares the extent of the obstructions with the GDS's on each
+       layer. The outline arithmetic uses the GDS's extent.
+     - The views check, seen failing on a view with one pin dropped
+       (R33), and the sign-off's DRC and LVS
+   * - M3
+     - The sign-off's ``[frozen]`` table holds the pin order against
+       release 2.0. Release 2.0's pin script gives each group of pins a
+       range of its edge and
+       lets the pin placer choose the slots by wire length, so the new
+       macro columns and the port gates would reorder the 94 north and
+       45 west pins and fail the pin order. The same script looks up
+       the macro by the old master's name.
+     - serious
+     - The pins are taken by script from release 2.0's placed DEF and
+       fixed. North and south pins keep their x, and west and east pins
+       move up by half the added height. The scripts find the macro
+       master by query.
+     - The sign-off's frozen ports and pin order, and the floorplan
+       check's pin sides
+   * - M4
+     - Scaling the slow view's constraint tables by about two turns its
+       hold of -0.052 ns into -0.104 ns, which is more optimistic.
+     - minor
+     - Delay, transition and setup tables are scaled, hold tables are
+       not.
+     - The views check's spot check of the derived views, and hold at ff
+       into the macros in the class and gate reports
+   * - M5
+     - With 442 rows the macro script's snapping gives a central channel
+       of 223.07 um, not 223.5 um, and 443 rows give about 230 um, with
+       the kit's macro height.
+     - minor
+     - The floorplan check takes the channel that the macro script's rule
+       gives, measured at 222.16 um with 443 rows and the GDS's extent.
+     - The floorplan check at the level ``altmem``
+   * - M6
+     - addr0[1:7] sit at y 385 to 428 um on the macro's west edge and
+       addr1[1:7] at y 99 to 142 um on its east edge, while the other
+       ends of these nets lie as they did for the old macro. About ten
+       wires a macro then run 300 to 400 um along each column channel.
+     - minor
+     - The pin positions are stated in the specification (section 13.2),
+       and the wiring is judged at the first global route.
+     - Global route overflow and the memory input classes at the first
+       trial
+
+Four risks were taken into the plan without a failing case. The kit's
+typical view at 100 C (access 5.9 to 7.8 ns, 1.44 pJ an edge) was taken
+as a fault of the characterization and is not used, and the comparison
+of the views is recorded (R33). The kit's model drives dout to X at the
+sampling edge, so the bench's model holds the word to the falling edge.
+The shorter trunk moves the ADC window, which is tabulated at ss, tt and
+ff. Whether the sign-off's frozen check can read release 2.0's DEF, whose
+macro master this level does not load, is found at the first sign-off.

@@ -489,3 +489,89 @@ mode, as in release 3.0, and the east outputs change from 1.563 to
 ``build/lowpower/views/``, reads them back against the grade's own
 sign-off run, and compares the LEF's outline and pins with release 2.0's.
 
+14. Release 5.0, second SRAM
+============================
+
+Release 5.0 is the power grade of release 4.0 built on the kit's second
+dual-port 256 x 32 SRAM, ``sram_1rw1r_32_256_8_sky130``, on an outline of
+its own. It needs a slot 513.36 um shorter and 100.64 um taller than
+releases 2.0 to 4.0. Figures in this section come from the level's
+floorplan and the macro's views. Figures that only the final layout gives
+(power, timing, clock and IR drop) are in the README's table of targets
+and results and in the record of run R36.
+
+For the chip, the following stay as in release 4.0: the port list, each
+port's edge, layer and pin shape, the order of the pins along each edge,
+every register and its reset value, the modes and their selection, the
+clock frequencies and every port budget, the 5.0 ns acceptance figure of
+the mux output, the scan protocol and timing, the reset order, the
+signal and supply layers, and the strap width and pitch. The ADC inputs
+keep their delay chains, so the chip must still add no hold buffers on
+them (section 12). The following change: the outline, the position of
+every pin on the west, north and east edges, the macro, the number of
+straps and their feed points, the power, and every view.
+
+=======================  ==============================================
+Figure                   Value
+=======================  ==============================================
+Die                      2570.94 x 1226.72 um (3,153,824 um2)
+Core                     2550.70 x 1204.96 um, 10.12 um in from the
+                         west and east edges, 10.88 um from the north
+                         and south edges
+Signal layers            met1 to met4, pins on met2 (north and south)
+                         and met3 (west and east)
+Supply layer             met5, horizontal straps VDD and VSS
+Macros                   10 x sram_1rw1r_32_256_8_sky130
+=======================  ==============================================
+
+The pins are release 2.0's, moved with the edges. North and south pins
+keep their x, and the north pins stand on the new top edge. West and
+east pins are raised by 50.32 um, half the added height, so they keep
+their offsets from mid-height. The spans are given below as pin centres
+from the die's south-west corner.
+
+=======  =================================================  ======================
+Edge     Ports                                              Span
+=======  =================================================  ======================
+west     clk_oct, clk_lid                                   y 611.0 to 616.4 um
+west     adc_ref, adc_beat0, adc_beat1, adc_sweep_start     y 464.1 to 638.2 um
+east     out_clk, out_data, out_valid, out_sweep_end        y 514.4 to 613.7 um
+north    hclk, hsel, haddr, htrans, hwrite, hsize, hwdata,  x 308.4 to 384.8 um
+         hready, hreadyout, hrdata, hresp
+north    hburst, hprot, haddr[0], haddr[1], htrans[0]       x 2.1 to 10.4 um
+         (not read by the block)
+south    rst_n, hresetn, scan_clk, scan_mode, scan_en,      x 355.4 to 384.8 um
+         scan_out, scan_in[4], scan_in[5]
+south    scan_in[0] to scan_in[3]                           x 2.1 to 4.8 um
+=======  =================================================  ======================
+
+The met5 straps are 3.2 um wide on the 27.2 um pitch, at the heights
+above the south edge that they have in release 2.0, with seven more
+straps in the added height (44 VDD and 44 VSS). They run the full width
+of the block, and the chip's straps must join them on met5, at both ends
+of each strap or along it. The sign-off feeds them at x = 11.72 and
+2559.22 um, the level's own core edges. The macro's own supply is joined
+inside the block through met4 bars beside its side edges (the
+specification, section 13.7), and asks nothing of the chip. The block's
+own static drop, and with it the share of the 3% limit left to the chip
+grid, is given in R36.
+
+Each macro costs 19.03 pJ on a selected clock edge, about twice the
+9.59 pJ of release 4.0's macro, so a macro port clocked in every cycle
+costs about 3.8 mW at 10 ns instead of 1.92 mW. The port gates clock
+each port only in the cycles in which it is selected, so the block's
+power depends on the workload's select rates more than in release 4.0.
+The power of the sustained OCT workload is given in the README's table
+and in R36.
+
+The macro's timing rests on the kit's SS, TT and FF views at 1.8 V and
+25 C, the SS view scaled to the cells' ss delay (the specification,
+section 13.3), so every memory figure is still an estimate. The Liberty
+models of the block use the macro's view of each corner, and the
+standalone SDC carries no derate of the macro's own.
+
+``make views-altmem`` builds the views of section 9 for the level into
+``build/altmem/views/``, each corner with its own view of the macro,
+reads them back against the level's own sign-off run, and checks that
+the LEF has the level's outline and release 2.0's pins, with their
+names, directions, sides and order along each edge.

@@ -1168,3 +1168,336 @@ about 0.2 mW (run R30). The worst
 clock-gate enable is a port gate's, +1.346 ns at ss, because the gate's
 clock pin arrives early by design and the history write decode includes
 the core reset.
+
+13. Second SRAM
+===============
+
+13.1 Purpose
+------------
+
+Release 5.0, the level ``antigua_rsmp_altmem``, is the power grade of
+release 4.0 built on the kit's other dual-port 256 x 32 SRAM,
+``sram_1rw1r_32_256_8_sky130``, on an outline of its own. The new macro
+is 11.6% smaller than ``sky130_sram_1kbyte_1rw1r_32x256_8`` and taller
+than it is wide, so the block becomes 100.64 um taller and 513.36 um
+shorter, and its die 9.2% smaller than releases 2.0 to 4.0. Function,
+registers, ports, modes, latency and output stream are release 4.0's,
+bit for bit. The RTL changes in one place, the macro that the SRAM
+wrapper ``rsmp_sram`` instantiates.
+
+The level's locked limits are those of release 4.0, the 110 mW power
+goal at 10 ns included, with the new macro at the statement's fixed
+6 mW and a die of at most 3,200,000 um2. The ports and the order of the
+pins along each edge are frozen against release 2.0's final layout, and
+the outline and the pin shapes are the level's own.
+
+The new macro costs 19.03 pJ on each selected clock edge, against
+9.59 pJ, so a port clocked in every cycle would cost about 3.8 mW at
+10 ns instead of 1.92 mW. The port gates of release 4.0 keep that cost
+to the cycles in which a port is selected. Scaled by the clock energy,
+release 4.0's 6.3 mW on the macro clock pins becomes about 12.5 mW, and
+the workload about 107.7 mW, within the goal.
+
+13.2 The macro and its views
+----------------------------
+
+The new macro works as the old one (section 3.1). Port 0 reads and
+writes, port 1 only reads, an address is registered at a rising edge and
+the read word is timed from the following falling edge. The table
+compares the two macros.
+
+===========================  ====================================  ====================================
+Figure                       sky130_sram_1kbyte_1rw1r_32x256_8     sram_1rw1r_32_256_8_sky130
+===========================  ====================================  ====================================
+Size in the kit's LEF        479.78 x 397.5 um                     376.48 x 446.235 um
+Size taken for layout        479.78 x 397.5 um                     377.10 x 447.14 um (GDS extent)
+Area, ten macros             1,907,126 um2                         1,686,165 um2
+Timing views                 typical only                          SS, TT and FF at 1.8 V and 25 C,
+                                                                   TT at other supplies and
+                                                                   temperatures
+Supply                       met4 rings                            met3 lines and met4 stripes, 0.38 um
+                                                                   wide at 0.68 um pitch
+Clock energy, selected edge  9.59 pJ                               19.03 pJ
+===========================  ====================================  ====================================
+
+The 121 signal pins lie on met4 at the south and north edges and on met3
+at the west and east edges. Port 0 has its pins on the south edge with
+clk0 14 um from its west end, and port 1 on the north edge with clk1 at
+x = 363 um, in the macro's own coordinates. Seven address bits of each
+port come out on a side edge, addr0[1:7] at y = 385 to 428 um on the
+west edge and addr1[1:7] at y = 99 to 142 um on the east edge.
+
+The kit's files cannot be used as shipped. The LEF names the metal
+layers m1 to m4, is smaller than the GDS and has no met4 obstruction,
+and the Liberty has a wmask1 bus that the LEF and the model lack, pin
+limits of 0.04 ns and bus types counted from bit 0, which synthesis
+refuses. ``flow/altmem_views.py`` derives the run-time views from the
+kit's LEF, GDS and Liberty at build time, ahead of synthesis (run R33).
+The changes are listed below.
+
+================  ==================================  ==============================================
+View              Kit                                 Derived
+================  ==================================  ==============================================
+LEF layers        m1 to m4                            met1 to met4, as the technology LEF names them
+LEF SIZE          376.48 x 446.235 um                 377.10 x 447.14 um, the GDS extent measured
+                                                      at build time
+LEF obstruction   no met4                             li1 and met1 to met4 over the whole extent,
+                                                      with openings for pins and fed supply lines
+Antenna           none                                ANTENNAGATEAREA 0.06 on each of the 57 inputs
+Liberty buses     wmask1 present, bits from 0         wmask1 removed, types count down from the
+                                                      top bit as in the model and the LEF
+Pin limits        max_transition 0.04 ns              removed (three a view), nets held to the
+                                                      SDC's 0.75 ns
+================  ==================================  ==============================================
+
+The GDS draws met3 up to 0.9 um beyond the kit's outline, gnd shapes on
+the edge that faces the central channel among it, so the obstruction covers
+the GDS extent on every layer and the outline arithmetic of section 13.5
+uses it. The obstruction is opened in two places. Each signal pin has a
+corridor to its nearest edge, and on met3 a strip along the west edge
+(x = 0 to 0.5 um) and the east edge (x = 375.9 to 377.10 um) is opened
+over the supply lines that the block feeds (section 13.7). Each opening
+keeps 0.45 um to the obstruction, because the router holds wires 0.4 um
+from metal wider than 3 um, which is how it sees an obstruction. With
+0.3 um, 762 macro pins had no access point in the first routing (R34),
+and with 0.45 um every one of the 121 signal pins has one.
+
+``make altmem-views-check`` runs ``scripts/check_altmem_views.py`` on the
+derived views. It requires the LEF's layers to be known to the technology
+LEF, its pins and directions to equal those of the three Liberty views
+and the kit's model, the units to be the kit's, the obstructions and pin
+shapes to cover the GDS's extent and metal on each layer, wmask1 and the
+limits to be gone, the slow tables to be the SS tables times the ratio
+of section 13.3 and the hold tables to be unscaled, every signal pin to
+reach its edge through its corridor, and every fed line end to be a
+supply shape of its net left open by the obstruction. The 22 checks
+pass, and a copy of the LEF without addr0[3] fails five of them (R33).
+
+13.3 Corners and the scaled slow view
+-------------------------------------
+
+The kit gives the new macro at 1.8 V and 25 C only, in its three process
+corners, where the design's corners for the cells are ss at 1.60 V and
+100 C, tt at 1.80 V and 25 C and ff at 1.95 V and -40 C. Each cell
+corner reads the macro view below.
+
+=======  ==================  ===============  ================================================
+Role     Cells               Macro view       Change
+=======  ==================  ===============  ================================================
+slow     ss, 1.60 V, 100 C   SS, 1.8 V, 25 C  delay, transition, setup, pulse-width and
+                                              minimum-period tables times 1.662
+typical  tt, 1.80 V, 25 C    TT, 1.8 V, 25 C  none
+fast     ff, 1.95 V, -40 C   FF, 1.8 V, 25 C  none
+=======  ==================  ===============  ================================================
+
+The factor is the ratio of ss to tt delay of the design's clock cells
+(clkbuf_16, clkbuf_8, clkbuf_4, clkinv_16 and clkinv_8), from cell_rise
+and cell_fall at 0.1 ns input slew and the tt table's middle load. The
+ten ratios lie between 1.275 and 1.662, with a mean of 1.524. The largest
+is taken, because the slow view serves setup, where a longer access and
+setup time are pessimistic. Hold tables keep the kit's values
+(-0.052 ns), because a negative hold scaled up becomes optimistic, and
+the internal power is not scaled. The figures of each view are given
+below (R33), the access from clk to dout over the tables, setup and hold
+over addr, din and csb, and the energy of one clk0 edge.
+
+==========================  ==============  =========  =========  ==============
+View                        Access, ns      Setup, ns  Hold, ns   Clock edge, pJ
+==========================  ==============  =========  =========  ==============
+New macro, typical          0.449 to 0.595  0.165      -0.052     19.03
+New macro, fast             0.404 to 0.535  0.165      -0.052     21.15
+New macro, slow (derived)   0.821 to 1.087  0.274      -0.052     17.30
+Old macro, typical only     0.339 to 0.484  0.103      -0.056     9.59
+==========================  ==============  =========  =========  ==============
+
+The kit's typical view at 100 C gives an access of 5.9 to 7.8 ns and
+1.44 pJ an edge, 13 times slower and 13 times cheaper than at 25 C,
+while 0 C moves both by 31%. That step is taken as a fault of the
+characterization, and the view is not used. Every memory figure remains
+an estimate of the kit's process corners at nominal voltage and
+temperature. Because each corner now has its own view, the constraints
+(``constraints/altmem``) are release 4.0's without the 10% derate that
+the old macro's typical-only view carried.
+
+13.4 Bench model and the port-gate run
+--------------------------------------
+
+The fourth patch, ``eco/altmem.patch``, is applied after the three of
+release 4.0. In the RTL it changes only the macro that ``rsmp_sram``
+instantiates. The bench's own SRAM model (``tb/rsmp_tb_sram.sv``) takes
+the new macro's name and ports. It registers its inputs at the rising
+edge, drives dout to X at the falling edge and the read word 3 ns later,
+and still counts the edges of each port and fails on an edge at a port
+that is not selected. The kit's model drives dout to X at the rising
+edge, in the same time step in which the design samples the word read in
+the cycle before, so the bench's model holds the word to the falling
+edge, from which the Liberty times it. The netlist simulations of scan
+and reset take the kit's model.
+
+Release 4.0's bench never raised ``scan_en``, so no run checked that
+``scan_en`` opens the port gates. The patch adds that check at the end of
+the ``scan`` run, because the sign-off allows twelve bench runs and all
+twelve are taken. The check holds the core reset, which shuts every
+select, and then takes two steps.
+
+1. ``scan_en`` is held low for two scan_clk edges, and no port may be
+   clocked.
+2. ``scan_en`` is held high for two edges, and each of the twenty port
+   gates must pass an edge.
+
+The run reports ``port gates opened by scan_en: 20 of 20``.
+``make altmem-gate-fault`` (``tests/gates/test_enable_fault.py``) builds
+the bench with the test enable of one gate tied low (``u_hist_bank5``,
+port 1) and passes only if the scan run fails on that port alone, with
+19 of 20 opened.
+
+On the level's RTL at 10 ns the twelve bench runs pass, coverage is
+99.63% of lines and 98.97% of branches, and the mutants give 30 of 30
+and 18 of 20, the survivors being 104 and 108 as in every release (R06).
+
+13.5 Outline and floorplan
+--------------------------
+
+The macro field is release 2.0's (sections 6.2 and 10.3): two rows of
+five, the coefficient RAMs in the middle column, the north row FS and the
+south row N, outer channels of at least 40 um by the macro script's rule,
+column channels of at least 60 um and an east channel of at least 50 um.
+The halos, soft blockages and west-corner blockages are release 4.0's.
+The channel heights are kept rather than the die height, because the
+central channel carries the 384-bit gather.
+
+The macro script sets each row's top edge 0.8 um above a multiple of
+6.9 um, at least 40 um from the core edge. With the core from
+y = 10.88 um and a macro height of 447.14 um, 443 rows of 2.72 um give::
+
+    core top    10.88 + 443 x 2.72                                  = 1215.84 um
+    north top   floor((1215.84 - 40 - 0.8) / 6.9) x 6.9 + 0.8       = 1173.80 um
+    south top   ceil((10.88 + 40 + 447.14 - 0.8) / 6.9) x 6.9 + 0.8 =  504.50 um
+    central     1173.80 - 447.14 - 504.50                           =  222.16 um
+
+With 442 rows the north row drops by one grid step and the channel is
+215.26 um, so 443 is the fewest rows that keep it near release 2.0's
+223.50 um.
+
+The core width (``CORE_WIDTH``) adds release 2.0's front end of
+375.16 um, five macros of 377.10 um, four column channels of 60 um and
+the east channel of 50 um, 2550.66 um, and rounds it up to the 0.46 um
+site to 2550.70 um. The macro script places the columns from the east
+core edge, each on the site grid, so the east channel comes out at
+50.24 um, the column channels at 60.36 um and the front end at 373.52 um.
+The die keeps the margins of 10.12 um and 10.88 um. The table compares
+the outline with release 2.0's.
+
+==================================  ======================  ======================
+Quantity                            Release 2.0             Release 5.0
+==================================  ======================  ======================
+Standard-cell area, scan-twin       292,392 um2             297,205 um2
+Macro area                          1,907,126 um2           1,686,165 um2
+Core                                3064.06 x 1104.32 um    2550.70 x 1204.96 um
+Rows                                406                     443
+Die                                 3084.30 x 1126.08 um    2570.94 x 1226.72 um
+Die area                            3,473,169 um2           3,153,824 um2
+Starting utilization                65.1%                   64.53%
+Aspect ratio of the core            2.77 to one             2.12 to one
+First column, x                     384.10 um               383.64 um
+Central channel                     223.50 um               222.16 um
+Outer channels, north and south     44.9 and 40.9 um        42.04 and 46.48 um
+East channel                        50.14 um                50.24 um
+==================================  ======================  ======================
+
+The columns stand at x = 383.64, 821.10, 1258.56, 1696.02 and
+2133.48 um, the north row at y = 726.66 um (top 1173.80 um) and the
+south row at y = 57.36 um. The die area is 46,176 um2 under the goal of
+3,200,000 um2.
+
+13.6 Pins
+---------
+
+Every pin keeps its layer, shape, side and place in the order along its
+edge. ``flow/pins_moved.tcl`` reads release 2.0's placed DEF and fixes
+each pin before placement, as the table gives.
+
+=====  =====  =====  ================================================
+Edge   Pins   Layer  Position
+=====  =====  =====  ================================================
+north  94     met2   same x, on the new top edge
+south  17     met2   same x
+west   45     met3   raised by 50.32 um
+east   35     met3   raised by 50.32 um, on the new east edge
+=====  =====  =====  ================================================
+
+50.32 um is half the added height, 74 met3 tracks, so the west and east
+pins keep their offsets from mid-height, and clk_oct and clk_lid stay
+beside each other at mid-height. The scripts of this level find the
+macro master by query and not by the old master's name.
+
+13.7 Supply connection of the macro
+-----------------------------------
+
+The core grid is release 1.0's (section 6.4): met1 rails, met4 straps
+1.6 um wide at 54.28 um pitch and met5 straps 3.2 um wide at 27.2 um
+pitch, which are the block's supply pins. The macro's vdd and gnd join
+VDD and VSS by name (``flow/pdn_altmem.tcl``).
+
+The met5 straps cannot drop onto the macro's met4 stripes. These are
+0.38 um wide with vdd and gnd alternating at 0.68 um pitch, and a via4
+needs a met4 pad of 1.18 um (0.8 um cut, 0.19 um enclosure), which covers
+both neighbours. The macro is therefore fed through its met3 supply
+lines that end on its west and east edges. Before the grid, a met4
+blockage 5.5 um deep beside each side edge of every macro keeps the
+core's met4 straps out of the halo. After the grid, ``flow/macro_feed.tcl``
+removes these blockages and draws two met4 bars over the macro's full
+height beside each side edge, as the table gives.
+
+=====  ======  ====================  ==========================================
+Bar    Width   From the macro edge   Joined to
+=====  ======  ====================  ==========================================
+VDD    1.6 um  1.2 to 2.8 um         vdd lines on met3, one via3 (M3M4_PR) each
+VSS    1.6 um  3.6 to 5.2 um         gnd lines on met3 passing under the VDD
+                                     bar, one via3 each
+=====  ======  ====================  ==========================================
+
+The fed line ends are listed by the view generator, 1,149 a macro (vdd
+284 west and 290 east, gnd 285 west and 290 east). A line end is chosen
+where nothing but the line's own metal lies within 0.3 um of it out to
+the extent, away from the signal corridors. Each is extended on met3
+from 0.1 um inside its end to its net's bar. Every met5 strap of a net
+that crosses that net's bar gets two via4s (M4M5_PR) on it, 0.8 um above
+and below the strap's centre. The placement check runs check_power_grid
+on VDD and VSS and finds every shape connected. For the sign-off's IR
+drop the straps are fed at the level's own core edges, x = 11.72 and
+2559.22 um.
+
+13.8 Clock tree
+---------------
+
+The tree is release 4.0's (section 12.4) on the shorter core. The trunk
+inverters stand at x = 20 and 1,290 um (``CTS_TRUNK_X``), so that the two
+segments are 1.27 mm each, where releases 2.0 to 4.0 had them at 20 and
+1,550 um on the 3.06 mm core. The gate lines start at x = 393 um, about
+9 um inside the field's west edge as before, and run about 2.1 mm east,
+the length of the field.
+
+Each of the twenty port gates stands beside its macro's clock pin and
+hangs on a tap of its own. clk0 faces the outer channel and clk1 the
+central channel in both rows, since the north row is turned FS. The
+balance step brings each macro pin into the window of the other sinks
+as in release 4.0. The clock report lists every gated macro pin at ss,
+tt and ff. The shorter trunk moves the capture clock of the ADC inputs,
+whose padding chains are release 3.0's (section 11.4), so the ADC
+window is tabulated at ss, tt and ff on the tree stage and the final
+layout (``make altmem-trial-report``, ``make altmem-paths``).
+
+13.9 Test
+---------
+
+The chains are release 4.0's, six of 844 flops. The scan shift and
+four-state reset simulations of the netlists run as in earlier releases,
+with the kit's model of the new macro. The floorplan check at the level
+``altmem`` holds the die and core to the figures of section 13.5, the
+die area to the goal, the starting utilization to 63% to 68% and the
+aspect to 2.0 to 2.2 to one, and requires the central channel that the
+macro script's rule gives for the core and the macro height. The
+remaining rules are release 2.0's. The check gave 88 passed on the
+first placed trial, and CI requires it to fail on release 2.0's placed
+DEF.

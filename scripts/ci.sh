@@ -11,6 +11,7 @@ placed_def=build/flow/results/sky130hd/antigua_rsmp/base/3_place.def
 compact_def=build/flow/results/sky130hd/antigua_rsmp/compact/3_place.def
 fast_def=build/flow/results/sky130hd/antigua_rsmp/fast/3_place.def
 lowpower_def=build/flow/results/sky130hd/antigua_rsmp/lowpower/3_place.def
+altmem_def=build/flow/results/sky130hd/antigua_rsmp/altmem/3_place.def
 
 # A step logs to build/ci/NAME.log and leaves its verdict in NAME.result,
 # so that steps in groups side by side are counted at the end
@@ -122,6 +123,32 @@ lowpower_group() {
   step lowpower-floorplan make lowpower-floorplan FLOORPLAN_DEF="$lowpower_def"
 }
 
+# ----------------------------------------------------------------------------
+# Release 5.0: the power grade on the second SRAM
+# ----------------------------------------------------------------------------
+
+altmem_group() {
+  step altmem-views-check make altmem-views-check
+  # Release 4.0's sources are patched, so the lowpower group makes them first
+  while [ ! -f build/ci/lowpower-src.result ]; do
+    sleep 5
+  done
+  step altmem-src make altmem-src
+  step altmem-function signoff run signoff/antigua_rsmp_altmem.toml --only lock,design,bench,coverage,mutants -j 4 \
+    --out build/signoff-ci-altmem
+  step altmem-gate-fault make altmem-gate-fault
+  step altmem-synth make altmem-synth
+  step altmem-equivalence make altmem-equivalence
+  while [ ! -f build/ci/compact-place.result ]; do
+    sleep 5
+  done
+  step altmem-place make altmem-place
+  step altmem-equivalence-placed make altmem-equivalence-placed
+  step altmem-early make altmem-early
+  step altmem-floorplan make altmem-floorplan FLOORPLAN_DEF="$altmem_def"
+  step_fails altmem-floorplan-other-outline python3 scripts/check_floorplan.py --level altmem --def "$compact_def"
+}
+
 function_group > build/ci/function_group.out 2>&1 &
 function_pid=$!
 release_group > build/ci/release_group.out 2>&1 &
@@ -132,19 +159,23 @@ fast_group > build/ci/fast_group.out 2>&1 &
 fast_pid=$!
 lowpower_group > build/ci/lowpower_group.out 2>&1 &
 lowpower_pid=$!
-wait $function_pid $release_pid $compact_pid $fast_pid $lowpower_pid
+altmem_group > build/ci/altmem_group.out 2>&1 &
+altmem_pid=$!
+wait $function_pid $release_pid $compact_pid $fast_pid $lowpower_pid $altmem_pid
 cat build/ci/function_group.out build/ci/release_group.out build/ci/compact_group.out build/ci/fast_group.out \
-  build/ci/lowpower_group.out
+  build/ci/lowpower_group.out build/ci/altmem_group.out
 
 # The grade's outline check must fail on release 1.0's outline
 step_fails fast-floorplan-other-outline python3 scripts/check_floorplan.py --level fast --def "$placed_def"
 
 grep -h -E "^(PASS|FAIL|SIGNOFF)" build/ci/function.log build/ci/function-switched.log build/ci/early.log \
   build/ci/compact-early.log build/ci/fast-function.log build/ci/fast-early.log \
-  build/ci/lowpower-function.log build/ci/lowpower-early.log 2>/dev/null || true
-grep -h -E "^FAIL" build/ci/compact-floorplan-release-bounds.log build/ci/fast-floorplan-other-outline.log 2>/dev/null || true
+  build/ci/lowpower-function.log build/ci/lowpower-early.log build/ci/altmem-function.log build/ci/altmem-early.log \
+  2>/dev/null || true
+grep -h -E "^FAIL" build/ci/compact-floorplan-release-bounds.log build/ci/fast-floorplan-other-outline.log \
+  build/ci/altmem-floorplan-other-outline.log 2>/dev/null || true
 passed=$(grep -l '^pass$' build/ci/*.result | wc -l)
 failed=$(grep -l '^fail$' build/ci/*.result | wc -l)
 echo "failed steps: $(grep -l '^fail$' build/ci/*.result | xargs -r -n1 basename | sed 's/\.result$//' | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 32 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 43 ]
