@@ -34,6 +34,14 @@ export FAST_LIB_FILES         = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export CORE_HEIGHT            = 1204.96
 export CORE_WIDTH             = 2550.70
 
+# The first trial overflowed ten gcell edges by one to three tracks where
+# the east channel meets the central channel above the last south macro
+# (2511 to 2571 um, 497 to 511 um), and one at the outer corner of the
+# first north macro beside its feed bars (380 to 386 um, 1166 to 1173 um).
+# The placer is kept out of both kinds of corner.
+export MACRO_EAST_MOUTH       = 50 12
+export MACRO_WEST_OUTER       = 30 12
+
 # Release 2.0's pins, north and south at the same x and west and east
 # moved up by half the added height
 export FOOTPRINT_TCL          = $(DESIGN_DIR)/pins_moved.tcl
@@ -46,6 +54,17 @@ export POST_PDN_TCL           = $(DESIGN_DIR)/macro_feed.tcl
 export MACRO_FEED_LINES       = $(ALTMEM_VIEWS)/feed_lines.txt
 # Gap to the macro edge, width of each bar and space between the two (um)
 export MACRO_FEED_BARS        = 1.2 1.6 0.8
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# With the corners kept free one gcell edge still overflowed by a track, in
+# the die margin beside the output pins (2560 to 2571 um, 504 to 511 um):
+# placement had put the out_data port buffers below the first pin, at 481
+# to 509 um, so that their wires ran down the margin. After the chains are
+# stitched each buffer is moved beside its own pin.
+export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/place_altmem.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -108,3 +108,31 @@ if {[info exists ::env(MACRO_WEST_MOUTH)]} {
     $blockage setSoft
   }
 }
+
+# The east channel's ends at the central channel, and the outer corners of
+# the first column, can be kept free the same way: MACRO_EAST_MOUTH gives a
+# depth from the last column's east edge and a reach about each inner row
+# edge, MACRO_WEST_OUTER a depth west of the first column and a reach
+# inward from each outer row edge.
+if {[info exists ::env(MACRO_EAST_MOUTH)]} {
+  lassign $::env(MACRO_EAST_MOUTH) depth reach
+  set x1 [expr {[lindex $column_x 4] + $width}]
+  set x2 [expr {$x1 + $depth}]
+  foreach y [list $north_y $south_top] {
+    set blockage [odb::dbBlockage_create $block \
+      [expr {round($x1 * $dbu)}] [expr {round(($y - $reach) * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round(($y + $reach) * $dbu)}]]
+    $blockage setSoft
+  }
+}
+if {[info exists ::env(MACRO_WEST_OUTER)]} {
+  lassign $::env(MACRO_WEST_OUTER) depth reach
+  set x2 [lindex $column_x 0]
+  set x1 [expr {$x2 - $depth}]
+  foreach {y1 y2} [list [expr {$north_top - $reach}] $core_ury $core_lly [expr {$south_y + $reach}]] {
+    set blockage [odb::dbBlockage_create $block \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+    $blockage setSoft
+  }
+}

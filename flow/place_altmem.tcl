@@ -1,0 +1,7 @@
+# ============================================================================
+# place_altmem.tcl
+# Chain stitching and east port buffers after placement
+# ============================================================================
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
