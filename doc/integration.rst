@@ -498,7 +498,7 @@ its own. It needs a slot 513.36 um shorter and 100.64 um taller than
 releases 2.0 to 4.0. Figures in this section come from the level's
 floorplan and the macro's views. Figures that only the final layout gives
 (power, timing, clock and IR drop) are in the README's table of targets
-and results and in the record of run R36.
+and results and in the record of run R35.
 
 For the chip, the following stay as in release 4.0: the port list, each
 port's edge, layer and pin shape, the order of the pins along each edge,
@@ -554,7 +554,7 @@ of each strap or along it. The sign-off feeds them at x = 11.72 and
 inside the block through met4 bars beside its side edges (the
 specification, section 13.7), and asks nothing of the chip. The block's
 own static drop, and with it the share of the 3% limit left to the chip
-grid, is given in R36.
+grid, is given in R35.
 
 Each macro costs 19.03 pJ on a selected clock edge, about twice the
 9.59 pJ of release 4.0's macro, so a macro port clocked in every cycle
@@ -562,7 +562,7 @@ costs about 3.8 mW at 10 ns instead of 1.92 mW. The port gates clock
 each port only in the cycles in which it is selected, so the block's
 power depends on the workload's select rates more than in release 4.0.
 The power of the sustained OCT workload is given in the README's table
-and in R36.
+and in R35.
 
 The macro's timing rests on the kit's SS, TT and FF views at 1.8 V and
 25 C, the SS view scaled to the cells' ss delay (the specification,
