@@ -72,3 +72,13 @@ export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/place_altmem.tcl
 
 # The second trunk inverter stays halfway along the shorter core
 export CTS_TRUNK_X            = 20 1290
+
+# ----------------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------------
+
+# The first sign-off found 19 pins over the 0.75 ns slew limit at ss on
+# two scan_en nets in the central channel (1.09 and 0.78 ns), each driven
+# by a small inverter up to 200 um from its loads, so the ECO repairs slew
+# and load with the sign-off's parasitics before timing
+export ECO_REPAIR_DESIGN      = 1

@@ -219,6 +219,12 @@ if {[info exists ::env(ECO_GATE_BALANCE)]} {
 # Repair
 # ----------------------------------------------------------------------------
 
+# A level that asks for it first repairs slew and load with the sign-off's
+# parasitics, for drivers that stayed small on nets that routed long
+if {[info exists ::env(ECO_REPAIR_DESIGN)]} {
+  repair_design -verbose
+}
+
 # Setup and hold are repaired in every scene of every mode at once
 repair_timing -setup_margin $setup_goal -hold_margin $hold_goal {*}$::env(ECO_REPAIR_ARGS) -verbose
 
