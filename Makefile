@@ -348,7 +348,9 @@ altmem-frozen:
 
 # The level's views, read back against its own sign-off run, each corner
 # with its own view of the macro. Its LEF has the level's outline, and
-# release 2.0's pins on the same sides in the same order.
+# release 2.0's pins on the same sides in the same order; release 2.0's
+# LEF is written from its final layout where make views-compact has not
+# written it.
 views-altmem:
 	$(MAKE) views VIEWS_RESULTS=$(ALTMEM_RESULTS) VIEWS_SIGNOFF=$(abspath $(ALTMEM_SIGNOFF)) \
 	  VIEWS_DIR=$(abspath $(ALTMEM_DIR))/views VIEWS_SDC_DIR=$(ALTMEM_SDC_DIR) \
@@ -356,7 +358,7 @@ views-altmem:
 	  VIEWS_SRAM_LIB_ff_n40C_1v95=$(ALTMEM_LIB_FAST) \
 	  VIEWS_LEFS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
 	    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(ALTMEM_LEF)"
-	@test -f $(COMPACT_DIR)/views/lef/$(TOP).lef || { echo "views-altmem: no release 2.0 LEF, run make views-compact first"; exit 1; }
+	$(MAKE) $(abspath $(COMPACT_DIR))/views/lef/$(TOP).lef VIEWS_RESULTS=$(COMPACT_RESULTS) VIEWS_DIR=$(abspath $(COMPACT_DIR))/views
 	python3 scripts/compare_lef.py --outline 2570.94 1226.72 $(COMPACT_DIR)/views/lef/$(TOP).lef $(ALTMEM_DIR)/views/lef/$(TOP).lef
 
 clean:

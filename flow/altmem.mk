@@ -67,6 +67,17 @@ export MACRO_FEED_BARS        = 1.2 1.6 0.8
 export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/place_altmem.tcl
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# With release 4.0's aim of 125 um, legalization moved the gate that
+# combines the clock mux's two mode flags for the STATUS synchronizer
+# (an and2_4 beside the mux at the west edge) 50 um further, to 175 um
+# from its cluster in the placed layout. The clusters over the control
+# logic aim at 100 um here.
+export SPARE_CONTROL_AIM      = 100
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
