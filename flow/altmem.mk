@@ -38,9 +38,11 @@ export CORE_WIDTH             = 2550.70
 # the east channel meets the central channel above the last south macro
 # (2511 to 2571 um, 497 to 511 um), and one at the outer corner of the
 # first north macro beside its feed bars (380 to 386 um, 1166 to 1173 um).
-# The placer is kept out of both kinds of corner.
+# The placer is kept out of both kinds of corner. With the spare clusters
+# at 100 um the outer corner overflowed again by one track (capacity 6,
+# usage 7), so the front end keeps 40 um clear of it, 40 um down the row.
 export MACRO_EAST_MOUTH       = 50 12
-export MACRO_WEST_OUTER       = 30 12
+export MACRO_WEST_OUTER       = 40 40
 
 # Release 2.0's pins, north and south at the same x and west and east
 # moved up by half the added height
@@ -65,6 +67,12 @@ export MACRO_FEED_BARS        = 1.2 1.6 0.8
 # to 509 um, so that their wires ran down the margin. After the chains are
 # stitched each buffer is moved beside its own pin.
 export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/place_altmem.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(DESIGN_DIR)/route_altmem.tcl
 
 # ----------------------------------------------------------------------------
 # Spare cells
