@@ -56,7 +56,7 @@ ALTMEM_MAKE = $(MAKE) --no-print-directory \
   PNR_CLOCK_SRAM_ff=$(ALTMEM_LIB_FAST) \
   PNR_HOOKS_FLOORPLAN_EXTRA="$(PNR_ROOT)/flow/lowpower.mk $(PNR_ROOT)/flow/fast.mk $(PNR_ROOT)/flow/floorplan_fast.tcl \
     $(PNR_ROOT)/flow/adc_padding.tcl $(PNR_ROOT)/flow/pins_moved.tcl $(PNR_ROOT)/flow/pdn_altmem.tcl \
-    $(PNR_ROOT)/flow/macro_feed.tcl $(ALTMEM_LEF) $(abspath $(COMPACT_PLACED))" \
+    $(PNR_ROOT)/flow/macro_feed.tcl $(PNR_ROOT)/flow/route_altmem.tcl $(ALTMEM_LEF) $(abspath $(COMPACT_PLACED))" \
   PNR_HOOKS_PLACE_EXTRA="$(PNR_ROOT)/flow/port_gates.tcl $(PNR_ROOT)/flow/place_altmem.tcl $(PNR_ROOT)/flow/port_buffers.tcl" \
   PNR_HOOKS_CTS_EXTRA="$(PNR_ROOT)/flow/cts_lowpower.tcl $(PNR_ROOT)/flow/power_recovery.tcl $(ALTMEM_LIB_SLOW) $(ALTMEM_LIB_FAST)" \
   SRAM_LIB=$(ALTMEM_LIB_SLOW) \
