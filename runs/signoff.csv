@@ -15,6 +15,22 @@ antigua_rsmp,setup_slack_ns,0.491013
 antigua_rsmp,synth_cells,21329
 antigua_rsmp,timed_endpoints,45202
 antigua_rsmp,wire_length_um,1.976e+06
+antigua_rsmp_altmem,bench_cycles,9333
+antigua_rsmp_altmem,bench_samples_per_cycle,1
+antigua_rsmp_altmem,cell_area_um2,349558
+antigua_rsmp_altmem,core_area_um2,3.07349e+06
+antigua_rsmp_altmem,die_area_um2,3.15382e+06
+antigua_rsmp_altmem,excepted_endpoints,1480
+antigua_rsmp_altmem,exceptions,29
+antigua_rsmp_altmem,hold_slack_ns,0.048674
+antigua_rsmp_altmem,max_delays_ns,85
+antigua_rsmp_altmem,multicycles,-1
+antigua_rsmp_altmem,period_ns,10
+antigua_rsmp_altmem,power_mw,107.862
+antigua_rsmp_altmem,setup_slack_ns,0.302552
+antigua_rsmp_altmem,synth_cells,24418
+antigua_rsmp_altmem,timed_endpoints,45258
+antigua_rsmp_altmem,wire_length_um,1.77324e+06
 antigua_rsmp_compact,bench_cycles,9333
 antigua_rsmp_compact,bench_samples_per_cycle,1
 antigua_rsmp_compact,cell_area_um2,344198

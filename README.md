@@ -9,12 +9,30 @@ one flat sky130hd block, `antigua_rsmp`, with ten
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros, an 80 MHz (OCT) and a 50 MHz
 (lidar) sample clock behind a glitch-free mux, an AHB-Lite slave on hclk
 and scan on scan_clk. Release 3.0 is a grade of the same block with a
-100 MHz OCT clock, and release 4.0 the same grade with its power cut.
+100 MHz OCT clock, release 4.0 the same grade with its power cut, and
+release 5.0 release 4.0 on the kit's second 256 x 32 SRAM,
+`sram_1rw1r_32_256_8_sky130`, on an outline of its own.
 
-![Routed layout of release 4.0](doc/images/antigua_rsmp_lowpower_routed.png)
+![Routed layout of release 5.0](doc/images/antigua_rsmp_altmem_routed.png)
 
-**Status: release 4.0 (commit 0b10e3d, tag release-4.0), the power
-grade, signed off.** Release 4.0, the sign-off level
+**Status: release 5.0, the power grade on the second SRAM, not signed
+off on one item that the sign-off command cannot judge.** Release 5.0,
+the sign-off level `antigua_rsmp_altmem`, is release 4.0's function,
+ports and targets on ten `sram_1rw1r_32_256_8_sky130` macros, timed at
+every corner with views derived from the kit's, on a die of 2570.94 x
+1226.72 um (3,153,824 um2 against its goal of 3,200,000 um2). The
+closure run R35 gave SIGNOFF OPEN (29 passed, power 107.9 mW against
+110 mW, die area, DRC, LVS, grid and IR drop included) with one item
+open: the sign-off's frozen check reads release 2.0's final layout with
+this level's views, which lack release 2.0's macro, and stops, so it
+stands in `signoff/pending` as a `tool:` row. `make altmem-frozen`
+stands in for it and finds the 191 ports, their sides and their order
+along each edge equal to release 2.0's. The picture above is release
+5.0; release 4.0's is
+[doc/images/antigua_rsmp_lowpower_routed.png](doc/images/antigua_rsmp_lowpower_routed.png).
+
+**Release 4.0 (commit 0b10e3d, tag release-4.0), the power grade,
+signed off.** Release 4.0, the sign-off level
 `antigua_rsmp_lowpower`, is the 100 MHz grade with each macro port's
 clock gated by its own select and the history read registers and the
 search unit's idle registers gated by their enables. On the sustained
