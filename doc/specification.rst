@@ -1493,7 +1493,8 @@ layout (``make altmem-trial-report``, ``make altmem-paths``).
 
 The chains are release 4.0's, six of 844 flops. The scan shift and
 four-state reset simulations of the netlists run as in earlier releases,
-with the kit's model of the new macro. The floorplan check at the level
+with a run-time copy of the kit's model of the new macro that declares
+the VERBOSE parameter which their benches set. The floorplan check at the level
 ``altmem`` holds the die and core to the figures of section 13.5, the
 die area to the goal, the starting utilization to 63% to 68% and the
 aspect to 2.0 to 2.2 to one, and requires the central channel that the
@@ -1501,3 +1502,36 @@ macro script's rule gives for the core and the macro height. The
 remaining rules are release 2.0's. The check gave 88 passed on the
 first placed trial, and CI requires it to fail on release 2.0's placed
 DEF.
+
+The sign-off's frozen check cannot read release 2.0's final layout with
+this level's views, which lack release 2.0's macro, so it stands in
+``signoff/pending`` as a tool row. ``make altmem-frozen`` stands in for
+it: ``scripts/compare_pins.py`` requires the same 191 signal ports with
+the same directions as release 2.0's final layout, each pin on the same
+edge and the same order of pins along each edge, and must fail on a copy
+of the layout with two west pins swapped.
+
+13.10 Measured figures
+----------------------
+
+The closure run R35 gave the figures below, beside release 4.0's (R31).
+Memory figures are estimates of the kit's process corners at nominal
+voltage and temperature, the slow one scaled as section 13.3 says.
+
+==============================================  ===============  ===============
+Figure                                          Release 4.0      Release 5.0
+==============================================  ===============  ===============
+Power, sustained OCT workload (limit 110 mW)    101.5 mW         107.9 mW
+Power, macro clock pins                         6.25 mW          12.41 mW
+Setup at ss, oct                                +0.208 ns        +0.303 ns
+Hold at ff, oct and lidar                       +0.064 ns        +0.071 ns
+Hold at ff, shift and capture                   +0.052 ns        +0.049 ns
+Memory read class at ss                         +2.365 ns        +1.610 ns
+clk_core insertion at ss, oct (limit 3.5 ns)    3.241 ns         3.154 ns
+Legs (limit 0.3 ns)                             0.020 ns         0.012 ns
+Skew (limit 0.6 ns)                             0.452 ns         0.478 ns
+East outputs, window (limit 1.0 ns)             0.370 ns         0.621 ns
+Static IR drop (limit 3%)                       0.25%            0.15%
+Die area (limit 3,200,000 um2 for 5.0)          3,473,169 um2    3,153,824 um2
+==============================================  ===============  ===============
+

@@ -46,6 +46,9 @@ R29    479d494*   tree trial 4.0  +0.138 est 0         +0.052 est 0          -  
 R30    255fff0*   levers 4.0      +0.150 est 0         +0.052 est 2 to 0     -      3,473,169   r30_lowpower_levers
 R31    a64df3e    sign-off 4.0    +0.208     0         +0.052     0          0      3,473,169   r31_lowpower_signoff
 R32    0b10e3d    release 4.0     +0.208     0         +0.052     0          0      3,473,169   r32_release_4_0
+R33    0eff768    views 5.0       -          -         -          -          -      -           r33_altmem_views
+R34    52ad34e*   tree trial 5.0  +0.152 est 0         +0.043 est 11 to 0    -      3,153,824   r34_altmem_trial
+R35    eacc230    sign-off 5.0    +0.303     0         +0.049     0          0      3,153,824   r35_altmem_signoff
 =====  =========  ==============  =========  ========  =========  =========  =====  ==========  =====================
 
 The area of R01 is the synthesized cell and macro area, and that of R05
@@ -93,4 +96,12 @@ R31 ran from the working tree with the files of commit a64df3e, and its
 sign-off was run a second time on the same layout with ``--record``. R32
 ran in two clean clones of commit 0b10e3d and also rebuilt and signed
 off releases 1.0, 1.1, 2.0 and 3.0.
+
+R33 to R35 are release 5.0 runs, on the second SRAM and the level's own
+outline. R33 derived and checked the macro's views. R34 ran from the
+working tree before commit 52ad34e, whose files hold its seventh trial;
+its overflow is that of the second and the seventh trial, and its timing
+the tree stage's estimate. R35 is the sign-off of the layout of commit
+eacc230's files, whose verdict was SIGNOFF OPEN on the frozen check
+alone.
 
