@@ -95,8 +95,9 @@ are one patch, `eco/switched.patch`, which release 2.0 also builds from.
 
 The table gives each target of the specification against the figures of
 release 1.0 from run R16 (commit 7fee03d), of release 1.1 from run R19,
-of release 2.0 from run R22, of release 3.0 from run R26 and of release
-4.0 from run R31 (commit a64df3e), unless stated. The release runs R17,
+of release 2.0 from run R22, of release 3.0 from run R26, of release
+4.0 from run R31 (commit a64df3e) and of release 5.0 from run R35
+(commit eacc230), unless stated. The release runs R17,
 R20, R23, R27 and R32 gave every figure again, exactly (records in
 `runs/`).
 Timing is from the sign-off's extracted parasitics with 5% OCV and the
@@ -105,32 +106,36 @@ OCT period and the OCT budgets that follow from it, its 5.0 ns
 mux-output phase, and release 2.0's outline. Release 4.0 keeps every
 target of release 3.0, and its power goal of 110 mW on the sustained
 OCT workload is its own; the power of the other releases is given at
-their own periods for comparison.
+their own periods for comparison. Release 5.0 keeps every target of
+release 4.0; its die-area goal of 3,200,000 um2, its outline, and the
+scaling of the SRAM's slow view by the cells' ss to tt ratio are its
+own. Release 5.0 is not signed off on one item, the frozen check, which
+the sign-off command cannot run on this level (Open items).
 
-| Target | Limit | Release 1.0 (R16) | Release 1.1 (R19) | Release 2.0 (R22) | Release 3.0 (R26) | Release 4.0 (R31) |
-|---|---|---|---|---|---|---|
-| Setup at ss, oct / lidar / shift / capture | 0 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.386 / +4.664 / +15.958 / +15.958 ns | +0.172 / +5.874 / +15.822 / +15.822 ns (oct at 10 ns) | +0.208 / +5.780 / +16.531 / +16.531 ns (oct at 10 ns) |
-| Hold, oct and lidar at ff | 0 ns | +0.057 ns | +0.058 ns | +0.060 ns | +0.064 ns | +0.064 ns |
-| Hold, shift and capture at ff | 0 ns | +0.069 ns | +0.069 ns | +0.052 ns | +0.051 ns | +0.052 ns |
-| ADC inputs, from the mean clock and from the source pin | 5.0 ns oct, 8.0 ns lidar; release 3.0: 4.0 ns oct | met | met | met | met at 4.0 ns oct (own), 8.0 ns lidar | met at 4.0 ns oct, 8.0 ns lidar |
-| AHB inputs and outputs | 12.5 ns | met | met | met | met | met |
-| East outputs settled after the out_clk edge, ss | 5.625 ns (oct), 9.0 ns (lidar); release 3.0: 4.5 ns (oct) | 1.681 ns | 1.681 ns | 1.804 ns | 1.599 ns (limit 4.5 ns oct, own) | 1.933 ns (limit 4.5 ns oct) |
-| Output window, 34 bits at the pin, ss | 1.0 ns | 0.406 ns | 0.406 ns | 0.340 ns | 0.355 ns | 0.370 ns |
-| clk_core insertion from either source pin, ss | 3.5 ns | 3.247 ns oct, 3.224 ns lidar (out_clk 2.70 ns) | as release 1.0 | 3.217 ns oct, 3.192 ns lidar (out_clk 2.46 ns) | 3.209 ns oct, 3.190 ns lidar (out_clk 2.50 ns) | 3.241 ns oct, 3.221 ns lidar (out_clk 2.50 ns) |
-| Insertion legs matched | 0.3 ns | 0.023 ns | 0.023 ns | 0.026 ns | 0.019 ns | 0.020 ns |
-| clk_core skew, memory clock pins included, ss | 0.6 ns | 0.469 ns | 0.469 ns | 0.430 ns | 0.497 ns | 0.452 ns |
-| Static IR drop, 6 mW a macro, fed at the level's own core edges | 3% a rail | 0.52% | 0.52% | 0.33% | 0.37% | 0.25% |
-| Scan chains | 6, within 10% | 6 of 843 or 844 flops | as release 1.0, the 4 new flops outside | 6 of 843 or 844 flops, the 4 flag flops in | 6 of 843 or 844 flops, the 4 flag flops in | 6 of 844 flops |
-| Utilization at the floorplan | 45% (release 2.0: 65%, its own; release 3.0: 65% to 70%) | 45.7% (47.2% placed) | as release 1.0 | 65.1% (67.2% placed) | 65.1% on release 2.0's core (67.6% placed) | 65.1% on release 2.0's core (66.7% placed) |
-| Core aspect ratio | about 4 to one (releases 2.0 and 3.0: their own) | 4.00 to one | as release 1.0 | 2.77 to one | 2.77 to one (release 2.0's) | 2.77 to one (release 2.0's) |
-| Die area | 5,002,000 um2 (releases 2.0 and 3.0: 3,475,000 um2) | 5,001,777 um2 | 5,001,777 um2 | 3,473,169 um2 | 3,473,169 um2 (release 2.0's outline) | 3,473,169 um2 (release 2.0's outline) |
-| Reference to output latency | 64 cycles | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction; bench: close 57 cycles after the next start) | 58 cycles (by construction) |
-| Throughput, sustained workload | 1.0 sample a cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
-| Shortest mux-output phase, mode-switch netlist simulation | 6.25 ns (release 3.0: 5.0 ns, its own) | met | met | met | met, 5.000 ns at 10 ns | met at 5.0 ns |
-| Synthesized cells | at most 1.5 x 44,000 | 21,329 at TAPS = 8 | 21,610 at TAPS = 8 | 21,610 at TAPS = 8 | 23,597 at TAPS = 8, synthesized for 10 ns | 23,582 at TAPS = 8, synthesized for 10 ns |
-| Spare cells | about 1% | 279 (1.0%) in 31 clusters | 279, all free | 270 (1.0%) in 27 clusters, each control register within 122.6 um of one | 290 (1.0%) in 29 clusters, each control register within 129.6 um of one | 300 (0.98%) in 30 clusters, each control register within 128.1 um of one |
-| Power, sustained OCT workload at the level's period | 110 mW (release 4.0, its own) | 126.6 mW | 126.6 mW | 124.6 mW | 140.7 mW | 101.5 mW |
-| DRC, LVS | clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean |
+| Target | Limit | Release 1.0 (R16) | Release 1.1 (R19) | Release 2.0 (R22) | Release 3.0 (R26) | Release 4.0 (R31) | Release 5.0 (R35) |
+|---|---|---|---|---|---|---|---|
+| Setup at ss, oct / lidar / shift / capture | 0 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.386 / +4.664 / +15.958 / +15.958 ns | +0.172 / +5.874 / +15.822 / +15.822 ns (oct at 10 ns) | +0.208 / +5.780 / +16.531 / +16.531 ns (oct at 10 ns) | +0.303 / +4.902 / +15.795 / +15.795 ns (oct at 10 ns) |
+| Hold, oct and lidar at ff | 0 ns | +0.057 ns | +0.058 ns | +0.060 ns | +0.064 ns | +0.064 ns | +0.071 ns |
+| Hold, shift and capture at ff | 0 ns | +0.069 ns | +0.069 ns | +0.052 ns | +0.051 ns | +0.052 ns | +0.049 ns |
+| ADC inputs, from the mean clock and from the source pin | 5.0 ns oct, 8.0 ns lidar; release 3.0: 4.0 ns oct | met | met | met | met at 4.0 ns oct (own), 8.0 ns lidar | met at 4.0 ns oct, 8.0 ns lidar | met at 4.0 ns oct, 8.0 ns lidar |
+| AHB inputs and outputs | 12.5 ns | met | met | met | met | met | met |
+| East outputs settled after the out_clk edge, ss | 5.625 ns (oct), 9.0 ns (lidar); release 3.0: 4.5 ns (oct) | 1.681 ns | 1.681 ns | 1.804 ns | 1.599 ns (limit 4.5 ns oct, own) | 1.933 ns (limit 4.5 ns oct) | 2.271 ns (limit 4.5 ns oct) |
+| Output window, 34 bits at the pin, ss | 1.0 ns | 0.406 ns | 0.406 ns | 0.340 ns | 0.355 ns | 0.370 ns | 0.621 ns |
+| clk_core insertion from either source pin, ss | 3.5 ns | 3.247 ns oct, 3.224 ns lidar (out_clk 2.70 ns) | as release 1.0 | 3.217 ns oct, 3.192 ns lidar (out_clk 2.46 ns) | 3.209 ns oct, 3.190 ns lidar (out_clk 2.50 ns) | 3.241 ns oct, 3.221 ns lidar (out_clk 2.50 ns) | 3.154 ns oct, 3.142 ns lidar (out_clk 2.23 ns) |
+| Insertion legs matched | 0.3 ns | 0.023 ns | 0.023 ns | 0.026 ns | 0.019 ns | 0.020 ns | 0.012 ns |
+| clk_core skew, memory clock pins included, ss | 0.6 ns | 0.469 ns | 0.469 ns | 0.430 ns | 0.497 ns | 0.452 ns | 0.478 ns |
+| Static IR drop, 6 mW a macro, fed at the level's own core edges | 3% a rail | 0.52% | 0.52% | 0.33% | 0.37% | 0.25% | 0.15% |
+| Scan chains | 6, within 10% | 6 of 843 or 844 flops | as release 1.0, the 4 new flops outside | 6 of 843 or 844 flops, the 4 flag flops in | 6 of 843 or 844 flops, the 4 flag flops in | 6 of 844 flops | 6 of 844 flops |
+| Utilization at the floorplan | 45% (release 2.0: 65%, its own; release 3.0: 65% to 70%) | 45.7% (47.2% placed) | as release 1.0 | 65.1% (67.2% placed) | 65.1% on release 2.0's core (67.6% placed) | 65.1% on release 2.0's core (66.7% placed) | 64.6% (66.9% placed; own bounds 63% to 68%) |
+| Core aspect ratio | about 4 to one (releases 2.0 and 3.0: their own) | 4.00 to one | as release 1.0 | 2.77 to one | 2.77 to one (release 2.0's) | 2.77 to one (release 2.0's) | 2.12 to one (own) |
+| Die area | 5,002,000 um2 (releases 2.0 and 3.0: 3,475,000 um2) | 5,001,777 um2 | 5,001,777 um2 | 3,473,169 um2 | 3,473,169 um2 (release 2.0's outline) | 3,473,169 um2 (release 2.0's outline) | 3,153,824 um2 (own goal 3,200,000 um2) |
+| Reference to output latency | 64 cycles | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction; bench: close 57 cycles after the next start) | 58 cycles (by construction) | 58 cycles (by construction) |
+| Throughput, sustained workload | 1.0 sample a cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
+| Shortest mux-output phase, mode-switch netlist simulation | 6.25 ns (release 3.0: 5.0 ns, its own) | met | met | met | met, 5.000 ns at 10 ns | met at 5.0 ns | met at 5.0 ns |
+| Synthesized cells | at most 1.5 x 44,000 | 21,329 at TAPS = 8 | 21,610 at TAPS = 8 | 21,610 at TAPS = 8 | 23,597 at TAPS = 8, synthesized for 10 ns | 23,582 at TAPS = 8, synthesized for 10 ns | 24,418 at TAPS = 8, synthesized for 10 ns |
+| Spare cells | about 1% | 279 (1.0%) in 31 clusters | 279, all free | 270 (1.0%) in 27 clusters, each control register within 122.6 um of one | 290 (1.0%) in 29 clusters, each control register within 129.6 um of one | 300 (0.98%) in 30 clusters, each control register within 128.1 um of one | 300 (0.97%) in 30 clusters, each control register within 103.3 um of one |
+| Power, sustained OCT workload at the level's period | 110 mW (release 4.0, its own) | 126.6 mW | 126.6 mW | 124.6 mW | 140.7 mW | 101.5 mW | 107.9 mW |
+| DRC, LVS | clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean |
 
 The synthesized cells of releases 1.1, 2.0 and 3.0 are those of the
 patched RTL, synthesized at 12.5 ns for releases 1.1 and 2.0 and at
@@ -138,7 +143,9 @@ patched RTL, synthesized at 12.5 ns for releases 1.1 and 2.0 and at
 with fourteen cells added, and releases 2.0 and 3.0 are laid out afresh
 from their netlists.
 Memory timing rests on the SRAM's typical view only, so every memory
-figure is an estimate.
+figure is an estimate. Release 5.0's memory figures rest on the second
+SRAM's process-corner views at 1.8 V and 25 C, the slow one scaled, and
+are estimates too.
 
 ## Use
 
@@ -149,7 +156,7 @@ implementation tools listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, bench, coverage and mutants under the sign-off for release 1.0, for release 1.1's sources and for releases 3.0's and 4.0's at 10 ns, synthesis and its equivalence, placement with its checks, equivalence of the placed netlist (chains and spares in, scan_en low), the early sign-off check and the floorplan check, the same for releases 2.0, 3.0 and 4.0, and the floorplan checks that must fail on another level's outline |
+| `make ci` | The test command: model self-test, bench, coverage and mutants under the sign-off for release 1.0, for release 1.1's sources and for releases 3.0's, 4.0's and 5.0's at 10 ns, synthesis and its equivalence, placement with its checks, equivalence of the placed netlist (chains and spares in, scan_en low), the early sign-off check and the floorplan check, the same for releases 2.0, 3.0, 4.0 and 5.0, release 5.0's views check and gate fault, and the floorplan checks that must fail on another level's outline |
 | `make signoff` | Every result from the checkout to GDS: synthesis, layout, extraction of the base layout, the timing ECO, the whole sign-off of the ECO's layout, and the project's own clock report, scan shift and four-state reset simulations and floorplan check |
 | `make views` | Hand-off views of the final layout (GDS, LEF, Liberty and standalone SDC for each mode and corner, netlist, SPEF), each read back against the sign-off; after `make signoff` |
 | `make bench` | Every testbench run on the RTL |
@@ -181,17 +188,78 @@ implementation tools listed in [tools/README.rst](tools/README.rst).
 | `make lowpower-src`, `make lowpower-bench`, `make lowpower-synth`, `make lowpower-place`, `make lowpower-cts`, `make lowpower-layout`, `make lowpower-base`, `make lowpower-eco` | The stages of release 4.0 alone, with the grade's settings (`flow/lowpower.mk`) and folders |
 | `make lowpower-early`, `make lowpower-equivalence`, `make lowpower-equivalence-placed`, `make lowpower-floorplan` | The early sign-off check, the equivalence of the synthesized and the placed netlist, and the floorplan check at the grade's level |
 | `make lowpower-trial-report`, `make lowpower-clock`, `make lowpower-checks`, `make lowpower-paths`, `make lowpower-power`, `make lowpower-image` | Class table, port gates, macro input hold and ADC window on the tree stage; clock report, the project's own checks, the worst paths, classes and gate report of the final layout (`make gated`), the power table, and the routed picture of release 4.0 |
+| `make signoff-altmem` | Release 5.0 from the checkout to GDS: release 2.0's final layout where it is missing, the derived views of the second SRAM and their check, the memory patch on release 4.0's sources, their synthesis, layout on the level's own outline with release 2.0's pins moved with the edges, extraction, the timing ECO, the whole sign-off of `antigua_rsmp_altmem`, its clock report, its scan shift, four-state reset, floorplan and pin checks, and its power table |
+| `make views-altmem` | Hand-off views of release 5.0, read back against its own sign-off with a view of the macro for each corner, and its LEF outline and pins' sides and order compared with release 2.0's; after `make signoff-altmem` |
+| `make altmem-views`, `make altmem-views-check` | The run-time views of the second SRAM, and their check (which must fail on a LEF with one pin dropped) |
+| `make altmem-src`, `make altmem-bench`, `make altmem-gate-fault`, `make altmem-synth`, `make altmem-place`, `make altmem-layout`, `make altmem-base`, `make altmem-eco` | The stages of release 5.0 alone, with the level's settings (`flow/altmem.mk`), constraints (`constraints/altmem`) and folders; the gate fault ties one port gate's test enable low and the scan run must fail |
+| `make altmem-early`, `make altmem-equivalence`, `make altmem-equivalence-placed`, `make altmem-floorplan`, `make altmem-frozen` | The early sign-off check, the equivalence of the synthesized and the placed netlist, the floorplan check at the level's bounds, and the pin check that stands in for the frozen check |
+| `make altmem-trial-report`, `make altmem-clock`, `make altmem-checks`, `make altmem-paths`, `make altmem-power`, `make altmem-image` | Class table, port gates, macro input hold and ADC window on the tree stage; clock report, the project's own checks, classes and gate report of the final layout at each corner, the power table, and the routed picture of release 5.0 |
 
 `build/` holds every result and may be a link to a folder elsewhere. A
 stage is redone when the content of its inputs changes.
 
 ## Documents
 
-- `doc/specification.rst`: function, memories, clocks, modes, resets, floorplan, spare cells, clock tree and timing closure, the derivations of releases 2.0 and 3.0, and release 4.0's power design
+- `doc/specification.rst`: function, memories, clocks, modes, resets, floorplan, spare cells, clock tree and timing closure, the derivations of releases 2.0 and 3.0, release 4.0's power design, and release 5.0's macro, views, outline and supply connection
 - `doc/interface.rst`: ports, registers and the outcome of requests that meet
-- `doc/design_review.rst`: review findings, their fixes and the runs that cover them, with those of releases 1.1, 2.0, 3.0 and 4.0
-- `doc/integration.rst`: outline, pins, power, clocks, resets, port timing, test, spares, hand-off views, the release 1.1 change, the release 2.0 outline, the release 3.0 grade and the release 4.0 power grade for the chip
+- `doc/design_review.rst`: review findings, their fixes and the runs that cover them, with those of releases 1.1, 2.0, 3.0, 4.0 and 5.0
+- `doc/integration.rst`: outline, pins, power, clocks, resets, port timing, test, spares, hand-off views, the release 1.1 change, the release 2.0 outline, the release 3.0 grade, the release 4.0 power grade and release 5.0 on the second SRAM for the chip
 - `runs/runs.rst`: the table of runs and a record of each run that decided something
+
+## Release 5.0
+
+Release 5.0 is release 4.0 on the kit's other dual-port 256 x 32 SRAM,
+`sram_1rw1r_32_256_8_sky130`, which the kit gives with slow, typical and
+fast process views, on an outline of its own. A fourth patch,
+`eco/altmem.patch`, applied after the three others to a copy in
+`build/altmem/src`, makes the SRAM wrapper instantiate the new macro;
+nothing else in the RTL changes. The bench's SRAM model becomes the new
+macro and holds read data to the falling edge, as the Liberty times it,
+and the `scan` run now ends by raising `scan_en` with the core in reset
+and requiring an edge at every one of the twenty macro ports
+(`make altmem-gate-fault` shows it failing with one gate's test enable
+tied low).
+
+The kit's files are not usable as shipped, so `flow/altmem_views.py`
+derives the run-time views at build time: a LEF with the technology's
+layer names whose outline and obstructions cover the GDS's whole extent
+(377.10 x 447.14 um), openings to every pin, and Liberty views without
+the unused wmask1 bus, with buses counted down as the model has them.
+The slow corner reads the slow-process view (1.8 V, 25 C) with its
+delay, transition and setup tables scaled by 1.662, the largest ss to
+tt delay ratio of the design's clock buffers, and its hold tables as
+they are. `make altmem-views-check` holds the views to the technology
+LEF, the kit's model and GDS, and fails on a LEF with one pin dropped
+(R33).
+
+The layout keeps release 2.0's macro field and front end with the new
+macro's extent (core 2550.70 x 1204.96 um, die 2570.94 x 1226.72 um) and
+release 2.0's pins, north and south at their x and west and east raised
+by 50.32 um (`flow/pins_moved.tcl`). The macro's met4 supply stripes are
+too narrow for a via from met5, so each macro is fed through the met3
+lines that end on its side edges: two met4 bars beside each side edge,
+the lines extended to them on met3 with a via3 each, and the core's met5
+straps dropping onto the bars (`flow/pdn_altmem.tcl`,
+`flow/macro_feed.tcl`). The output port buffers are fixed beside their
+pins after placement (`flow/port_buffers.tcl`), the placer is kept out
+of the east channel's inner corners and the first column's outer ones,
+which the first routings overflowed, and global routing keeps 0.20 of
+met2 in reserve (R34, R35). The clock tree, port gates, power recovery and ECO
+are release 4.0's.
+
+Its sign-off configuration, `signoff/antigua_rsmp_altmem.toml`, includes
+the locked limits of its level (release 4.0's, the new macro's 6 mW and
+a die area of at most 3,200,000 um2), uses release 4.0's constraints
+without the old macro's typical-view derate (`constraints/altmem`), names
+the three derived views by role, the kit's GDS and the bench's model,
+and freezes ports and pin order against release 2.0's final layout. The
+specification, section 13, derives the views, corners, outline, pins and
+supply connection, the integration notes, section 14, give the chip what
+changes and what does not, and the design review, section 6, gives
+findings M1 to M6.
+Runs R33 (the views and the comparison of every view of the macro), R34
+(the supply feed and the layout trials), R35 (closure) and R36 (release
+run) are recorded in `runs/`.
 
 ## Release 4.0
 
@@ -358,8 +426,12 @@ change. At 45% utilization the frozen netlist gives a core of
 
 ## Open items
 
-Nothing stands in `signoff/pending`. The weaknesses below are known and
-written down in the records named.
+One item stands in `signoff/pending`, for release 5.0: the sign-off's
+frozen check reads release 2.0's final layout with the level's own
+views, which lack release 2.0's macro, and stops (ODB-0092), and the
+configuration has no key for that layout's views. Its reason starts
+with `tool:`, and `make altmem-frozen` stands in for it (R35). The
+weaknesses below are known and written down in the records named.
 
 - The four flops of release 1.1 have no scan and stand outside the
   chains, so scan test does not cover the flag (R19). In release 2.0
@@ -422,6 +494,26 @@ written down in the records named.
   RAM's chip select held active while its port's gate follows the
   select, changes only the RAM's idle pins and was set aside by the
   sign-off's rule.
+- Release 5.0's SRAM timing rests on the kit's views at 1.8 V and 25 C.
+  The slow view is the slow-process view scaled by 1.662, the largest
+  ss to tt delay ratio of the design's clock buffers (the mean is 1.524),
+  which stands in for the macro's own behaviour at 1.60 V and 100 C. The
+  kit's typical view at 100 C, thirteen times slower at a thirteenth of
+  the energy, is taken as a fault of its characterization and not used
+  (R33).
+- Release 5.0's supply feed was proved on the full floorplan's grid
+  check and by the sign-off's grid, IR drop and LVS on the routed
+  layout, not on a layout of one macro, since the repository holds no
+  reduced design. The fed line ends were chosen from the GDS's shapes,
+  which carry no net names on met3 (R33, R34).
+- Release 5.0's output window is 0.621 ns against release 4.0's
+  0.370 ns, inside the 1.0 ns limit; its level keeps 0.20 of met2 in
+  reserve in global routing against 0.25, for one gcell edge beside the
+  feed bars of the first north macro (R35).
+- Release 5.0's port-gate check rides on the end of the `scan` run,
+  because the sign-off allows twelve runs and all are taken; it holds
+  the core in reset, so it shows that `scan_en` opens each gate, not that
+  the gates pass edges during a shift with the core running.
 
 This design is one flat level, so flat timing across a hierarchy and a
 split of the IR-drop limit between levels do not arise. The integration
