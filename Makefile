@@ -322,29 +322,8 @@ signoff-altmem:
 	signoff run $(ALTMEM_CFG) -j 8 $(SIGNOFF_ARGS) --out $(ALTMEM_SIGNOFF) || status=1; \
 	$(MAKE) altmem-clock || status=1; \
 	$(MAKE) altmem-checks || status=1; \
-	$(MAKE) altmem-frozen || status=1; \
 	$(MAKE) altmem-power || status=1; \
 	exit $$status
-
-# The sign-off's frozen check reads release 2.0's final DEF with this
-# level's views, which lack the old macro, and stops, so this check of
-# ports, sides and pin order stands in for it. A copy of the level's DEF
-# with two west pins swapped must fail.
-.PHONY: altmem-frozen
-
-ALTMEM_FROZEN = $(ALTMEM_DIR)/frozen
-
-altmem-frozen:
-	mkdir -p $(ALTMEM_FROZEN)
-	python3 scripts/compare_pins.py $(COMPACT_RESULTS)/6_final.def $(ALTMEM_RESULTS)/6_final.def
-	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
-	  places = re.findall(r'- adc_ref\[[01]\] .*?(\+ (?:PLACED|FIXED|FIRM) \( -?\d+ -?\d+ \) \w+ ;)', text, re.S); \
-	  assert len(places) == 2; text = text.replace(places[0], '@', 1).replace(places[1], places[0], 1).replace('@', places[1], 1); \
-	  open(sys.argv[2], 'w').write(text)" $(ALTMEM_RESULTS)/6_final.def $(ALTMEM_FROZEN)/swapped.def
-	! python3 scripts/compare_pins.py $(COMPACT_RESULTS)/6_final.def $(ALTMEM_FROZEN)/swapped.def > $(ALTMEM_FROZEN)/swapped.log
-	@grep -q '^FAIL  west pin order' $(ALTMEM_FROZEN)/swapped.log || \
-	  { echo "altmem-frozen: the pin check did not fail on two swapped pins"; exit 1; }
-	@echo "altmem-frozen: swapped pins seen, $$(grep '^FAIL' $(ALTMEM_FROZEN)/swapped.log)"
 
 # The level's views, read back against its own sign-off run, each corner
 # with its own view of the macro. Its LEF has the level's outline, and

@@ -1503,13 +1503,13 @@ remaining rules are release 2.0's. The check gave 88 passed on the
 first placed trial, and CI requires it to fail on release 2.0's placed
 DEF.
 
-The sign-off's frozen check cannot read release 2.0's final layout with
-this level's views, which lack release 2.0's macro, so it stands in
-``signoff/pending`` as a tool row. ``make altmem-frozen`` stands in for
-it: ``scripts/compare_pins.py`` requires the same 191 signal ports with
-the same directions as release 2.0's final layout, each pin on the same
-edge and the same order of pins along each edge, and must fail on a copy
-of the layout with two west pins swapped.
+The sign-off's frozen check compares the ports and the order of pins
+along each edge with release 2.0's final database. It reads the
+database, not the DEF: the database carries its own views, release
+2.0's macro among them, which this level's LEFs lack. Read from the DEF,
+the check stopped on that macro (R35), and a pin comparison of the
+project's own stood in for it until the configuration named the
+database.
 
 13.10 Measured figures
 ----------------------

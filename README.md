@@ -23,11 +23,10 @@ every corner with views derived from the kit's, on a die of 2570.94 x
 1226.72 um (3,153,824 um2 against its goal of 3,200,000 um2). The
 closure run R35 gave SIGNOFF OPEN (29 passed, power 107.9 mW against
 110 mW, die area, DRC, LVS, grid and IR drop included) with one item
-open: the sign-off's frozen check reads release 2.0's final layout with
-this level's views, which lack release 2.0's macro, and stops, so it
-stands in `signoff/pending` as a `tool:` row. `make altmem-frozen`
-stands in for it and finds the 191 ports, their sides and their order
-along each edge equal to release 2.0's. The picture above is release
+open: the sign-off's frozen check read release 2.0's final DEF with
+this level's views, which lack release 2.0's macro, and stopped. The
+configuration now names release 2.0's final database, which carries its
+own views, and the release run R36 judges it. The picture above is release
 5.0; release 4.0's is
 [doc/images/antigua_rsmp_lowpower_routed.png](doc/images/antigua_rsmp_lowpower_routed.png).
 
@@ -188,11 +187,11 @@ implementation tools listed in [tools/README.rst](tools/README.rst).
 | `make lowpower-src`, `make lowpower-bench`, `make lowpower-synth`, `make lowpower-place`, `make lowpower-cts`, `make lowpower-layout`, `make lowpower-base`, `make lowpower-eco` | The stages of release 4.0 alone, with the grade's settings (`flow/lowpower.mk`) and folders |
 | `make lowpower-early`, `make lowpower-equivalence`, `make lowpower-equivalence-placed`, `make lowpower-floorplan` | The early sign-off check, the equivalence of the synthesized and the placed netlist, and the floorplan check at the grade's level |
 | `make lowpower-trial-report`, `make lowpower-clock`, `make lowpower-checks`, `make lowpower-paths`, `make lowpower-power`, `make lowpower-image` | Class table, port gates, macro input hold and ADC window on the tree stage; clock report, the project's own checks, the worst paths, classes and gate report of the final layout (`make gated`), the power table, and the routed picture of release 4.0 |
-| `make signoff-altmem` | Release 5.0 from the checkout to GDS: release 2.0's final layout where it is missing, the derived views of the second SRAM and their check, the memory patch on release 4.0's sources, their synthesis, layout on the level's own outline with release 2.0's pins moved with the edges, extraction, the timing ECO, the whole sign-off of `antigua_rsmp_altmem`, its clock report, its scan shift, four-state reset, floorplan and pin checks, and its power table |
+| `make signoff-altmem` | Release 5.0 from the checkout to GDS: release 2.0's final layout where it is missing, the derived views of the second SRAM and their check, the memory patch on release 4.0's sources, their synthesis, layout on the level's own outline with release 2.0's pins moved with the edges, extraction, the timing ECO, the whole sign-off of `antigua_rsmp_altmem`, its clock report, its scan shift, four-state reset and floorplan checks, and its power table |
 | `make views-altmem` | Hand-off views of release 5.0, read back against its own sign-off with a view of the macro for each corner, and its LEF outline and pins' sides and order compared with release 2.0's; after `make signoff-altmem` |
 | `make altmem-views`, `make altmem-views-check` | The run-time views of the second SRAM, and their check (which must fail on a LEF with one pin dropped) |
 | `make altmem-src`, `make altmem-bench`, `make altmem-gate-fault`, `make altmem-synth`, `make altmem-place`, `make altmem-layout`, `make altmem-base`, `make altmem-eco` | The stages of release 5.0 alone, with the level's settings (`flow/altmem.mk`), constraints (`constraints/altmem`) and folders; the gate fault ties one port gate's test enable low and the scan run must fail |
-| `make altmem-early`, `make altmem-equivalence`, `make altmem-equivalence-placed`, `make altmem-floorplan`, `make altmem-frozen` | The early sign-off check, the equivalence of the synthesized and the placed netlist, the floorplan check at the level's bounds, and the pin check that stands in for the frozen check |
+| `make altmem-early`, `make altmem-equivalence`, `make altmem-equivalence-placed`, `make altmem-floorplan` | The early sign-off check, the equivalence of the synthesized and the placed netlist, and the floorplan check at the level's bounds |
 | `make altmem-trial-report`, `make altmem-clock`, `make altmem-checks`, `make altmem-paths`, `make altmem-power`, `make altmem-image` | Class table, port gates, macro input hold and ADC window on the tree stage; clock report, the project's own checks, classes and gate report of the final layout at each corner, the power table, and the routed picture of release 5.0 |
 
 `build/` holds every result and may be a link to a folder elsewhere. A
@@ -426,11 +425,9 @@ change. At 45% utilization the frozen netlist gives a core of
 
 ## Open items
 
-One item stands in `signoff/pending`, for release 5.0: the sign-off's
-frozen check reads release 2.0's final layout with the level's own
-views, which lack release 2.0's macro, and stops (ODB-0092), and the
-configuration has no key for that layout's views. Its reason starts
-with `tool:`, and `make altmem-frozen` stands in for it (R35). The
+No item stands in `signoff/pending`. Release 5.0's frozen check, which
+stopped in R35 on release 2.0's final DEF and stood there as a `tool:`
+row, now reads release 2.0's final database (R36). The
 weaknesses below are known and written down in the records named.
 
 - The four flops of release 1.1 have no scan and stand outside the
