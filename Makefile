@@ -318,12 +318,34 @@ signoff-altmem:
 	$(MAKE) altmem-layout
 	$(MAKE) altmem-base
 	$(MAKE) altmem-eco
+	$(MAKE) altmem-frozen-start
 	@status=0; \
 	signoff run $(ALTMEM_CFG) -j 8 $(SIGNOFF_ARGS) --out $(ALTMEM_SIGNOFF) || status=1; \
 	$(MAKE) altmem-clock || status=1; \
 	$(MAKE) altmem-checks || status=1; \
 	$(MAKE) altmem-power || status=1; \
 	exit $$status
+
+# Release 2.0's final layout, written by the sign-off's OpenROAD as a
+# database with the kit's views of release 2.0's macro, for the frozen check
+# (flow/frozen_start.tcl says why).
+.PHONY: altmem-frozen-start
+
+ALTMEM_FROZEN_START = $(BUILD)/altmem/frozen/release_2_0_final.odb
+FROZEN_KIT          = $(PDK_ROOT)/sky130A/libs.ref
+
+altmem-frozen-start: $(ALTMEM_FROZEN_START)
+
+$(ALTMEM_FROZEN_START): $(call content,altmem_frozen_start,$(COMPACT_RESULTS)/6_final.def flow/frozen_start.tcl)
+	mkdir -p $(@D)
+	FROZEN_LEFS="$(FROZEN_KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	  $(FROZEN_KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	  $(FROZEN_KIT)/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef" \
+	FROZEN_DEF=$(COMPACT_RESULTS)/6_final.def FROZEN_ODB=$@.part \
+	openroad -no_splash -threads 1 -exit flow/frozen_start.tcl > $(@D)/frozen_start.log 2>&1 \
+	  || { tail -n 20 $(@D)/frozen_start.log; exit 1; }
+	grep '^frozen_start:' $(@D)/frozen_start.log
+	mv $@.part $@
 
 # The level's views, read back against its own sign-off run, each corner
 # with its own view of the macro. Its LEF has the level's outline, and

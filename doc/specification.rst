@@ -1504,12 +1504,16 @@ first placed trial, and CI requires it to fail on release 2.0's placed
 DEF.
 
 The sign-off's frozen check compares the ports and the order of pins
-along each edge with release 2.0's final database. It reads the
-database, not the DEF: the database carries its own views, release
-2.0's macro among them, which this level's LEFs lack. Read from the DEF,
-the check stopped on that macro (R35), and a pin comparison of the
-project's own stood in for it until the configuration named the
-database.
+along each edge with release 2.0's final layout. Read as a DEF, that
+layout gets only this level's LEFs, which lack release 2.0's macro, and
+the check stopped on it (R35); the flow's own database of it has a newer
+schema than the sign-off's OpenROAD reads. ``make altmem-frozen-start``
+therefore has the sign-off's OpenROAD read release 2.0's final DEF with
+the kit's technology, cell and macro LEFs and write it as a database
+(``flow/frozen_start.tcl``), which the check takes as its start. Nothing
+in the layout changes: 171,947 instances and 193 ports are read and
+written. A pin comparison of the project's own stood in for the check in
+R35 and is removed.
 
 13.10 Measured figures
 ----------------------

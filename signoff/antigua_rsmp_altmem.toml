@@ -24,10 +24,11 @@ gds   = "$work/results/sky130hd/antigua_rsmp/$variant/6_final.gds"
 
 # The outline is the level's own, so pin shapes and outline move. The ports
 # and their order along each edge stay those of release 2.0's final layout.
-# The start is release 2.0's final database, not its DEF: the database holds
-# its own views, among them release 2.0's macro, which this level's LEFs lack.
+# The start is release 2.0's final layout as a database that holds its own
+# views, release 2.0's macro among them, which this level's LEFs lack
+# (make altmem-frozen-start).
 [frozen]
-start  = "$work/results/sky130hd/antigua_rsmp/compact_eco/6_final.odb"
+start  = "build/altmem/frozen/release_2_0_final.odb"
 keep   = ["ports", "pin_order"]
 reason = "Release 5.0 keeps the ports of release 2.0 and the order of their pins along each edge, so that the chip's wiring to the block keeps its order. Its outline is its own, taller and shorter, so the pins move with the edges."
 

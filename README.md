@@ -24,9 +24,10 @@ every corner with views derived from the kit's, on a die of 2570.94 x
 closure run R35 gave SIGNOFF OPEN (29 passed, power 107.9 mW against
 110 mW, die area, DRC, LVS, grid and IR drop included) with one item
 open: the sign-off's frozen check read release 2.0's final DEF with
-this level's views, which lack release 2.0's macro, and stopped. The
-configuration now names release 2.0's final database, which carries its
-own views, and the release run R36 judges it. The picture above is release
+this level's views, which lack release 2.0's macro, and stopped. Its
+start is now release 2.0's final layout written as a database with its
+own views (`make altmem-frozen-start`), and the release run R36 judges
+it. The picture above is release
 5.0; release 4.0's is
 [doc/images/antigua_rsmp_lowpower_routed.png](doc/images/antigua_rsmp_lowpower_routed.png).
 
@@ -182,12 +183,12 @@ implementation tools listed in [tools/README.rst](tools/README.rst).
 | `make fast-src`, `make fast-bench`, `make fast-synth`, `make fast-place`, `make fast-layout`, `make fast-base`, `make fast-eco` | The stages of release 3.0 alone, with the grade's settings (`flow/fast.mk`), constraints (`constraints/fast`) and folders |
 | `make fast-early`, `make fast-equivalence`, `make fast-equivalence-placed`, `make fast-floorplan` | The early sign-off check, the equivalence of the synthesized and the placed netlist, and the floorplan check at the grade's level |
 | `make fast-clock`, `make fast-checks`, `make fast-paths`, `make fast-image` | Clock report, the project's own checks, the worst paths and path classes, and the routed picture of release 3.0 |
-| `make signoff-lowpower` | Release 4.0 from the checkout to GDS: release 2.0's final layout where it is missing, the power patch on release 3.0's sources, their synthesis, layout on release 2.0's outline with its pins, extraction, the timing ECO, the whole sign-off of `antigua_rsmp_lowpower`, its clock report, its scan shift, four-state reset and floorplan checks, and its power table beside release 3.0's |
+| `make signoff-lowpower` | Release 4.0 from the checkout to GDS: release 2.0's final layout where it is missing, the power patch on release 3.0's sources, their synthesis, layout on release 2.0's outline with its pins, extraction, the timing ECO, the whole sign-off of `antigua_rsmp_lowpower`, its clock report, its scan shift, four-state reset and floorplan checks, and its power table; release 2.0's final layout is written as a database with its own views for the frozen check (`make altmem-frozen-start`) beside release 3.0's |
 | `make views-lowpower` | Hand-off views of release 4.0, read back against its own sign-off, and its LEF outline and pins compared with release 2.0's; after `make views-compact` and `make signoff-lowpower` |
 | `make lowpower-src`, `make lowpower-bench`, `make lowpower-synth`, `make lowpower-place`, `make lowpower-cts`, `make lowpower-layout`, `make lowpower-base`, `make lowpower-eco` | The stages of release 4.0 alone, with the grade's settings (`flow/lowpower.mk`) and folders |
 | `make lowpower-early`, `make lowpower-equivalence`, `make lowpower-equivalence-placed`, `make lowpower-floorplan` | The early sign-off check, the equivalence of the synthesized and the placed netlist, and the floorplan check at the grade's level |
 | `make lowpower-trial-report`, `make lowpower-clock`, `make lowpower-checks`, `make lowpower-paths`, `make lowpower-power`, `make lowpower-image` | Class table, port gates, macro input hold and ADC window on the tree stage; clock report, the project's own checks, the worst paths, classes and gate report of the final layout (`make gated`), the power table, and the routed picture of release 4.0 |
-| `make signoff-altmem` | Release 5.0 from the checkout to GDS: release 2.0's final layout where it is missing, the derived views of the second SRAM and their check, the memory patch on release 4.0's sources, their synthesis, layout on the level's own outline with release 2.0's pins moved with the edges, extraction, the timing ECO, the whole sign-off of `antigua_rsmp_altmem`, its clock report, its scan shift, four-state reset and floorplan checks, and its power table |
+| `make signoff-altmem` | Release 5.0 from the checkout to GDS: release 2.0's final layout where it is missing, the derived views of the second SRAM and their check, the memory patch on release 4.0's sources, their synthesis, layout on the level's own outline with release 2.0's pins moved with the edges, extraction, the timing ECO, the whole sign-off of `antigua_rsmp_altmem`, its clock report, its scan shift, four-state reset and floorplan checks, and its power table; release 2.0's final layout is written as a database with its own views for the frozen check (`make altmem-frozen-start`) |
 | `make views-altmem` | Hand-off views of release 5.0, read back against its own sign-off with a view of the macro for each corner, and its LEF outline and pins' sides and order compared with release 2.0's; after `make signoff-altmem` |
 | `make altmem-views`, `make altmem-views-check` | The run-time views of the second SRAM, and their check (which must fail on a LEF with one pin dropped) |
 | `make altmem-src`, `make altmem-bench`, `make altmem-gate-fault`, `make altmem-synth`, `make altmem-place`, `make altmem-layout`, `make altmem-base`, `make altmem-eco` | The stages of release 5.0 alone, with the level's settings (`flow/altmem.mk`), constraints (`constraints/altmem`) and folders; the gate fault ties one port gate's test enable low and the scan run must fail |
@@ -427,7 +428,8 @@ change. At 45% utilization the frozen netlist gives a core of
 
 No item stands in `signoff/pending`. Release 5.0's frozen check, which
 stopped in R35 on release 2.0's final DEF and stood there as a `tool:`
-row, now reads release 2.0's final database (R36). The
+row, now reads release 2.0's final layout as a database with its own
+views (R36). The
 weaknesses below are known and written down in the records named.
 
 - The four flops of release 1.1 have no scan and stand outside the
