@@ -1518,8 +1518,9 @@ R35 and is removed.
 13.10 Measured figures
 ----------------------
 
-The closure run R35 gave the figures below, beside release 4.0's (R31).
-Memory figures are estimates of the kit's process corners at nominal
+The closure run R35 gave the figures below, beside release 4.0's (R31),
+and the release run R36, from a clean checkout, gave them again with
+SIGNOFF PASS. Memory figures are estimates of the kit's process corners at nominal
 voltage and temperature, the slow one scaled as section 13.3 says.
 
 ==============================================  ===============  ===============

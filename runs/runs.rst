@@ -49,6 +49,7 @@ R32    0b10e3d    release 4.0     +0.208     0         +0.052     0          0  
 R33    0eff768    views 5.0       -          -         -          -          -      -           r33_altmem_views
 R34    52ad34e*   tree trial 5.0  +0.152 est 0         +0.043 est 11 to 0    -      3,153,824   r34_altmem_trial
 R35    eacc230    sign-off 5.0    +0.303     0         +0.049     0          0      3,153,824   r35_altmem_signoff
+R36    4a9a697    release 5.0     +0.303     0         +0.049     0          0      3,153,824   r36_release_5_0
 =====  =========  ==============  =========  ========  =========  =========  =====  ==========  =====================
 
 The area of R01 is the synthesized cell and macro area, and that of R05
@@ -103,5 +104,7 @@ working tree before commit 52ad34e, whose files hold its seventh trial;
 its overflow is that of the second and the seventh trial, and its timing
 the tree stage's estimate. R35 is the sign-off of the layout of commit
 eacc230's files, whose verdict was SIGNOFF OPEN on the frozen check
-alone.
+alone. R36 ran in three clean clones of commit 4a9a697 and also rebuilt
+and signed off releases 1.0, 1.1, 2.0, 3.0 and 4.0; it also records a
+first attempt in clones of an earlier commit, whose frozen check failed.
 

@@ -15,19 +15,21 @@ release 5.0 release 4.0 on the kit's second 256 x 32 SRAM,
 
 ![Routed layout of release 5.0](doc/images/antigua_rsmp_altmem_routed.png)
 
-**Status: release 5.0, the power grade on the second SRAM, not signed
-off on one item that the sign-off command cannot judge.** Release 5.0,
-the sign-off level `antigua_rsmp_altmem`, is release 4.0's function,
-ports and targets on ten `sram_1rw1r_32_256_8_sky130` macros, timed at
-every corner with views derived from the kit's, on a die of 2570.94 x
-1226.72 um (3,153,824 um2 against its goal of 3,200,000 um2). The
-closure run R35 gave SIGNOFF OPEN (29 passed, power 107.9 mW against
-110 mW, die area, DRC, LVS, grid and IR drop included) with one item
-open: the sign-off's frozen check read release 2.0's final DEF with
-this level's views, which lack release 2.0's macro, and stopped. Its
-start is now release 2.0's final layout written as a database with its
-own views (`make altmem-frozen-start`), and the release run R36 judges
-it. The picture above is release
+**Status: release 5.0 (commit 4a9a697, tag release-5.0), the power
+grade on the second SRAM, signed off.** Release 5.0, the sign-off level
+`antigua_rsmp_altmem`, is release 4.0's function, ports and targets on
+ten `sram_1rw1r_32_256_8_sky130` macros, timed at every corner with
+views derived from the kit's, on a die of 2570.94 x 1226.72 um
+(3,153,824 um2 against its goal of 3,200,000 um2). Its release run R36,
+from a clean checkout with `--release`, gave SIGNOFF PASS (31 passed:
+power 107.86 mW against 110 mW, setup +0.303 ns in oct at ss, hold
++0.049 ns at ff, die area, DRC, LVS, grid and IR drop included), with
+the same figures as the closure run R35, and SIGNOFF PASS for releases
+1.0, 1.1, 2.0, 3.0 and 4.0 with their released figures. Its frozen
+check compares ports and pin order with release 2.0's final layout,
+written as a database with its own views (`make altmem-frozen-start`),
+since read as a DEF it lacked release 2.0's macro and stopped (R35).
+The picture above is release
 5.0; release 4.0's is
 [doc/images/antigua_rsmp_lowpower_routed.png](doc/images/antigua_rsmp_lowpower_routed.png).
 
@@ -98,7 +100,7 @@ release 1.0 from run R16 (commit 7fee03d), of release 1.1 from run R19,
 of release 2.0 from run R22, of release 3.0 from run R26, of release
 4.0 from run R31 (commit a64df3e) and of release 5.0 from run R35
 (commit eacc230), unless stated. The release runs R17,
-R20, R23, R27 and R32 gave every figure again, exactly (records in
+R20, R23, R27, R32 and R36 gave every figure again, exactly (records in
 `runs/`).
 Timing is from the sign-off's extracted parasitics with 5% OCV and the
 specification's uncertainty. Release 3.0's own targets are marked: its
@@ -109,8 +111,7 @@ OCT workload is its own; the power of the other releases is given at
 their own periods for comparison. Release 5.0 keeps every target of
 release 4.0; its die-area goal of 3,200,000 um2, its outline, and the
 scaling of the SRAM's slow view by the cells' ss to tt ratio are its
-own. Release 5.0 is not signed off on one item, the frozen check, which
-the sign-off command cannot run on this level (Open items).
+own.
 
 | Target | Limit | Release 1.0 (R16) | Release 1.1 (R19) | Release 2.0 (R22) | Release 3.0 (R26) | Release 4.0 (R31) | Release 5.0 (R35) |
 |---|---|---|---|---|---|---|---|
@@ -509,6 +510,12 @@ weaknesses below are known and written down in the records named.
   0.370 ns, inside the 1.0 ns limit; its level keeps 0.20 of met2 in
   reserve in global routing against 0.25, for one gcell edge beside the
   feed bars of the first north macro (R35).
+- Release 5.0's frozen check starts from release 2.0's final DEF read
+  again by the sign-off's OpenROAD with the kit's LEFs and written as a
+  database, because the flow's own database has a newer schema than the
+  sign-off's OpenROAD reads (R36).
+- Mutants 104 and 108 survive in release 5.0 as in every release; they
+  change no output (R06).
 - Release 5.0's port-gate check rides on the end of the `scan` run,
   because the sign-off allows twelve runs and all are taken; it holds
   the core in reset, so it shows that `scan_en` opens each gate, not that
