@@ -154,17 +154,18 @@ um and 193 pins equal to build/compact/views/lef/antigua_rsmp.lef``).
 4. CI
 =====
 
-``.ci/run`` ran on a clean clone of commit 4a9a697 with an empty HOME:
-``43 passed, 0 failed``, exit 0, in 25 min 23 s of wall time, the first
-11 minutes beside the second clone's sign-off of release 4.0 on 8
-threads. The longest steps were the bench runs under the sign-off of
-releases 3.0, 4.0 and 5.0 at 10 ns (962, 918 and 914 s, side by side)
-and release 1.1's (561 s); release 5.0's steps (views check, patched
-sources, bench, gate fault, synthesis, equivalence, placement, placed
-equivalence, early sign-off check and floorplan checks) took 1,514 s of
-step time in all, most of it in parallel with the other levels. The
-time on an idle machine was not measured, so a CI time of about 20
-minutes is not shown.
+``.ci/run`` ran twice on a clean clone with an empty HOME, each time
+with ``43 passed, 0 failed`` and exit 0. On commit 4a9a697 it took 25
+min 23 s of wall time, the first 11 minutes beside the second clone's
+sign-off of release 4.0 on 8 threads. On commit 4ac1645, whose files
+differ from the release's only in the records and documents, it ran
+alone on the machine and took 20 min 26 s. The longest steps there were
+the bench runs under the sign-off of releases 3.0, 4.0 and 5.0 at 10 ns
+(807, 804 and 800 s, side by side) and release 1.1's (538 s); release
+5.0's steps (views check, patched sources, bench, gate fault,
+synthesis, equivalence, placement, placed equivalence, early sign-off
+check and floorplan checks) took 1,219 s of step time in all, most of
+it beside the other levels' steps.
 
 5. Not checked
 ==============

@@ -196,6 +196,9 @@ implementation tools listed in [tools/README.rst](tools/README.rst).
 | `make altmem-early`, `make altmem-equivalence`, `make altmem-equivalence-placed`, `make altmem-floorplan` | The early sign-off check, the equivalence of the synthesized and the placed netlist, and the floorplan check at the level's bounds |
 | `make altmem-trial-report`, `make altmem-clock`, `make altmem-checks`, `make altmem-paths`, `make altmem-power`, `make altmem-image` | Class table, port gates, macro input hold and ADC window on the tree stage; clock report, the project's own checks, classes and gate report of the final layout at each corner, the power table, and the routed picture of release 5.0 |
 
+`make ci` took 20 min 26 s on a clean clone alone on the machine's 15
+cores (R36).
+
 `build/` holds every result and may be a link to a folder elsewhere. A
 stage is redone when the content of its inputs changes.
 
