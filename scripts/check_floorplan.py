@@ -719,16 +719,27 @@ def check_spares(report, design, core, used=()):
                  " / ".join(str(count) for count in counts))
 
 
-def check_control_spares(report, design, sizes, reach, report_path):
+def check_control_spares(report, design, sizes, reach, report_path, used=()):
     """Distance from every control register and the logic gate that drives its
     D or DE pin to the nearest spare cluster, and a strong buffer in each
-    cluster."""
+    cluster. After a metal-only change only clusters that still hold an
+    unused cell count."""
     dbu = design["dbu"]
     clusters = {}
     for name, component in design["components"].items():
         match = re.match(SPARE_PREFIX + r"(\d+)_", name)
         if match and component[0] in sizes:
             clusters.setdefault(int(match.group(1)), []).append(component)
+    if used:
+        spent = set()
+        for index in clusters:
+            members = [name for name in design["components"]
+                       if re.match(SPARE_PREFIX + rf"{index}_\w+_\d+$", name)]
+            if members and all(name in used for name in members):
+                spent.add(index)
+        report.check("spare clusters with unused cells", len(spent) < len(clusters),
+                     f"{len(clusters) - len(spent)} of {len(clusters)}"
+                     + (f", spent: {' '.join(str(index) for index in sorted(spent))}" if spent else ""))
     centres = {}
     buffers = []
     for index, members in clusters.items():
@@ -761,6 +772,8 @@ def check_control_spares(report, design, sizes, reach, report_path):
     if not registers or not centres:
         return
 
+    if used:
+        centres = {index: centre for index, centre in centres.items() if index not in spent}
     rows = []
     for name, kind in cells:
         box = box_of(design["components"][name], sizes, dbu)
@@ -822,7 +835,8 @@ def main():
     check_scan(report, design, arguments.unscanned)
     check_spares(report, design, core, read_used_spares(arguments.used) if arguments.used else ())
     if level["control_reach"] is not None:
-        check_control_spares(report, design, sizes, level["control_reach"], arguments.spares_report)
+        check_control_spares(report, design, sizes, level["control_reach"], arguments.spares_report,
+                             read_used_spares(arguments.used) if arguments.used else ())
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 
