@@ -21,7 +21,7 @@ REVISION_TESTS = $(shell python3 -c "import json; print(' '.join(a.split('=')[1]
 
 .PHONY: revision-src revision-bench revision-synth revision-equivalence revision-released-equivalence \
         revision-taps revision-start revision revision-clock revision-checks revision-scan-sim \
-        revision-xcheck revision-floorplan revision-power revision-image
+        revision-xcheck revision-floorplan revision-power revision-image revision-ahb-paths
 
 # ----------------------------------------------------------------------------
 # Sources: release 5.0's with the REVISION patch
@@ -228,9 +228,30 @@ revision-power:
 	python3 scripts/power_groups.py $(REVISION_SIGNOFF) --macro $(ALTMEM_MACRO) \
 	  $(if $(wildcard $(ALTMEM_SIGNOFF)/power/instances.tsv),--against $(ALTMEM_SIGNOFF))
 
-# The change in the north-west corner, the used spares highlighted
+# The worst AHB output, REVISION bit and input paths and the hclk tree at
+# ss and ff in oct, from the layout and parasitics of a sign-off run (REVISION_PATHS_SIGNOFF,
+# by default the level's; release 5.0's for the comparison)
+REVISION_PATHS_SIGNOFF ?= $(REVISION_SIGNOFF)
+REVISION_PATHS_DIR     ?= $(REVISION_DIR)/paths
+
+revision-ahb-paths:
+	@mkdir -p $(REVISION_PATHS_DIR)
+	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  case $$corner in ss*) sram=$(ALTMEM_LIB_SLOW);; *) sram=$(ALTMEM_LIB_FAST);; esac; \
+	  AHB_LIBERTY="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $$sram" \
+	  AHB_DESIGN=$(REVISION_PATHS_SIGNOFF)/layout/final.odb AHB_SPEF=$(REVISION_PATHS_SIGNOFF)/parasitics/$$corner.spef \
+	  AHB_SDC=$(ALTMEM_SDC_DIR)/oct.sdc AHB_CORNER=$${corner%%_*} AHB_REPORT=$(REVISION_PATHS_DIR)/ahb_$$corner.rpt \
+	  openroad -no_splash -exit scripts/ahb_paths.tcl > $(REVISION_PATHS_DIR)/ahb_$$corner.log 2>&1 \
+	  || { tail -5 $(REVISION_PATHS_DIR)/ahb_$$corner.log; exit 1; }; \
+	done
+	@cat $(REVISION_PATHS_DIR)/ahb_ss_100C_1v60.rpt $(REVISION_PATHS_DIR)/ahb_ff_n40C_1v95.rpt
+
+# The routed layout, and the change in the north-west corner with the
+# used spares filled
 revision-image: $(REVISION_RESULTS)/6_final.def
 	QT_QPA_PLATFORM=offscreen $(REVISION_FLOW) run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(PNR_ROOT)/flow/image.tcl RUN_LOG_NAME_STEM=image IMAGE_STAGE=6_final
+	QT_QPA_PLATFORM=offscreen $(REVISION_FLOW) run OPENROAD_EXE=$(shell command -v openroad) \
 	  RUN_SCRIPT=$(PNR_ROOT)/flow/image.tcl RUN_LOG_NAME_STEM=image_area IMAGE_STAGE=6_final \
-	  IMAGE_AREA="250 1050 560 1226" IMAGE_HIGHLIGHT="spare_*"
-	@echo "picture in $(REVISION_REPORTS)/6_final_area.png"
+	  IMAGE_AREA="270 1110 560 1226" IMAGE_HIGHLIGHT="$$(awk 'NR > 1 && NF == 5 {print $$1}' $(REVISION_REPORTS)/revision_spares.rpt)"
+	@echo "pictures in $(REVISION_REPORTS)/6_final.png and 6_final_area.png"
