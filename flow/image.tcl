@@ -30,7 +30,9 @@ proc draw_layout {} {
     # drawn and the highlighted ones are filled
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Layers/*" visible false
-    select -type Inst -name $::env(IMAGE_HIGHLIGHT) -highlight 0
+    foreach pattern $::env(IMAGE_HIGHLIGHT) {
+      select -type Inst -name $pattern -highlight 0
+    }
     gui::clear_selections
     save_image -area $::env(IMAGE_AREA) -resolution 0.2 $::env(REPORTS_DIR)/$::env(IMAGE_STAGE)_area.png
   } else {

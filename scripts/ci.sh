@@ -149,6 +149,22 @@ altmem_group() {
   step_fails altmem-floorplan-other-outline python3 scripts/check_floorplan.py --level altmem --def "$compact_def"
 }
 
+# ----------------------------------------------------------------------------
+# Release 5.1: REVISION on release 5.0
+# ----------------------------------------------------------------------------
+
+# The ECO needs release 5.0's routed layout and runs in make
+# signoff-revision; CI checks the patched sources and their bench
+revision_group() {
+  # Release 5.0's sources are patched, so the altmem group makes them first
+  while [ ! -f build/ci/altmem-src.result ]; do
+    sleep 5
+  done
+  step revision-src make revision-src
+  step revision-function signoff run signoff/antigua_rsmp_revision.toml --only lock,design,bench,coverage,mutants -j 3 \
+    --out build/signoff-ci-revision
+}
+
 function_group > build/ci/function_group.out 2>&1 &
 function_pid=$!
 release_group > build/ci/release_group.out 2>&1 &
@@ -161,9 +177,11 @@ lowpower_group > build/ci/lowpower_group.out 2>&1 &
 lowpower_pid=$!
 altmem_group > build/ci/altmem_group.out 2>&1 &
 altmem_pid=$!
-wait $function_pid $release_pid $compact_pid $fast_pid $lowpower_pid $altmem_pid
+revision_group > build/ci/revision_group.out 2>&1 &
+revision_pid=$!
+wait $function_pid $release_pid $compact_pid $fast_pid $lowpower_pid $altmem_pid $revision_pid
 cat build/ci/function_group.out build/ci/release_group.out build/ci/compact_group.out build/ci/fast_group.out \
-  build/ci/lowpower_group.out build/ci/altmem_group.out
+  build/ci/lowpower_group.out build/ci/altmem_group.out build/ci/revision_group.out
 
 # The grade's outline check must fail on release 1.0's outline
 step_fails fast-floorplan-other-outline python3 scripts/check_floorplan.py --level fast --def "$placed_def"
@@ -171,11 +189,11 @@ step_fails fast-floorplan-other-outline python3 scripts/check_floorplan.py --lev
 grep -h -E "^(PASS|FAIL|SIGNOFF)" build/ci/function.log build/ci/function-switched.log build/ci/early.log \
   build/ci/compact-early.log build/ci/fast-function.log build/ci/fast-early.log \
   build/ci/lowpower-function.log build/ci/lowpower-early.log build/ci/altmem-function.log build/ci/altmem-early.log \
-  2>/dev/null || true
+  build/ci/revision-function.log 2>/dev/null || true
 grep -h -E "^FAIL" build/ci/compact-floorplan-release-bounds.log build/ci/fast-floorplan-other-outline.log \
   build/ci/altmem-floorplan-other-outline.log 2>/dev/null || true
 passed=$(grep -l '^pass$' build/ci/*.result | wc -l)
 failed=$(grep -l '^fail$' build/ci/*.result | wc -l)
 echo "failed steps: $(grep -l '^fail$' build/ci/*.result | xargs -r -n1 basename | sed 's/\.result$//' | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 43 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 45 ]

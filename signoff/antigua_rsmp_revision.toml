@@ -30,7 +30,7 @@ gds   = "$work/results/sky130hd/antigua_rsmp/$variant/6_final.gds"
 start  = "$work/results/sky130hd/antigua_rsmp/altmem_eco/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
 layers = ["via4", "met5"]
-reason = "Release 5.1 is a metal-only change of release 5.0's final layout: thirteen spare cells are connected and only met1 to met4 with their vias and fill change. Ports, pins, their order, the outline, every cell and the supply grid on via4 and met5 stay as released."
+reason = "Release 5.1 is a metal-only change of release 5.0's final layout: fourteen spare cells are connected and only met1 to met4 with their vias and fill change. Ports, pins, their order, the outline, every cell and the supply grid on via4 and met5 stay as released."
 
 [[goal]]
 figure = "cells_added"
@@ -48,11 +48,12 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The change connects 29 nets (16 new, 13 released nets that gain or lose a
-# pin); the router also moves wires of neighbouring nets
+# The change routes 30 nets again (17 new, 13 released nets that gain or
+# lose a pin). The first full run counted 41, the router having moved 11
+# neighbours, which bounds the count.
 [[goal]]
 figure = "nets_rerouted"
-max    = 100
+max    = 41
 
 # ----------------------------------------------------------------------------
 # Modes
