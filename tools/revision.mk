@@ -193,6 +193,9 @@ $(REVISION_RESULTS)/6_final.gds: $(REVISION_RESULTS)/6_final.def $(REVISION_LAYE
 # Project checks of the ECO layout
 # ----------------------------------------------------------------------------
 
+# Each check asks for the whole layout, GDS included, because the ECO's
+# recipe clears the final files before it runs again
+
 revision-clock:
 	$(ALTMEM_MAKE) -k clock-final PNR_REPORTS=$(REVISION_REPORTS) CLOCK_RESULTS=$(REVISION_RESULTS) \
 	  CLOCK_SPEF_DIR=$(abspath $(REVISION_SIGNOFF))/parasitics
@@ -207,19 +210,19 @@ revision-checks:
 
 # Shift through the ECO netlist, whose chains are release 5.0's, and a copy
 # with one flop bypassed must fail
-revision-scan-sim: $(REVISION_RESULTS)/6_final.def
+revision-scan-sim: $(REVISION_RESULTS)/6_final.gds
 	$(REVISION_SYNTH_MAKE) altmem-scan-sim ALTMEM_RESULTS=$(REVISION_RESULTS)
 
 # Four-state reset of the patched synthesis and of the ECO netlist. The
 # select clears at the first idle hclk edge, so a cut of its own reset
 # cannot show; the cut of STATUS.SWITCHED's reset must turn the STATUS read
 # unknown.
-revision-xcheck: $(REVISION_RESULTS)/6_final.def
+revision-xcheck: $(REVISION_RESULTS)/6_final.gds
 	$(REVISION_SYNTH_MAKE) altmem-xcheck ALTMEM_RESULTS=$(REVISION_RESULTS)
 
 # Release 5.0's bounds, the spares used and every control cell within
 # reach of a cluster with unused cells
-revision-floorplan: $(REVISION_RESULTS)/6_final.def
+revision-floorplan: $(REVISION_RESULTS)/6_final.gds
 	python3 scripts/check_floorplan.py --level altmem --def $(REVISION_RESULTS)/6_final.def \
 	  --used $(REVISION_REPORTS)/revision_spares.rpt --spares-report $(REVISION_DIR)/spares.rpt
 
@@ -248,7 +251,7 @@ revision-ahb-paths:
 
 # The routed layout, and the change in the north-west corner with the
 # used spares filled
-revision-image: $(REVISION_RESULTS)/6_final.def
+revision-image: $(REVISION_RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen $(REVISION_FLOW) run OPENROAD_EXE=$(shell command -v openroad) \
 	  RUN_SCRIPT=$(PNR_ROOT)/flow/image.tcl RUN_LOG_NAME_STEM=image IMAGE_STAGE=6_final
 	QT_QPA_PLATFORM=offscreen $(REVISION_FLOW) run OPENROAD_EXE=$(shell command -v openroad) \
