@@ -79,6 +79,22 @@ antigua_rsmp_lowpower,setup_slack_ns,0.207894
 antigua_rsmp_lowpower,synth_cells,23582
 antigua_rsmp_lowpower,timed_endpoints,45258
 antigua_rsmp_lowpower,wire_length_um,1.81581e+06
+antigua_rsmp_revision,bench_cycles,9333
+antigua_rsmp_revision,bench_samples_per_cycle,1
+antigua_rsmp_revision,cell_area_um2,349558
+antigua_rsmp_revision,core_area_um2,3.07349e+06
+antigua_rsmp_revision,die_area_um2,3.15382e+06
+antigua_rsmp_revision,excepted_endpoints,1480
+antigua_rsmp_revision,exceptions,29
+antigua_rsmp_revision,hold_slack_ns,0.03572
+antigua_rsmp_revision,max_delays_ns,85
+antigua_rsmp_revision,multicycles,-1
+antigua_rsmp_revision,period_ns,10
+antigua_rsmp_revision,power_mw,107.867
+antigua_rsmp_revision,setup_slack_ns,0.302552
+antigua_rsmp_revision,synth_cells,24446
+antigua_rsmp_revision,timed_endpoints,45264
+antigua_rsmp_revision,wire_length_um,1.77434e+06
 antigua_rsmp_switched,bench_cycles,9333
 antigua_rsmp_switched,bench_samples_per_cycle,1
 antigua_rsmp_switched,cell_area_um2,351562
