@@ -588,3 +588,113 @@ sampling edge, so the bench's model holds the word to the falling edge.
 The shorter trunk moves the ADC window, which is tabulated at ss, tt and
 ff. Whether the sign-off's frozen check can read release 2.0's DEF, whose
 macro master this level does not load, is found at the first sign-off.
+
+7. Release 5.1
+==============
+
+Release 5.1 adds the read-only REVISION register to release 5.0 as a
+metal-only change of its final layout. The review read the
+requirements, the plan (the specification, section 14) and the released
+project in two independent passes. Each worked the bus cases of
+REVISION through the slave's states (reset, idle, wait states, the
+CtrlCheck and CoefWait stalls, ERROR, a mode switch, a core reset) and
+found the function sound once the new select copies the load, clear and
+hold of ``data_sel``, and each found V1. Every fault was confirmed by
+reading the slave's RTL, the testbench's registers run, the flow's fill
+settings and the timing ECO's fill handling, and the plan was fixed for
+each. The level takes release 5.0's locked limits unchanged.
+
+.. list-table:: Release 5.1 findings
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - REVISION took a data_sel code (3'b111) and a priority read mux.
+       The released D logic of the data_sel flops still loads RegNone
+       for 0x014, so the sign-off's register-by-register proof fails on
+       data_sel[2:0]. An ORed netlist gives hrdata[1] = 1 where a
+       priority mux gives 0. A spare flop without a hold also differs: a
+       byte read of 0x014 goes to Error1, where the RTL holds the select
+       and the netlist clears it, so Error2 drives 0x501 against 0x000.
+     - serious
+     - A one-bit select beside data_sel, reset by hresetn, loads the
+       decode of 0x014 on a transfer in BusIdle or Error2, clears on
+       hready otherwise and holds in every other state. data_sel loads
+       RegNone for 0x014, and hrdata is the released mux ORed with the
+       select at bits 0, 8 and 10. The RTL is written as the spare cells
+       build it.
+     - The sign-off's equivalence of the ECO netlist to the patched RTL,
+       and the byte-size and halfword cases of the registers run on the
+       RTL and both netlists (R38)
+   * - V2
+     - Release 5.0 draws metal fill on met1 to met5. New met1 to met4
+       wires laid into it short to fill and break spacing in the routing
+       check and DRC. The timing ECO's handling removes filler cells and
+       redraws met5 fill, which breaks the base layers and the held met5.
+     - serious
+     - The ECO stage takes the fill off met1 to met4 only, before the
+       reroute, and draws it again there afterwards. Filler cells and
+       met5 fill stay in place. The integration notes list the met1 to
+       met4 fill among the changed masks.
+     - The sign-off's routing, DRC, LVS and frozen base layers with via4
+       and met5 held (R38)
+   * - V3
+     - The registers run writes all ones to each reserved address, 0x014
+       among them, and expects zero. On release 5.1 it reads 0x00000501
+       and fails on the RTL and both netlists, and with it the mutant
+       run.
+     - serious
+     - The patch moves that entry to 0x01C and expects 0x0000_0501 at
+       0x014.
+     - The bench on the RTL and both netlists (R37, R38)
+   * - V4
+     - A bound on nets_rerouted at the nets that the change needs is
+       exceeded by neighbours that the router moves. Release 1.1 changed
+       24 nets and the sign-off counted 31.
+     - minor
+     - The goal is bounded by the first full run's count, neighbours
+       included, and the bound is stated.
+     - The level's goals (R38)
+   * - V5
+     - The sign-off allows twelve bench runs and release 5.0 uses all
+       twelve, so a run of its own for REVISION fails the design check.
+     - minor
+     - REVISION's cases go into the registers, ahb_reset, core_reset,
+       switch and lidar runs.
+     - The sign-off's design and bench checks (R38)
+   * - V6
+     - The requirements ask for each reset in mid-traffic and an access
+       in the first cycle after each reset ends. The case list had
+       neither hresetn asserted in a REVISION data phase nor a read in
+       the first cycle after rst_n, so a mutant that loses the select's
+       reset would survive.
+     - minor
+     - Both cases are added, with hrdata checked zero on each hclk edge
+       while hresetn is low.
+     - The ahb_reset and core_reset runs, and mutants on the patched RTL
+       (R37, R38)
+   * - V7
+     - Release 5.0's netlist against the patched RTL also differs in the
+       select register that it lacks, not at three outputs only.
+     - minor
+     - The failing equivalence is expected at hrdata[0], hrdata[8],
+       hrdata[10] and the unmatched select.
+     - ``make revision-released-equivalence`` (R37)
+
+The review took these risks into the plan with no failing case. Hold in
+shift and capture is +0.049 ns at ff and no released cell may be
+resized, so a miss on the new paths is mended by the choice of leaf,
+tap or cluster, or a spare buffer as delay. The new register drives
+hrdata and is held as a port register with its clock-pin slew. The
+lattice's reach is measured for the slave's registers and not for the
+read mux outputs and port buffers, so every tap and its nearest clusters
+are listed before the first run. The decode nets named in the plan may
+not survive synthesis. An inter-cluster net on a strong buffer that ends
+on one small gate needs the 250 um antenna bound. The select's reset cut
+is not observable by the four-state check. A decode without haddr[11] is
+caught by a read of 0x814. CI already took 20 min 26 s.

@@ -575,3 +575,44 @@ standalone SDC carries no derate of the macro's own.
 reads them back against the level's own sign-off run, and checks that
 the LEF has the level's outline and release 2.0's pins, with their
 names, directions, sides and order along each edge.
+
+15. Release 5.1, REVISION
+=========================
+
+Release 5.1 adds the read-only REVISION register at 0x014, which reads
+0x0000_0501 (the interface document, section 3.4), to release 5.0. The
+change is made in metal alone on release 5.0's final layout, so a chip
+that holds release 5.0 takes release 5.1 at its first metal revision
+with no change to the slot, the wiring to the block or the base masks.
+
+For the chip, the following stay as in release 5.0: the port list, each
+port's edge, layer and pin shape, the order of the pins along each edge,
+the outline, the LEF, every port budget and clock figure, the modes, the
+scan protocol and the six chains, the reset order, the supply grid on
+met5 with its feed points, and the power. Every cell keeps its place and
+master, filler, tap and spare cells included. Only the layers below
+change.
+
+==========================  ==============================================
+Masks                       Change
+==========================  ==============================================
+li1 and below               None
+mcon, met1, via, met2,      Wires and vias of the 30 nets whose pins
+via2, met3, via3, met4      changed and of neighbours that the router
+                            moved, and the metal fill on met1 to met4,
+                            drawn again over the whole block
+via4, met5                  None, the supply straps and their fill included
+==========================  ==============================================
+
+The register is built from fourteen spare cells (the specification,
+section 14.4). Its select flop is outside the scan chains, so REVISION's
+select is not covered by scan test. The GDS, netlist, SPEF and the
+Liberty of each mode and corner change and are built again by ``make
+views-revision`` into ``build/revision/views/``, read back against the
+level's own sign-off run. Its LEF is checked byte-equal to release
+5.0's.
+
+The figures of the change against release 5.0 (timing, clock, power,
+IR drop) are in the README's table and in the record of run R38. The
+block's own static drop, and with it the share of the 3% limit left to
+the chip grid, is release 5.0's.

@@ -127,7 +127,8 @@ Address      Name       Access  Description
 0x008        STEP       RW      Target step, bits 30 to 0
 0x00C        START      RW      First target, bits 30 to 0
 0x010        POINTS     RW      Pairs per sweep, bits 15 to 0
-0x014-0x7FC  n/a        RAZ/WI  Reads zero, writes ignored, OKAY
+0x014        REVISION   RO      Release number, 0x0000_0501 (release 5.1)
+0x018-0x7FC  n/a        RAZ/WI  Reads zero, writes ignored, OKAY
 0x800-0xBFC  COEF0      RW      Coefficient RAM 0, 256 words
 0xC00-0xFFC  COEF1      RW      Coefficient RAM 1, 256 words
 ===========  =========  ======  ======================================
@@ -188,14 +189,35 @@ bit 10 clears the flag, unless it is set in the same cycle, in which
 case it stays set, as OVERRUN and SHORT do. hresetn clears it; rst_n
 alone does not touch it, nor the mux.
 
-3.4 STEP, START and POINTS
+3.4 REVISION
+------------
+
+REVISION (from release 5.1) names the release, so that firmware that runs
+on several releases of the block can tell them apart. It is read-only,
+and a write is ignored and answered OKAY with no wait state. Releases
+1.0 to 5.0 read zero at 0x014, which firmware takes as release 5.0 or
+earlier.
+
+======  ======  ======  ============================================
+Bits    Name    Value   Description
+======  ======  ======  ============================================
+7:0     MINOR   1       Minor release number
+15:8    MAJOR   5       Major release number
+31:16   n/a     0       Reads zero
+======  ======  ======  ============================================
+
+A read has no wait state, as at every register, and a transfer of
+another size than a word gets ERROR. hrdata reads zero while hresetn is
+low, and rst_n alone does not touch REVISION.
+
+3.5 STEP, START and POINTS
 --------------------------
 
 STEP and START are in units of 2^-16 turn of the reference phase. Bit 31
 of each reads zero. POINTS is the number of pairs in a full sweep, and 0
 stands for 65,536. All three take effect through CTRL.APPLY.
 
-3.5 Coefficient window
+3.6 Coefficient window
 ----------------------
 
 The word at 0x800 + 4 w, for w = 0 to 511, is word w mod 256 of RAM
@@ -252,4 +274,11 @@ hresetn rises                               coefficient access follows the rows 
 AHB access in the first cycle after         Registers work. A coefficient access gets ERROR until
 rst_n rises                                 CORE_RESET reads 0, two clk_core and at most three hclk
                                             cycles after the core's synchronizer releases
+REVISION read cut by hresetn in its data    hrdata reads zero while hresetn is low. A REVISION read
+phase (release 5.1)                         in the first cycle after hresetn rises reads 0x0000_0501
+REVISION read during a core reset or a      Reads 0x0000_0501 with no wait state
+mode switch (release 5.1)
+REVISION written (release 5.1)              Ignored, OKAY with no wait state
+REVISION read right after a coefficient     Reads 0x0000_0501. The coefficient read's data carries
+read, or the reverse (release 5.1)          no REVISION bit
 ==========================================  ===========================================================

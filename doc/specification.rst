@@ -1540,3 +1540,208 @@ Static IR drop (limit 3%)                       0.25%            0.15%
 Die area (limit 3,200,000 um2 for 5.0)          3,473,169 um2    3,153,824 um2
 ==============================================  ===============  ===============
 
+
+14. REVISION register
+=====================
+
+14.1 Purpose
+------------
+
+Release 5.1, the level ``antigua_rsmp_revision``, adds the read-only
+REVISION register at 0x014 to release 5.0, so that firmware that runs on
+several releases of the block can tell them apart. It reads 0x0000_0501,
+MAJOR 5 and MINOR 1 (*Antigua-RSMP interface*, section 3.4). Every other
+register, port, mode, latency, output and target is release 5.0's, and
+the level includes release 5.0's locked limits unchanged.
+
+The change is made in metal alone on release 5.0's final layout, as a
+chip would take it at its first metal revision. Only spare cells of
+release 5.0's lattice are connected, and only wires, vias and fill on
+met1 to met4 change. Release 1.1 could not make such a change from
+release 1.0's sparser lattice (R18). From release 2.0 on the lattice is
+denser over the control logic (section 10.6), and in release 5.0 every
+control register and decode output lies within 103.3 um of a cluster.
+
+14.2 Function
+-------------
+
+The slave's three-bit ``data_sel`` keeps its seven codes and still loads
+RegNone for 0x014, because its released decode cannot change in metal
+and the sign-off proves the netlist against the RTL register by
+register. A one-bit select ``revision_sel`` stands beside it, reset by
+hresetn, and copies its load, clear and hold exactly. In BusIdle or
+Error2 with hready high it loads the decode of 0x014 (haddr[11] low and
+haddr[10:2] = 5) on a transfer and clears otherwise, and in every other
+state it holds. hrdata is the released read mux ORed with the select at
+bits 0, 8 and 10. A transfer of another size than a word therefore
+holds the select through Error1 and Error2, as ``data_sel`` holds its
+code. All inputs of the select are on hclk, so no crossing is added.
+
+The change is the fifth patch, ``eco/revision.patch``, applied after the
+four patches of releases 1.1 to 5.0 to a copy of the sources
+(``build/revision/src``). The RTL is written as the spare cells build it,
+so that the equivalence of the ECO netlist to the patched RTL is a
+register-by-register proof.
+
+14.3 Taps and spare clusters
+----------------------------
+
+The taps of the change are found by function in release 5.0's final
+netlist (``scripts/revision_taps.py``). The script evaluates the logic
+cones over the AHB inputs and the bus state registers and keeps the nets
+that equal a wanted term in every state, the two unused state codes
+included, because equivalence compares next-state functions without
+reachability. The table lists the taps with their drivers and the
+nearest clusters (Manhattan distance to the cluster's tie cell).
+
+===========  ========================  ==========  =================  ================================
+Term         Net and driver            Cell        Place (um)         Nearest clusters
+===========  ========================  ==========  =================  ================================
+load         _17098_, _37059_          inv_1       453.3, 1206.3      4 at 37 um, 12 at 67 um
+transfer     net4682, rebuffer4681     buf_4       455.4, 1209.0      4 at 42 um, 12 at 68 um
+page         _17092_, _37053_          inv_1       427.6, 1211.8      4 at 17 um, 12 at 98 um
+haddr[2]     net589, input588          buf_2       437.9, 1206.3      4 at 22 um
+haddr[3]     net590, input589          buf_2       439.3, 1214.5      4 at 31 um
+haddr[4]     net591, input590          buf_2       439.8, 1211.8      4 at 29 um
+haddr[11]    net588, input587          buf_2       447.6, 1211.8      4 at 37 um
+read bit 0   net638, _23472_           nand3_1     317.9, 1165.5      0 at 42 um
+read bit 8   net668, _23514_           a221o_1     307.3, 1176.4      0 at 42 um
+read bit 10  net639, _23522_           a221o_1     306.4, 1181.8      0 at 47 um
+hclk leaf    clknet_leaf_16__00705_    clkbuf_8    392.1, 1203.6      4 at 43 um
+===========  ========================  ==========  =================  ================================
+
+Here load is hready in BusIdle or Error2, transfer is a transfer taken
+in those states, and page is haddr[10:5] = 0, all three from the
+released decode of ``data_sel``. The output buffers of hrdata[0],
+hrdata[8] and hrdata[10] stand at 314 to 336 um, 1182 to 1201 um, 71 to
+91 um from cluster 0. The lattice's reach of 103.3 um was measured for
+the slave's registers and their D and enable drivers only, and the read
+mux outputs and the north output buffers turn out to lie within 47 and
+91 um of cluster 0.
+
+14.4 Spare cells used
+---------------------
+
+Fourteen spare cells of clusters 4, 12 and 0 build the change. The
+decode and the select stand in cluster 4 beside the address terms, the
+hold term in cluster 12, and the three ORs in cluster 0 beside the read
+mux and its output buffers.
+
+===========  ===============  ===============================================
+Cluster      Cells            Function
+===========  ===============  ===============================================
+4            2 nand2_2        ~(transfer & page), ~(haddr[4] & haddr[2])
+4            2 nor2_2         match = transfer & page & haddr[4] & haddr[2],
+                              low = ~haddr[3] & ~haddr[11]
+4            inv_2            ~load, which drives the branch to cluster 12
+4            mux2_2           next = match ? low : held
+4            sdfrtp_1         the select, on the data_sel clock leaf and the
+                              nearest hresetn branch; scan pins stay tied
+4            buf_8            the select to cluster 0, 230 um
+12           mux2_2           held = ~load ? select : 0
+0            2 nor2_2, 2      OR of the select into hrdata[0] and hrdata[8]
+             inv_2
+0            mux2_2           OR into hrdata[10], with the tie cell's high
+                              output on A1
+===========  ===============  ===============================================
+
+match implies load, because a transfer is taken only with hready high in
+BusIdle or Error2, so ``next`` loads the decode on a transfer, clears on
+any other cycle with load high and holds otherwise. Only the pins that
+take a new net leave their cluster's tie net. Every cluster keeps unused
+cells, and every control cell stays within 103.3 um of a cluster with
+unused cells.
+
+14.5 Layout change
+------------------
+
+The ECO stage (``flow/revision.tcl``, run by ``make revision``) reads
+release 5.0's final database and the sign-off's parasitics of it. It
+connects the spares, checks each new branch before routing (at most
+100 um from a small gate and 250 um from a cluster's buffer, estimated
+as the Manhattan distance from the driver, or from the nearest old pin
+of a released net), takes the fill off met1 to met4 and leaves filler
+cells and met5 fill in place, removes the wires of the 30 nets whose
+pins changed, and routes them again. It then checks antennas, draws the
+met1 to met4 fill again, extracts the changed nets with the kit's RC
+rules of each corner, merges them into release 5.0's sign-off parasitics
+and times every mode at ss, tt and ff. A slew or load violation on a
+changed net, an antenna violation, a routing violation or negative
+slack stops the stage. It never adds, moves or resizes a cell and never
+calls antenna repair or legalization.
+
+No diode can be added and no cell resized, so the branch lengths decide
+slew. The first arrangement fed the hold term in cluster 12 straight
+from the released load term, an inv_1 with four loads, and its 77 um
+branch took that net to 0.874 ns at ss against the 0.75 ns limit. The
+second takes the load term through a spare inv_2 of cluster 4 (24 um
+from the inv_1), and passes with no violation (R37).
+
+14.6 Timing and test
+--------------------
+
+The select drives hrdata, so the sign-off holds it as a port register:
+its clock pin must arrive within the port bound of the mean register
+arrival, and its clock-pin slew is held to 150 ps at typical. It is
+clocked from the same hclk leaf as ``data_sel``. Its new paths (haddr
+with a 0 ns minimum input delay into the select, and the select through
+the ORs to hrdata) are timed in every mode.
+
+The select's scan pins stay on its cluster's tie net, so it is outside
+the six chains, which stay release 5.0's (six of 844 flops), and the
+scan shift simulation runs on the ECO netlist. The four-state reset
+check runs on the synthesized and the final netlists of the level, with
+the cut of STATUS.SWITCHED's reset seen failing as in release 5.0. A cut
+of the select's own reset cannot be shown by that check, because the
+select clears at the first idle hclk edge after reset, so the bench's
+read of hrdata during hresetn stands for it (the ahb_reset run).
+
+The bench runs of release 5.0 stay twelve. REVISION's cases are in the
+registers, ahb_reset, core_reset, switch and lidar runs, and the hole
+entry at 0x014 of the registers run moves to 0x01C. The equivalence of
+release 5.0's netlist against the patched RTL must fail at hrdata[0],
+hrdata[8] and hrdata[10] and in the select it lacks, and nowhere else
+(``make revision-released-equivalence``).
+
+14.7 Measured figures
+---------------------
+
+The closure run R38 gave the figures below, beside release 5.0's, which
+the same working tree rebuilt and signed off again before the change
+(R37). Memory figures are estimates, as in section 13.10.
+
+==============================================  ===============  ===============
+Figure                                          Release 5.0      Release 5.1
+==============================================  ===============  ===============
+Cells added, removed, moved, resized            n/a              0, 0, 0, 0
+Spare cells used (clusters 4, 12, 0)            0                8, 1, 5
+Nets routed again (bound 41)                    n/a              41
+Setup at ss, oct                                +0.303 ns        +0.303 ns
+Setup at ss, lidar                              +4.902 ns        +4.761 ns
+Setup at ss, shift and capture                  +15.795 ns       +15.795 ns
+Hold at ff, oct and lidar                       +0.071 ns        +0.059 ns
+Hold at ff, shift and capture                   +0.049 ns        +0.036 ns
+AHB outputs at ss, setup                        +7.290 ns        +7.279 ns
+hrdata[0], [8], [10] at ss, setup               +7.959 ns        +7.461 ns
+AHB outputs at ff, hold                         +0.373 ns        +0.373 ns
+AHB inputs at ff, hold (oct)                    +0.071 ns        +0.059 ns
+hclk insertion at ss, earliest to latest        3.72 to 4.20 ns  3.72 to 4.20 ns
+hclk skew at ss and ff                          0.48, 0.17 ns    0.48, 0.17 ns
+clk_core insertion, legs, skew at ss            3.154, 0.012,    unchanged
+                                                0.478 ns
+Power, sustained OCT workload (limit 110 mW)    107.862 mW       107.867 mW
+Static IR drop (limit 3%)                       0.15%            0.15%
+DRC, LVS                                        0, clean         0, clean
+==============================================  ===============  ===============
+
+The worst setup in lidar at ss is the same path in both releases, from
+haddr[7] with the AHB input delay through the page term into the bus
+state register ``state[0]``. The page term's inv_1 (_37053_) takes the
+new nand2 as a third load, which adds 0.072 ns to it and 0.045 ns to the
+o21ai after it, so the path lost 0.141 ns. The hold
+that fell is that of haddr[10] into the coefficient address register
+``coef_addr_q[8]``, which shares the select's hclk leaf. The new sink and
+its 45 um branch delay that leaf's clock pins by about 13 ps, so the
+path from the port, whose minimum input delay is 0 ns, lost as much.
+It is the worst hold of the block in every mode, +0.036 ns at ff in
+shift and capture, and needed no repair.

@@ -50,6 +50,8 @@ R33    0eff768    views 5.0       -          -         -          -          -  
 R34    52ad34e*   tree trial 5.0  +0.152 est 0         +0.043 est 11 to 0    -      3,153,824   r34_altmem_trial
 R35    eacc230    sign-off 5.0    +0.303     0         +0.049     0          0      3,153,824   r35_altmem_signoff
 R36    4a9a697    release 5.0     +0.303     0         +0.049     0          0      3,153,824   r36_release_5_0
+R37    92ca276*   ECO, spares     +0.379 est 0         +0.047 est 0          0      3,153,824   r37_revision_taps
+R38    f675f0b*   sign-off 5.1    +0.303     0         +0.036     0          0      3,153,824   r38_revision_signoff
 =====  =========  ==============  =========  ========  =========  =========  =====  ==========  =====================
 
 The area of R01 is the synthesized cell and macro area, and that of R05
@@ -108,3 +110,10 @@ alone. R36 ran in three clean clones of commit 4a9a697 and also rebuilt
 and signed off releases 1.0, 1.1, 2.0, 3.0 and 4.0; it also records a
 first attempt in clones of an earlier commit, whose frozen check failed.
 
+R37 and R38 are release 5.1 runs, on release 5.0's final layout rebuilt
+in the working tree. R37 ran the ECO stage twice, the first time from
+the working tree before commit 92ca276; its timing is the stage's own,
+with the changed nets' extraction merged into release 5.0's sign-off
+parasitics, and its DRC the router's. R38 is the sign-off of the layout
+of commit f675f0b's files; its hold is that of shift and capture at ff,
++0.059 ns in oct and lidar.

@@ -9,14 +9,29 @@ one flat sky130hd block, `antigua_rsmp`, with ten
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros, an 80 MHz (OCT) and a 50 MHz
 (lidar) sample clock behind a glitch-free mux, an AHB-Lite slave on hclk
 and scan on scan_clk. Release 3.0 is a grade of the same block with a
-100 MHz OCT clock, release 4.0 the same grade with its power cut, and
+100 MHz OCT clock, release 4.0 the same grade with its power cut,
 release 5.0 release 4.0 on the kit's second 256 x 32 SRAM,
-`sram_1rw1r_32_256_8_sky130`, on an outline of its own.
+`sram_1rw1r_32_256_8_sky130`, on an outline of its own, and release 5.1
+release 5.0 with a REVISION register added in metal alone.
 
-![Routed layout of release 5.0](doc/images/antigua_rsmp_altmem_routed.png)
+![Routed layout of release 5.1](doc/images/antigua_rsmp_revision_routed.png)
 
-**Status: release 5.0 (commit 4a9a697, tag release-5.0), the power
-grade on the second SRAM, signed off.** Release 5.0, the sign-off level
+**Status: release 5.1, the REVISION register as a metal-only ECO on
+release 5.0, signed off.** Release 5.1, the sign-off level
+`antigua_rsmp_revision`, adds the read-only REVISION register at 0x014
+(0x0000_0501) to release 5.0 by connecting fourteen spare cells of
+release 5.0's final layout and rerouting met1 to met4: no cell added,
+removed, moved or resized, ports, pins, outline, LEF and the supply grid
+on via4 and met5 unchanged. The closure run R38 gave SIGNOFF PASS (31
+passed: setup +0.303 ns in oct at ss, hold +0.036 ns at ff, power
+107.87 mW against 110 mW, 41 nets rerouted against the bound of 41,
+DRC, LVS, frozen base layers, die area, grid and IR drop included). The
+release run R39 is recorded in `runs/`. The change's corner, with the
+used spares filled, is
+[doc/images/antigua_rsmp_revision_change.png](doc/images/antigua_rsmp_revision_change.png).
+
+**Release 5.0 (commit 4a9a697, tag release-5.0), the power grade on
+the second SRAM, signed off.** Release 5.0, the sign-off level
 `antigua_rsmp_altmem`, is release 4.0's function, ports and targets on
 ten `sram_1rw1r_32_256_8_sky130` macros, timed at every corner with
 views derived from the kit's, on a die of 2570.94 x 1226.72 um
@@ -29,9 +44,8 @@ the same figures as the closure run R35, and SIGNOFF PASS for releases
 check compares ports and pin order with release 2.0's final layout,
 written as a database with its own views (`make altmem-frozen-start`),
 since read as a DEF it lacked release 2.0's macro and stopped (R35).
-The picture above is release
-5.0; release 4.0's is
-[doc/images/antigua_rsmp_lowpower_routed.png](doc/images/antigua_rsmp_lowpower_routed.png).
+Release 5.0's picture is
+[doc/images/antigua_rsmp_altmem_routed.png](doc/images/antigua_rsmp_altmem_routed.png).
 
 **Release 4.0 (commit 0b10e3d, tag release-4.0), the power grade,
 signed off.** Release 4.0, the sign-off level
@@ -45,8 +59,9 @@ power goal included). The release run R32, from clean checkouts beside
 the locked files with an empty HOME and an empty `build/`, gave SIGNOFF
 PASS for release 4.0 (31 passed, with the release bars and the record)
 and again for releases 3.0, 2.0, 1.1 and 1.0, with every figure equal
-to their earlier runs, and built and read back all five view sets. The
-picture above is release 4.0.
+to their earlier runs, and built and read back all five view sets.
+Release 4.0's picture is
+[doc/images/antigua_rsmp_lowpower_routed.png](doc/images/antigua_rsmp_lowpower_routed.png).
 
 **Release 3.0 (commit 58871da, tag release-3.0), the 100 MHz OCT grade,
 signed off.** Release 3.0,
@@ -98,10 +113,10 @@ are one patch, `eco/switched.patch`, which release 2.0 also builds from.
 The table gives each target of the specification against the figures of
 release 1.0 from run R16 (commit 7fee03d), of release 1.1 from run R19,
 of release 2.0 from run R22, of release 3.0 from run R26, of release
-4.0 from run R31 (commit a64df3e) and of release 5.0 from run R35
-(commit eacc230), unless stated. The release runs R17,
-R20, R23, R27, R32 and R36 gave every figure again, exactly (records in
-`runs/`).
+4.0 from run R31 (commit a64df3e), of release 5.0 from run R35
+(commit eacc230) and of release 5.1 from run R38, unless stated. The
+release runs R17, R20, R23, R27, R32 and R36 gave every figure again,
+exactly (records in `runs/`).
 Timing is from the sign-off's extracted parasitics with 5% OCV and the
 specification's uncertainty. Release 3.0's own targets are marked: its
 OCT period and the OCT budgets that follow from it, its 5.0 ns
@@ -111,32 +126,33 @@ OCT workload is its own; the power of the other releases is given at
 their own periods for comparison. Release 5.0 keeps every target of
 release 4.0; its die-area goal of 3,200,000 um2, its outline, and the
 scaling of the SRAM's slow view by the cells' ss to tt ratio are its
-own.
+own. Release 5.1 keeps every target of release 5.0 on release 5.0's
+layout, and its bound on the nets rerouted is its own.
 
-| Target | Limit | Release 1.0 (R16) | Release 1.1 (R19) | Release 2.0 (R22) | Release 3.0 (R26) | Release 4.0 (R31) | Release 5.0 (R35) |
-|---|---|---|---|---|---|---|---|
-| Setup at ss, oct / lidar / shift / capture | 0 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.386 / +4.664 / +15.958 / +15.958 ns | +0.172 / +5.874 / +15.822 / +15.822 ns (oct at 10 ns) | +0.208 / +5.780 / +16.531 / +16.531 ns (oct at 10 ns) | +0.303 / +4.902 / +15.795 / +15.795 ns (oct at 10 ns) |
-| Hold, oct and lidar at ff | 0 ns | +0.057 ns | +0.058 ns | +0.060 ns | +0.064 ns | +0.064 ns | +0.071 ns |
-| Hold, shift and capture at ff | 0 ns | +0.069 ns | +0.069 ns | +0.052 ns | +0.051 ns | +0.052 ns | +0.049 ns |
-| ADC inputs, from the mean clock and from the source pin | 5.0 ns oct, 8.0 ns lidar; release 3.0: 4.0 ns oct | met | met | met | met at 4.0 ns oct (own), 8.0 ns lidar | met at 4.0 ns oct, 8.0 ns lidar | met at 4.0 ns oct, 8.0 ns lidar |
-| AHB inputs and outputs | 12.5 ns | met | met | met | met | met | met |
-| East outputs settled after the out_clk edge, ss | 5.625 ns (oct), 9.0 ns (lidar); release 3.0: 4.5 ns (oct) | 1.681 ns | 1.681 ns | 1.804 ns | 1.599 ns (limit 4.5 ns oct, own) | 1.933 ns (limit 4.5 ns oct) | 2.271 ns (limit 4.5 ns oct) |
-| Output window, 34 bits at the pin, ss | 1.0 ns | 0.406 ns | 0.406 ns | 0.340 ns | 0.355 ns | 0.370 ns | 0.621 ns |
-| clk_core insertion from either source pin, ss | 3.5 ns | 3.247 ns oct, 3.224 ns lidar (out_clk 2.70 ns) | as release 1.0 | 3.217 ns oct, 3.192 ns lidar (out_clk 2.46 ns) | 3.209 ns oct, 3.190 ns lidar (out_clk 2.50 ns) | 3.241 ns oct, 3.221 ns lidar (out_clk 2.50 ns) | 3.154 ns oct, 3.142 ns lidar (out_clk 2.23 ns) |
-| Insertion legs matched | 0.3 ns | 0.023 ns | 0.023 ns | 0.026 ns | 0.019 ns | 0.020 ns | 0.012 ns |
-| clk_core skew, memory clock pins included, ss | 0.6 ns | 0.469 ns | 0.469 ns | 0.430 ns | 0.497 ns | 0.452 ns | 0.478 ns |
-| Static IR drop, 6 mW a macro, fed at the level's own core edges | 3% a rail | 0.52% | 0.52% | 0.33% | 0.37% | 0.25% | 0.15% |
-| Scan chains | 6, within 10% | 6 of 843 or 844 flops | as release 1.0, the 4 new flops outside | 6 of 843 or 844 flops, the 4 flag flops in | 6 of 843 or 844 flops, the 4 flag flops in | 6 of 844 flops | 6 of 844 flops |
-| Utilization at the floorplan | 45% (release 2.0: 65%, its own; release 3.0: 65% to 70%) | 45.7% (47.2% placed) | as release 1.0 | 65.1% (67.2% placed) | 65.1% on release 2.0's core (67.6% placed) | 65.1% on release 2.0's core (66.7% placed) | 64.6% (66.9% placed; own bounds 63% to 68%) |
-| Core aspect ratio | about 4 to one (releases 2.0 and 3.0: their own) | 4.00 to one | as release 1.0 | 2.77 to one | 2.77 to one (release 2.0's) | 2.77 to one (release 2.0's) | 2.12 to one (own) |
-| Die area | 5,002,000 um2 (releases 2.0 and 3.0: 3,475,000 um2) | 5,001,777 um2 | 5,001,777 um2 | 3,473,169 um2 | 3,473,169 um2 (release 2.0's outline) | 3,473,169 um2 (release 2.0's outline) | 3,153,824 um2 (own goal 3,200,000 um2) |
-| Reference to output latency | 64 cycles | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction; bench: close 57 cycles after the next start) | 58 cycles (by construction) | 58 cycles (by construction) |
-| Throughput, sustained workload | 1.0 sample a cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
-| Shortest mux-output phase, mode-switch netlist simulation | 6.25 ns (release 3.0: 5.0 ns, its own) | met | met | met | met, 5.000 ns at 10 ns | met at 5.0 ns | met at 5.0 ns |
-| Synthesized cells | at most 1.5 x 44,000 | 21,329 at TAPS = 8 | 21,610 at TAPS = 8 | 21,610 at TAPS = 8 | 23,597 at TAPS = 8, synthesized for 10 ns | 23,582 at TAPS = 8, synthesized for 10 ns | 24,418 at TAPS = 8, synthesized for 10 ns |
-| Spare cells | about 1% | 279 (1.0%) in 31 clusters | 279, all free | 270 (1.0%) in 27 clusters, each control register within 122.6 um of one | 290 (1.0%) in 29 clusters, each control register within 129.6 um of one | 300 (0.98%) in 30 clusters, each control register within 128.1 um of one | 300 (0.97%) in 30 clusters, each control register within 103.3 um of one |
-| Power, sustained OCT workload at the level's period | 110 mW (release 4.0, its own) | 126.6 mW | 126.6 mW | 124.6 mW | 140.7 mW | 101.5 mW | 107.9 mW |
-| DRC, LVS | clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean |
+| Target | Limit | Release 1.0 (R16) | Release 1.1 (R19) | Release 2.0 (R22) | Release 3.0 (R26) | Release 4.0 (R31) | Release 5.0 (R35) | Release 5.1 (R38) |
+|---|---|---|---|---|---|---|---|---|
+| Setup at ss, oct / lidar / shift / capture | 0 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.386 / +4.664 / +15.958 / +15.958 ns | +0.172 / +5.874 / +15.822 / +15.822 ns (oct at 10 ns) | +0.208 / +5.780 / +16.531 / +16.531 ns (oct at 10 ns) | +0.303 / +4.902 / +15.795 / +15.795 ns (oct at 10 ns) | +0.303 / +4.761 / +15.795 / +15.795 ns (oct at 10 ns) |
+| Hold, oct and lidar at ff | 0 ns | +0.057 ns | +0.058 ns | +0.060 ns | +0.064 ns | +0.064 ns | +0.071 ns | +0.059 ns |
+| Hold, shift and capture at ff | 0 ns | +0.069 ns | +0.069 ns | +0.052 ns | +0.051 ns | +0.052 ns | +0.049 ns | +0.036 ns |
+| ADC inputs, from the mean clock and from the source pin | 5.0 ns oct, 8.0 ns lidar; release 3.0: 4.0 ns oct | met | met | met | met at 4.0 ns oct (own), 8.0 ns lidar | met at 4.0 ns oct, 8.0 ns lidar | met at 4.0 ns oct, 8.0 ns lidar | met at 4.0 ns oct, 8.0 ns lidar |
+| AHB inputs and outputs | 12.5 ns | met | met | met | met | met | met | met |
+| East outputs settled after the out_clk edge, ss | 5.625 ns (oct), 9.0 ns (lidar); release 3.0: 4.5 ns (oct) | 1.681 ns | 1.681 ns | 1.804 ns | 1.599 ns (limit 4.5 ns oct, own) | 1.933 ns (limit 4.5 ns oct) | 2.271 ns (limit 4.5 ns oct) | 2.271 ns (limit 4.5 ns oct) |
+| Output window, 34 bits at the pin, ss | 1.0 ns | 0.406 ns | 0.406 ns | 0.340 ns | 0.355 ns | 0.370 ns | 0.621 ns | 0.621 ns |
+| clk_core insertion from either source pin, ss | 3.5 ns | 3.247 ns oct, 3.224 ns lidar (out_clk 2.70 ns) | as release 1.0 | 3.217 ns oct, 3.192 ns lidar (out_clk 2.46 ns) | 3.209 ns oct, 3.190 ns lidar (out_clk 2.50 ns) | 3.241 ns oct, 3.221 ns lidar (out_clk 2.50 ns) | 3.154 ns oct, 3.142 ns lidar (out_clk 2.23 ns) | 3.154 ns oct, 3.142 ns lidar (out_clk 2.23 ns) |
+| Insertion legs matched | 0.3 ns | 0.023 ns | 0.023 ns | 0.026 ns | 0.019 ns | 0.020 ns | 0.012 ns | 0.012 ns |
+| clk_core skew, memory clock pins included, ss | 0.6 ns | 0.469 ns | 0.469 ns | 0.430 ns | 0.497 ns | 0.452 ns | 0.478 ns | 0.478 ns |
+| Static IR drop, 6 mW a macro, fed at the level's own core edges | 3% a rail | 0.52% | 0.52% | 0.33% | 0.37% | 0.25% | 0.15% | 0.15% |
+| Scan chains | 6, within 10% | 6 of 843 or 844 flops | as release 1.0, the 4 new flops outside | 6 of 843 or 844 flops, the 4 flag flops in | 6 of 843 or 844 flops, the 4 flag flops in | 6 of 844 flops | 6 of 844 flops | 6 of 844 flops, the REVISION select outside |
+| Utilization at the floorplan | 45% (release 2.0: 65%, its own; release 3.0: 65% to 70%) | 45.7% (47.2% placed) | as release 1.0 | 65.1% (67.2% placed) | 65.1% on release 2.0's core (67.6% placed) | 65.1% on release 2.0's core (66.7% placed) | 64.6% (66.9% placed; own bounds 63% to 68%) | as release 5.0 |
+| Core aspect ratio | about 4 to one (releases 2.0 and 3.0: their own) | 4.00 to one | as release 1.0 | 2.77 to one | 2.77 to one (release 2.0's) | 2.77 to one (release 2.0's) | 2.12 to one (own) | as release 5.0 |
+| Die area | 5,002,000 um2 (releases 2.0 and 3.0: 3,475,000 um2) | 5,001,777 um2 | 5,001,777 um2 | 3,473,169 um2 | 3,473,169 um2 (release 2.0's outline) | 3,473,169 um2 (release 2.0's outline) | 3,153,824 um2 (own goal 3,200,000 um2) | 3,153,824 um2 (release 5.0's outline) |
+| Reference to output latency | 64 cycles | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction; bench: close 57 cycles after the next start) | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction) |
+| Throughput, sustained workload | 1.0 sample a cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
+| Shortest mux-output phase, mode-switch netlist simulation | 6.25 ns (release 3.0: 5.0 ns, its own) | met | met | met | met, 5.000 ns at 10 ns | met at 5.0 ns | met at 5.0 ns | met at 5.0 ns |
+| Synthesized cells | at most 1.5 x 44,000 | 21,329 at TAPS = 8 | 21,610 at TAPS = 8 | 21,610 at TAPS = 8 | 23,597 at TAPS = 8, synthesized for 10 ns | 23,582 at TAPS = 8, synthesized for 10 ns | 24,418 at TAPS = 8, synthesized for 10 ns | 24,446 at TAPS = 8, the patched RTL; the layout is release 5.0's with 14 spares used |
+| Spare cells | about 1% | 279 (1.0%) in 31 clusters | 279, all free | 270 (1.0%) in 27 clusters, each control register within 122.6 um of one | 290 (1.0%) in 29 clusters, each control register within 129.6 um of one | 300 (0.98%) in 30 clusters, each control register within 128.1 um of one | 300 (0.97%) in 30 clusters, each control register within 103.3 um of one | 300 in 30 clusters, 14 used in clusters 4, 12 and 0, each control register within 103.3 um of a cluster with unused cells |
+| Power, sustained OCT workload at the level's period | 110 mW (release 4.0, its own) | 126.6 mW | 126.6 mW | 124.6 mW | 140.7 mW | 101.5 mW | 107.9 mW | 107.9 mW |
+| DRC, LVS | clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean |
 
 The synthesized cells of releases 1.1, 2.0 and 3.0 are those of the
 patched RTL, synthesized at 12.5 ns for releases 1.1 and 2.0 and at
@@ -157,7 +173,7 @@ implementation tools listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, bench, coverage and mutants under the sign-off for release 1.0, for release 1.1's sources and for releases 3.0's, 4.0's and 5.0's at 10 ns, synthesis and its equivalence, placement with its checks, equivalence of the placed netlist (chains and spares in, scan_en low), the early sign-off check and the floorplan check, the same for releases 2.0, 3.0, 4.0 and 5.0, release 5.0's views check and gate fault, and the floorplan checks that must fail on another level's outline |
+| `make ci` | The test command: model self-test, bench, coverage and mutants under the sign-off for release 1.0, for release 1.1's sources and for releases 3.0's, 4.0's, 5.0's and 5.1's at 10 ns, synthesis and its equivalence, placement with its checks, equivalence of the placed netlist (chains and spares in, scan_en low), the early sign-off check and the floorplan check, the same for releases 2.0, 3.0, 4.0 and 5.0, release 5.0's views check and gate fault, and the floorplan checks that must fail on another level's outline |
 | `make signoff` | Every result from the checkout to GDS: synthesis, layout, extraction of the base layout, the timing ECO, the whole sign-off of the ECO's layout, and the project's own clock report, scan shift and four-state reset simulations and floorplan check |
 | `make views` | Hand-off views of the final layout (GDS, LEF, Liberty and standalone SDC for each mode and corner, netlist, SPEF), each read back against the sign-off; after `make signoff` |
 | `make bench` | Every testbench run on the RTL |
@@ -195,6 +211,10 @@ implementation tools listed in [tools/README.rst](tools/README.rst).
 | `make altmem-src`, `make altmem-bench`, `make altmem-gate-fault`, `make altmem-synth`, `make altmem-place`, `make altmem-layout`, `make altmem-base`, `make altmem-eco` | The stages of release 5.0 alone, with the level's settings (`flow/altmem.mk`), constraints (`constraints/altmem`) and folders; the gate fault ties one port gate's test enable low and the scan run must fail |
 | `make altmem-early`, `make altmem-equivalence`, `make altmem-equivalence-placed`, `make altmem-floorplan` | The early sign-off check, the equivalence of the synthesized and the placed netlist, and the floorplan check at the level's bounds |
 | `make altmem-trial-report`, `make altmem-clock`, `make altmem-checks`, `make altmem-paths`, `make altmem-power`, `make altmem-image` | Class table, port gates, macro input hold and ADC window on the tree stage; clock report, the project's own checks, classes and gate report of the final layout at each corner, the power table, and the routed picture of release 5.0 |
+| `make signoff-revision` | Release 5.1: release 5.0's final layout where it is missing or older than its routed base, the REVISION patch on release 5.0's sources, their synthesis, the sign-off's parasitics of release 5.0's final layout, the metal-only ECO on it, the whole sign-off of `antigua_rsmp_revision`, its clock report, its scan shift, four-state reset and floorplan checks, the equivalence of release 5.0's netlist against the patched RTL, and its power table |
+| `make views-revision` | Hand-off views of release 5.1, read back against its own sign-off with a view of the macro for each corner, and its LEF compared byte for byte with release 5.0's; after `make views-altmem` or with release 5.0's LEF written from its final layout |
+| `make revision-src`, `make revision-bench`, `make revision-synth`, `make revision-taps`, `make revision-start`, `make revision` | The patched sources in `build/revision/src`, their testbench at 10 ns, their synthesis, the tap table of release 5.0's final layout, the sign-off's parasitics of that layout, and the ECO stage alone (`flow/revision.tcl`) |
+| `make revision-clock`, `make revision-checks`, `make revision-released-equivalence`, `make revision-ahb-paths`, `make revision-power`, `make revision-image` | Clock report, the project's own checks, release 5.0's netlist against the patched RTL, the AHB port paths and hclk tree at ss and ff (`REVISION_PATHS_SIGNOFF=` another sign-off run), the power table, and the pictures of release 5.1 |
 
 `make ci` took 20 min 26 s on a clean clone alone on the machine's 15
 cores (R36).
@@ -204,11 +224,48 @@ stage is redone when the content of its inputs changes.
 
 ## Documents
 
-- `doc/specification.rst`: function, memories, clocks, modes, resets, floorplan, spare cells, clock tree and timing closure, the derivations of releases 2.0 and 3.0, release 4.0's power design, and release 5.0's macro, views, outline and supply connection
-- `doc/interface.rst`: ports, registers and the outcome of requests that meet
-- `doc/design_review.rst`: review findings, their fixes and the runs that cover them, with those of releases 1.1, 2.0, 3.0, 4.0 and 5.0
-- `doc/integration.rst`: outline, pins, power, clocks, resets, port timing, test, spares, hand-off views, the release 1.1 change, the release 2.0 outline, the release 3.0 grade, the release 4.0 power grade and release 5.0 on the second SRAM for the chip
+- `doc/specification.rst`: function, memories, clocks, modes, resets, floorplan, spare cells, clock tree and timing closure, the derivations of releases 2.0 and 3.0, release 4.0's power design, release 5.0's macro, views, outline and supply connection, and release 5.1's REVISION register and metal-only change
+- `doc/interface.rst`: ports, registers (REVISION from release 5.1) and the outcome of requests that meet
+- `doc/design_review.rst`: review findings, their fixes and the runs that cover them, with those of releases 1.1, 2.0, 3.0, 4.0, 5.0 and 5.1
+- `doc/integration.rst`: outline, pins, power, clocks, resets, port timing, test, spares, hand-off views, the release 1.1 change, the release 2.0 outline, the release 3.0 grade, the release 4.0 power grade, release 5.0 on the second SRAM and release 5.1's masks for the chip
 - `runs/runs.rst`: the table of runs and a record of each run that decided something
+
+## Release 5.1
+
+Release 5.1 builds from release 5.0's sources with a fifth patch,
+`eco/revision.patch`, applied after the four others to a copy in
+`build/revision/src`. It adds REVISION at 0x014 as a one-bit select
+beside the slave's `data_sel`, which keeps its seven codes, with the same
+load, clear and hold, ORed into hrdata[0], hrdata[8] and hrdata[10].
+REVISION's bench cases sit in the registers, ahb_reset, core_reset,
+switch and lidar runs, since all twelve runs were in use, and the
+registers run's hole entry at 0x014 moves to 0x01C.
+
+The layout is release 5.0's final layout with fourteen spare cells
+connected: the decode of 0x014, the select and its load mux in cluster 4
+beside the address terms, the hold term in cluster 12, and the three ORs
+in cluster 0 beside the read mux and its output buffers.
+`scripts/revision_taps.py` finds the taps by function in release 5.0's
+netlist and lists their nearest clusters. The ECO stage
+(`flow/revision.tcl`, `flow/revision_netlist.tcl`) checks each new
+branch against its reach, takes met1 to met4 fill off, reroutes the
+changed nets, checks antennas, draws the fill again, times every mode at
+ss, tt and ff with release 5.0's sign-off parasitics, and stops on any
+violation; it never adds, moves or resizes a cell. The first arrangement
+broke the slew limit on the released load term (0.874 ns at ss), and a
+spare inverter now drives that branch (R37).
+
+Its sign-off configuration, `signoff/antigua_rsmp_revision.toml`,
+includes release 5.0's locked limits unchanged and freezes ports, pins,
+pin order, outline and base layers against release 5.0's final DEF, with
+via4 and met5 held, and bounds cells added, removed, moved and resized at
+0 and the nets rerouted at 41, the first full run's count. The
+specification, section 14, describes the function, taps, spares and
+layout change, the interface document, section 3.4, the register, the
+integration notes, section 15, the masks that change, and the design
+review, section 7, findings V1 to V7. Runs R37 (tap table, arrangements,
+release 5.0's equivalence against the patched RTL) and R38 (closure) are
+recorded in `runs/`.
 
 ## Release 5.0
 
@@ -523,6 +580,31 @@ weaknesses below are known and written down in the records named.
   because the sign-off allows twelve runs and all are taken; it holds
   the core in reset, so it shows that `scan_en` opens each gate, not that
   the gates pass edges during a shift with the core running.
+
+- Release 5.1's select flop has no scan and stands outside the chains,
+  so scan test does not cover REVISION (the specification, section 14.6).
+- Release 5.1's taps load two released nets on small drivers more: the
+  page term's inv_1 costs the lidar path from haddr[7] into the bus state
+  0.141 ns (+4.761 ns left at ss), and the select's sink on the data_sel
+  hclk leaf delays that leaf's clock pins by about 13 ps, which leaves
+  the worst hold of the block, haddr[10] into coef_addr_q[8], at
+  +0.036 ns at ff in shift and capture against release 5.0's +0.049 ns
+  (R38).
+- A cut of the REVISION select's own reset cannot be shown by the
+  four-state reset check, because the select clears at the first idle
+  hclk edge; the ahb_reset run's check of hrdata during hresetn stands
+  for it (R38).
+- The equivalence checker stops at its first difference, so release
+  5.0's netlist is shown to differ from the REVISION RTL only at
+  hrdata[0], hrdata[8] and hrdata[10] through four variants of the RTL
+  and a strict-mode run, not by one run that lists every difference
+  (R37).
+- The global router reports four to six gcell edges beside the north
+  pins over the reserved capacity during release 5.1's ECO, with free
+  tracks; the ECO stage reports them and the detailed router's
+  violation count (0) is its gate (R37).
+- Mutants 104 and 108 survive in release 5.1 as in every release; no
+  mutant of the sign-off's draw fell on the new select (R38).
 
 This design is one flat level, so flat timing across a hierarchy and a
 split of the IR-drop limit between levels do not arise. The integration
