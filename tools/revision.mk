@@ -232,7 +232,8 @@ revision-power:
 	  $(if $(wildcard $(ALTMEM_SIGNOFF)/power/instances.tsv),--against $(ALTMEM_SIGNOFF))
 
 # The worst AHB output, REVISION bit and input paths and the hclk tree at
-# ss and ff in oct, from the layout and parasitics of a sign-off run (REVISION_PATHS_SIGNOFF,
+# ss and ff in oct, and the lockup latch in shift, from the layout and
+# parasitics of a sign-off run (REVISION_PATHS_SIGNOFF,
 # by default the level's; release 5.0's for the comparison)
 REVISION_PATHS_SIGNOFF ?= $(REVISION_SIGNOFF)
 REVISION_PATHS_DIR     ?= $(REVISION_DIR)/paths
@@ -246,8 +247,14 @@ revision-ahb-paths:
 	  AHB_SDC=$(ALTMEM_SDC_DIR)/oct.sdc AHB_CORNER=$${corner%%_*} AHB_REPORT=$(REVISION_PATHS_DIR)/ahb_$$corner.rpt \
 	  openroad -no_splash -exit scripts/ahb_paths.tcl > $(REVISION_PATHS_DIR)/ahb_$$corner.log 2>&1 \
 	  || { tail -5 $(REVISION_PATHS_DIR)/ahb_$$corner.log; exit 1; }; \
+	  AHB_LIBERTY="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $$sram" \
+	  AHB_DESIGN=$(REVISION_PATHS_SIGNOFF)/layout/final.odb AHB_SPEF=$(REVISION_PATHS_SIGNOFF)/parasitics/$$corner.spef \
+	  AHB_SDC=$(ALTMEM_SDC_DIR)/shift.sdc AHB_CORNER=$${corner%%_*} AHB_REPORT=$(REVISION_PATHS_DIR)/lockup_$$corner.rpt \
+	  openroad -no_splash -exit scripts/lockup_paths.tcl > $(REVISION_PATHS_DIR)/lockup_$$corner.log 2>&1 \
+	  || { tail -5 $(REVISION_PATHS_DIR)/lockup_$$corner.log; exit 1; }; \
 	done
-	@cat $(REVISION_PATHS_DIR)/ahb_ss_100C_1v60.rpt $(REVISION_PATHS_DIR)/ahb_ff_n40C_1v95.rpt
+	@cat $(REVISION_PATHS_DIR)/ahb_ss_100C_1v60.rpt $(REVISION_PATHS_DIR)/ahb_ff_n40C_1v95.rpt \
+	  $(REVISION_PATHS_DIR)/lockup_ss_100C_1v60.rpt $(REVISION_PATHS_DIR)/lockup_ff_n40C_1v95.rpt
 
 # The routed layout, and the change in the north-west corner with the
 # used spares filled
