@@ -121,7 +121,34 @@ data_sel leaf keeps the select's clock pin beside the other port
 registers', whose arrival the sign-off's clocks check holds to their
 mean.
 
-4. Not checked
+4. Lockup latch and CI
+======================
+
+The chain-5 lockup latch stands between the hclk and clk_core trees, and
+the select joined an hclk leaf, so its paths in shift were read on both
+layouts (``make revision-ahb-paths``, the second time with
+``REVISION_PATHS_SIGNOFF`` at release 5.0's sign-off run). Their slacks
+are equal at ss and ff, and their arrivals within 1 ps. At ff::
+
+    min  scan_lockup_5_0/D (sky130_fd_sc_hd__dlxtn_1)    1.360    1.601    0.241 (MET)
+    min  u_ahb.u_core.u_request_sync.sync_q[1]$_DFF_PP0_/SCD (sky130_fd_sc_hd__sdfrtp_1)    1.312   21.460   20.148 (MET)
+
+``.ci/run`` ran on a clean clone of commit d746796 with an empty HOME and
+gave ``45 passed, 0 failed`` and exit 0 in 828 s. Release 5.1's group
+(patched sources, then bench, coverage and mutants under the sign-off on
+three threads) took 519 s beside the function checks of releases 3.0,
+4.0 and 5.0 (512, 511 and 501 s). A few single-threaded timing reports
+of this record ran beside it.
+
+``make views-revision`` built the hand-off views of the level from the
+layout of commit cf758ba's files (the ECO run again after an edit of its
+recipes, with the same database and DEF sizes) and read them back
+against this sign-off run::
+
+    views_compare: 12 modes and corners within tolerance
+    views-revision: the LEF equals release 5.0's
+
+5. Not checked
 ==============
 
 Mutants were drawn by the sign-off's own rule, and none of the draw fell

@@ -216,8 +216,10 @@ implementation tools listed in [tools/README.rst](tools/README.rst).
 | `make revision-src`, `make revision-bench`, `make revision-synth`, `make revision-taps`, `make revision-start`, `make revision` | The patched sources in `build/revision/src`, their testbench at 10 ns, their synthesis, the tap table of release 5.0's final layout, the sign-off's parasitics of that layout, and the ECO stage alone (`flow/revision.tcl`) |
 | `make revision-clock`, `make revision-checks`, `make revision-released-equivalence`, `make revision-ahb-paths`, `make revision-power`, `make revision-image` | Clock report, the project's own checks, release 5.0's netlist against the patched RTL, the AHB port paths and hclk tree at ss and ff (`REVISION_PATHS_SIGNOFF=` another sign-off run), the power table, and the pictures of release 5.1 |
 
-`make ci` took 20 min 26 s on a clean clone alone on the machine's 15
-cores (R36).
+`make ci` took 13 min 48 s on a clean clone of commit d746796 with an
+empty HOME (45 passed), with release 5.1's bench, coverage and mutants
+(519 s) beside those of releases 3.0, 4.0 and 5.0 (501 to 512 s); it
+took 20 min 26 s for 43 steps in R36 (R38).
 
 `build/` holds every result and may be a link to a folder elsewhere. A
 stage is redone when the content of its inputs changes.
