@@ -1708,7 +1708,8 @@ hrdata[8] and hrdata[10] and in the select it lacks, and nowhere else
 
 The closure run R38 gave the figures below, beside release 5.0's, which
 the same working tree rebuilt and signed off again before the change
-(R37). Memory figures are estimates, as in section 13.10.
+(R37), and the release run R39, from clean checkouts, gave them again
+with SIGNOFF PASS. Memory figures are estimates, as in section 13.10.
 
 ==============================================  ===============  ===============
 Figure                                          Release 5.0      Release 5.1

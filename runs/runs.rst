@@ -52,6 +52,7 @@ R35    eacc230    sign-off 5.0    +0.303     0         +0.049     0          0  
 R36    4a9a697    release 5.0     +0.303     0         +0.049     0          0      3,153,824   r36_release_5_0
 R37    92ca276*   ECO, spares     +0.379 est 0         +0.047 est 0          0      3,153,824   r37_revision_taps
 R38    f675f0b*   sign-off 5.1    +0.303     0         +0.036     0          0      3,153,824   r38_revision_signoff
+R39    5d9182f    release 5.1     +0.303     0         +0.036     0          0      3,153,824   r39_release_5_1
 =====  =========  ==============  =========  ========  =========  =========  =====  ==========  =====================
 
 The area of R01 is the synthesized cell and macro area, and that of R05
@@ -116,4 +117,6 @@ the working tree before commit 92ca276; its timing is the stage's own,
 with the changed nets' extraction merged into release 5.0's sign-off
 parasitics, and its DRC the router's. R38 is the sign-off of the layout
 of commit f675f0b's files; its hold is that of shift and capture at ff,
-+0.059 ns in oct and lidar.
++0.059 ns in oct and lidar. R39 ran in three clean clones of commit
+5d9182f and also rebuilt and signed off releases 1.0, 1.1, 2.0, 3.0, 4.0
+and 5.0.

@@ -16,17 +16,21 @@ release 5.0 with a REVISION register added in metal alone.
 
 ![Routed layout of release 5.1](doc/images/antigua_rsmp_revision_routed.png)
 
-**Status: release 5.1, the REVISION register as a metal-only ECO on
-release 5.0, signed off.** Release 5.1, the sign-off level
+**Status: release 5.1 (commit 5d9182f, tag release-5.1), the REVISION
+register as a metal-only ECO on release 5.0, signed off.** Release 5.1, the sign-off level
 `antigua_rsmp_revision`, adds the read-only REVISION register at 0x014
 (0x0000_0501) to release 5.0 by connecting fourteen spare cells of
 release 5.0's final layout and rerouting met1 to met4: no cell added,
 removed, moved or resized, ports, pins, outline, LEF and the supply grid
-on via4 and met5 unchanged. The closure run R38 gave SIGNOFF PASS (31
+on via4 and met5 unchanged. The closure run R38 gave SIGNOFF PASS (30
 passed: setup +0.303 ns in oct at ss, hold +0.036 ns at ff, power
 107.87 mW against 110 mW, 41 nets rerouted against the bound of 41,
-DRC, LVS, frozen base layers, die area, grid and IR drop included). The
-release run R39 is recorded in `runs/`. The change's corner, with the
+DRC, LVS, frozen base layers, die area, grid and IR drop included).
+Its release run R39, from clean checkouts with `--release`, gave SIGNOFF
+PASS (31 passed, the record included) with the same figures, and
+SIGNOFF PASS for releases 1.0, 1.1, 2.0, 3.0, 4.0 and 5.0 with their
+released figures, and built and read back all seven view sets; release
+5.1's LEF equals release 5.0's. The change's corner, with the
 used spares filled, is
 [doc/images/antigua_rsmp_revision_change.png](doc/images/antigua_rsmp_revision_change.png).
 
@@ -115,8 +119,8 @@ release 1.0 from run R16 (commit 7fee03d), of release 1.1 from run R19,
 of release 2.0 from run R22, of release 3.0 from run R26, of release
 4.0 from run R31 (commit a64df3e), of release 5.0 from run R35
 (commit eacc230) and of release 5.1 from run R38, unless stated. The
-release runs R17, R20, R23, R27, R32 and R36 gave every figure again,
-exactly (records in `runs/`).
+release runs R17, R20, R23, R27, R32, R36 and R39 gave every figure
+again, exactly (records in `runs/`).
 Timing is from the sign-off's extracted parasitics with 5% OCV and the
 specification's uncertainty. Release 3.0's own targets are marked: its
 OCT period and the OCT budgets that follow from it, its 5.0 ns
@@ -266,8 +270,9 @@ specification, section 14, describes the function, taps, spares and
 layout change, the interface document, section 3.4, the register, the
 integration notes, section 15, the masks that change, and the design
 review, section 7, findings V1 to V7. Runs R37 (tap table, arrangements,
-release 5.0's equivalence against the patched RTL) and R38 (closure) are
-recorded in `runs/`.
+release 5.0's equivalence against the patched RTL), R38 (closure) and
+R39 (release run, which also rebuilt and signed off releases 1.0 to 5.0)
+are recorded in `runs/`.
 
 ## Release 5.0
 
