@@ -26,10 +26,10 @@ set_case_analysis 0 [get_ports scan_en]
 # Mode case analysis: the tester holds the functional clocks low during
 # capture as during shift, so the clock mux's own registers stand still.
 set_case_analysis 0 [get_ports {clk_oct clk_lid hclk}]
-# Mode case analysis: the patterns are applied with rst_n and hresetn held
-# high. In scan mode both domains take their reset straight from these pins,
-# so the resets are tested by their own patterns and stay timed in oct and
-# lidar.
+# Mode case analysis: rst_n and hresetn are held high in both test modes,
+# because in scan mode each domain takes its reset straight from its pin.
+# Scan does not test the reset network, and both resets stay timed in oct
+# and lidar.
 set_case_analysis 1 [get_ports {rst_n hresetn}]
 
 # ----------------------------------------------------------------------------

@@ -26,10 +26,10 @@ set_case_analysis 1 [get_ports scan_en]
 # shifting, so the clock mux's own registers, which run on the sample clocks,
 # stand still.
 set_case_analysis 0 [get_ports {clk_oct clk_lid hclk}]
-# Mode case analysis: the tester holds rst_n and hresetn high while shifting.
-# In scan mode both domains take their reset straight from these pins, past
-# the synchronizers, so a low level would clear the chains. Both resets stay
-# timed in oct and lidar.
+# Mode case analysis: rst_n and hresetn are held high in both test modes,
+# because in scan mode each domain takes its reset straight from its pin,
+# past the synchronizers, and a low level would clear the chains. Both
+# resets stay timed in oct and lidar.
 set_case_analysis 1 [get_ports {rst_n hresetn}]
 
 # ----------------------------------------------------------------------------
