@@ -30,6 +30,8 @@ EVENTS_MAKE = $(ALTMEM_MAKE) \
     $(PNR_ROOT)/flow/floorplan_fast.tcl $(PNR_ROOT)/flow/adc_padding.tcl $(PNR_ROOT)/flow/pins_moved.tcl \
     $(PNR_ROOT)/flow/pdn_altmem.tcl $(PNR_ROOT)/flow/macro_feed.tcl $(PNR_ROOT)/flow/route_altmem.tcl $(ALTMEM_LEF) \
     $(abspath $(COMPACT_PLACED))" \
+  PNR_HOOKS_PLACE_EXTRA="$(PNR_ROOT)/flow/place_events.tcl $(PNR_ROOT)/flow/port_gates.tcl \
+    $(PNR_ROOT)/flow/place_altmem.tcl $(PNR_ROOT)/flow/port_buffers.tcl" \
   PNR_NETLIST=$(abspath $(EVENTS_SYNTH))/antigua_rsmp.v \
   SYNTH_DIR=$(EVENTS_SYNTH) \
   SYNTH_STAMP=events_synth_inputs \
