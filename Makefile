@@ -103,7 +103,7 @@ VIEWS_RESULTS  = $(FINAL_RESULTS)
 -include tools/fast.mk
 -include tools/lowpower.mk
 -include tools/altmem.mk
--include tools/revision.mk
+-include tools/events.mk
 
 # Mutants that change no output: the design beside an edited copy, every
 # output compared
@@ -363,49 +363,50 @@ views-altmem:
 	$(MAKE) $(abspath $(COMPACT_DIR))/views/lef/$(TOP).lef VIEWS_RESULTS=$(COMPACT_RESULTS) VIEWS_DIR=$(abspath $(COMPACT_DIR))/views
 	python3 scripts/compare_lef.py --outline 2570.94 1226.72 $(COMPACT_DIR)/views/lef/$(TOP).lef $(ALTMEM_DIR)/views/lef/$(TOP).lef
 
-# Release 5.1: REVISION as a metal-only ECO on release 5.0's final layout.
-# Release 5.0's layout is built first where it is missing or older than its
-# placed and routed base, and the sign-off's parasitics of it are taken
-# before the ECO.
-.PHONY: revision-released signoff-revision views-revision
+# Release 5.2: release 5.1's function with the close events and the
+# output stage mended, laid out afresh on release 5.0's floorplan. Release
+# 5.0's final layout is built first where it is missing or older than its
+# routed base, because the level's sign-off compares its ports, pins and
+# outline with it.
+.PHONY: altmem-released signoff-events views-events
 
 ALTMEM_ROUTED = $(PNR_WORK)/results/sky130hd/antigua_rsmp/$(ALTMEM_VARIANT)/6_final.odb
 
-revision-released:
-	$(MAKE) fast-frozen
+altmem-released:
 	$(MAKE) altmem-views-check
 	$(MAKE) altmem-layout
 	@if [ ! -f $(ALTMEM_RESULTS)/6_final.gds ] || [ $(ALTMEM_ROUTED) -nt $(ALTMEM_RESULTS)/6_final.odb ]; then \
 	  $(MAKE) --no-print-directory altmem-base && $(MAKE) --no-print-directory altmem-eco; \
 	fi
 
-signoff-revision:
-	$(MAKE) revision-released
-	$(MAKE) revision-synth
-	$(MAKE) revision-start
-	$(MAKE) revision
+signoff-events:
+	$(MAKE) altmem-released
+	$(MAKE) events-layout
+	$(MAKE) events-base
+	$(MAKE) events-eco
 	@status=0; \
-	signoff run $(REVISION_CFG) -j 8 $(SIGNOFF_ARGS) --out $(REVISION_SIGNOFF) || status=1; \
-	$(MAKE) revision-clock || status=1; \
-	$(MAKE) revision-checks || status=1; \
-	$(MAKE) revision-power || status=1; \
+	signoff run $(EVENTS_CFG) -j 8 $(SIGNOFF_ARGS) --out $(EVENTS_SIGNOFF) || status=1; \
+	$(MAKE) events-clock || status=1; \
+	$(MAKE) events-checks || status=1; \
+	$(MAKE) events-power || status=1; \
 	exit $$status
 
 # The level's views, read back against its own sign-off run. Its LEF must
-# equal release 5.0's, which is written from release 5.0's final layout
-# where make views-altmem has not written it.
-REVISION_VIEW_LEFS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+# give release 5.0's outline and pins; release 5.0's LEF is written from
+# its final layout where make views-altmem has not written it.
+EVENTS_VIEW_LEFS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(ALTMEM_LEF)
 
-views-revision:
-	$(MAKE) views VIEWS_RESULTS=$(REVISION_RESULTS) VIEWS_SIGNOFF=$(abspath $(REVISION_SIGNOFF)) \
-	  VIEWS_DIR=$(abspath $(REVISION_DIR))/views VIEWS_SDC_DIR=$(ALTMEM_SDC_DIR) \
+views-events:
+	$(MAKE) views VIEWS_RESULTS=$(EVENTS_RESULTS) VIEWS_SIGNOFF=$(abspath $(EVENTS_SIGNOFF)) \
+	  VIEWS_DIR=$(abspath $(EVENTS_DIR))/views VIEWS_SDC_DIR=$(ALTMEM_SDC_DIR) \
 	  VIEWS_SRAM_LIB_ss_100C_1v60=$(ALTMEM_LIB_SLOW) VIEWS_SRAM_LIB_tt_025C_1v80=$(ALTMEM_LIB_TYP) \
-	  VIEWS_SRAM_LIB_ff_n40C_1v95=$(ALTMEM_LIB_FAST) VIEWS_LEFS="$(REVISION_VIEW_LEFS)"
+	  VIEWS_SRAM_LIB_ff_n40C_1v95=$(ALTMEM_LIB_FAST) VIEWS_LEFS="$(EVENTS_VIEW_LEFS)"
 	$(MAKE) $(abspath $(ALTMEM_DIR))/views/lef/$(TOP).lef VIEWS_RESULTS=$(ALTMEM_RESULTS) \
-	  VIEWS_DIR=$(abspath $(ALTMEM_DIR))/views VIEWS_LEFS="$(REVISION_VIEW_LEFS)"
-	cmp $(ALTMEM_DIR)/views/lef/$(TOP).lef $(REVISION_DIR)/views/lef/$(TOP).lef
-	@echo "views-revision: the LEF equals release 5.0's"
+	  VIEWS_DIR=$(abspath $(ALTMEM_DIR))/views VIEWS_LEFS="$(EVENTS_VIEW_LEFS)"
+	python3 scripts/compare_lef.py $(ALTMEM_DIR)/views/lef/$(TOP).lef $(EVENTS_DIR)/views/lef/$(TOP).lef
+	@if cmp -s $(ALTMEM_DIR)/views/lef/$(TOP).lef $(EVENTS_DIR)/views/lef/$(TOP).lef; then \
+	  echo "views-events: the LEF equals release 5.0's"; fi
 
 clean:
 	rm -rf $(BUILD)/*

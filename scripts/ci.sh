@@ -12,6 +12,7 @@ compact_def=build/flow/results/sky130hd/antigua_rsmp/compact/3_place.def
 fast_def=build/flow/results/sky130hd/antigua_rsmp/fast/3_place.def
 lowpower_def=build/flow/results/sky130hd/antigua_rsmp/lowpower/3_place.def
 altmem_def=build/flow/results/sky130hd/antigua_rsmp/altmem/3_place.def
+events_def=build/flow/results/sky130hd/antigua_rsmp/events/3_place.def
 
 # A step logs to build/ci/NAME.log and leaves its verdict in NAME.result,
 # so that steps in groups side by side are counted at the end
@@ -150,19 +151,27 @@ altmem_group() {
 }
 
 # ----------------------------------------------------------------------------
-# Release 5.1: REVISION on release 5.0
+# Release 5.2: close events and the output stage
 # ----------------------------------------------------------------------------
 
-# The ECO needs release 5.0's routed layout and runs in make
-# signoff-revision; CI checks the patched sources and their bench
-revision_group() {
+events_group() {
   # Release 5.0's sources are patched, so the altmem group makes them first
   while [ ! -f build/ci/altmem-src.result ]; do
     sleep 5
   done
-  step revision-src make revision-src
-  step revision-function signoff run signoff/antigua_rsmp_revision.toml --only lock,design,bench,coverage,mutants -j 3 \
-    --out build/signoff-ci-revision
+  step events-src make events-src
+  step events-function signoff run signoff/antigua_rsmp_events.toml --only lock,design,bench,coverage,mutants -j 3 \
+    --out build/signoff-ci-events
+  step events-bench-released make events-bench-released
+  step events-synth make events-synth
+  step events-equivalence make events-equivalence
+  while [ ! -f build/ci/compact-place.result ]; do
+    sleep 5
+  done
+  step events-place make events-place
+  step events-equivalence-placed make events-equivalence-placed
+  step events-early make events-early
+  step events-floorplan make events-floorplan FLOORPLAN_DEF="$events_def"
 }
 
 function_group > build/ci/function_group.out 2>&1 &
@@ -177,11 +186,11 @@ lowpower_group > build/ci/lowpower_group.out 2>&1 &
 lowpower_pid=$!
 altmem_group > build/ci/altmem_group.out 2>&1 &
 altmem_pid=$!
-revision_group > build/ci/revision_group.out 2>&1 &
-revision_pid=$!
-wait $function_pid $release_pid $compact_pid $fast_pid $lowpower_pid $altmem_pid $revision_pid
+events_group > build/ci/events_group.out 2>&1 &
+events_pid=$!
+wait $function_pid $release_pid $compact_pid $fast_pid $lowpower_pid $altmem_pid $events_pid
 cat build/ci/function_group.out build/ci/release_group.out build/ci/compact_group.out build/ci/fast_group.out \
-  build/ci/lowpower_group.out build/ci/altmem_group.out build/ci/revision_group.out
+  build/ci/lowpower_group.out build/ci/altmem_group.out build/ci/events_group.out
 
 # The grade's outline check must fail on release 1.0's outline
 step_fails fast-floorplan-other-outline python3 scripts/check_floorplan.py --level fast --def "$placed_def"
@@ -189,11 +198,11 @@ step_fails fast-floorplan-other-outline python3 scripts/check_floorplan.py --lev
 grep -h -E "^(PASS|FAIL|SIGNOFF)" build/ci/function.log build/ci/function-switched.log build/ci/early.log \
   build/ci/compact-early.log build/ci/fast-function.log build/ci/fast-early.log \
   build/ci/lowpower-function.log build/ci/lowpower-early.log build/ci/altmem-function.log build/ci/altmem-early.log \
-  build/ci/revision-function.log 2>/dev/null || true
+  build/ci/events-function.log build/ci/events-early.log 2>/dev/null || true
 grep -h -E "^FAIL" build/ci/compact-floorplan-release-bounds.log build/ci/fast-floorplan-other-outline.log \
   build/ci/altmem-floorplan-other-outline.log 2>/dev/null || true
 passed=$(grep -l '^pass$' build/ci/*.result | wc -l)
 failed=$(grep -l '^fail$' build/ci/*.result | wc -l)
 echo "failed steps: $(grep -l '^fail$' build/ci/*.result | xargs -r -n1 basename | sed 's/\.result$//' | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 45 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 53 ]

@@ -1,0 +1,19 @@
+# ============================================================================
+# events.mk
+# Layout settings of release 5.2 on release 5.0's floorplan
+# ============================================================================
+
+# Release 5.0's floorplan, placement, tree, routing and ECO settings
+include $(dir $(lastword $(MAKEFILE_LIST)))altmem.mk
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The first placement left 224 cells over the macros, 17 of them control
+# cells. The legalizer put the coefficient read register core_rdata[16],
+# 123 um inside the first north history macro, in the channel beside it,
+# with no free point for a spare cluster within the 100 um aim, and the
+# spare step stopped. Cells over a macro are moved out of the blocked area
+# before the chains are stitched.
+export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/place_events.tcl

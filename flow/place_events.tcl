@@ -1,0 +1,96 @@
+# ============================================================================
+# place_events.tcl
+# Cells off the macros, chain stitching and east port buffers
+# ============================================================================
+
+# The flow sources this inside a proc, and the chain script declares these
+global block dbu
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set core  [$block getCoreArea]
+
+# ----------------------------------------------------------------------------
+# Cells left over the macros
+# ----------------------------------------------------------------------------
+
+# Global placement leaves a few hundred cells over the macros. The
+# legalizer ignores soft blockages and would put some of them in the
+# channels between macros, away from the spare lattice. Each cell whose
+# centre lies within a macro's halo is moved, before the chains are
+# stitched, to the nearest point straight below, above, left or right of
+# it that lies outside every blockage.
+set halo [expr {round(10.0 * $dbu)}]
+set step [expr {round(1.0 * $dbu)}]
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+
+set blocked $macro_boxes
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc in_blocked {boxes x y} {
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      return $box
+    }
+  }
+  return {}
+}
+
+proc escape_blocked {boxes core x y dx dy step} {
+  while {[set box [in_blocked $boxes $x $y]] ne {}} {
+    lassign $box x1 y1 x2 y2
+    if {$dx < 0} { set x [expr {$x1 - $step}] }
+    if {$dx > 0} { set x [expr {$x2 + $step}] }
+    if {$dy < 0} { set y [expr {$y1 - $step}] }
+    if {$dy > 0} { set y [expr {$y2 + $step}] }
+    if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+      return {}
+    }
+  }
+  return [list $x $y]
+}
+
+set moved    0
+set farthest 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[in_blocked $macro_boxes $x $y] eq {}} continue
+
+  set best {}
+  set best_distance 0
+  foreach direction {{0 -1} {0 1} {-1 0} {1 0}} {
+    set point [escape_blocked $blocked $core $x $y {*}$direction $step]
+    if {$point eq {}} continue
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $point
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    error "place_events: no free point beside [$inst getName]"
+  }
+
+  lassign $best new_x new_y
+  $inst setLocation [expr {$new_x - [$master getWidth] / 2}] [expr {$new_y - [$master getHeight] / 2}]
+  incr moved
+  set farthest [expr {max($farthest, $best_distance)}]
+}
+puts [format "place_events: %d cells moved off the macros, farthest %.1f um" $moved [expr {$farthest / double($dbu)}]]
+
+source [file join [file dirname [info script]] place_altmem.tcl]
