@@ -127,7 +127,7 @@ Address      Name       Access  Description
 0x008        STEP       RW      Target step, bits 30 to 0
 0x00C        START      RW      First target, bits 30 to 0
 0x010        POINTS     RW      Pairs per sweep, bits 15 to 0
-0x014        REVISION   RO      Release number, 0x0000_0501 (release 5.1)
+0x014        REVISION   RO      Release number, 0x0000_0502 (release 5.2)
 0x018-0x7FC  n/a        RAZ/WI  Reads zero, writes ignored, OKAY
 0x800-0xBFC  COEF0      RW      Coefficient RAM 0, 256 words
 0xC00-0xFFC  COEF1      RW      Coefficient RAM 1, 256 words
@@ -173,6 +173,12 @@ A switch is in progress while MODE_REQ and MODE_ACT differ. STOPPED,
 CORE_RESET and MODE_ACT come through synchronizers and read zero for two
 hclk cycles after hresetn rises.
 
+OVERRUN and SHORT are set for every close of their kind, however close
+together the closes come, and stay set until a write of 1 to bit 8 or 9
+clears them. A close reaches STATUS through a handshake about three hclk
+cycles after it leaves the search, or after the close ahead of it has
+crossed. A core reset does not stop a close that is crossing.
+
 SWITCHED (from release 1.1) is sticky, so that firmware that polls
 STATUS sees a switch that ended between two reads, even if another
 followed. It is set in the hclk cycle after MODE_ACT, as STATUS reads it,
@@ -194,14 +200,14 @@ alone does not touch it, nor the mux.
 
 REVISION (from release 5.1) names the release, so that firmware that runs
 on several releases of the block can tell them apart. It is read-only,
-and a write is ignored and answered OKAY with no wait state. Releases
-1.0 to 5.0 read zero at 0x014, which firmware takes as release 5.0 or
-earlier.
+and a write is ignored and answered OKAY with no wait state. Release 5.2
+reads 0x0000_0502 and release 5.1 reads 0x0000_0501. Releases 1.0 to 5.0
+read zero at 0x014, which firmware takes as release 5.0 or earlier.
 
 ======  ======  ======  ============================================
 Bits    Name    Value   Description
 ======  ======  ======  ============================================
-7:0     MINOR   1       Minor release number
+7:0     MINOR   2       Minor release number
 15:8    MAJOR   5       Major release number
 31:16   n/a     0       Reads zero
 ======  ======  ======  ============================================
@@ -261,8 +267,18 @@ hresetn during a switch                     MODE returns to OCT, which waits lik
                                             (release 1.1) SWITCHED is cleared; the return to OCT sets
                                             it if it ends in cycle 3 or later after hresetn rises, and
                                             not if it ends earlier or during hresetn
-rst_n alone in any mode                     The clock mux is not touched. Outputs stop, and a bare
+rst_n alone in any mode                     The clock mux is not touched. The outputs are low from the
+                                            first out_clk edge after rst_n falls, and a bare
                                             out_sweep_end follows the reset if a sweep had sent pairs
+                                            without its end
+rst_n just after an out_clk edge that       The cycle stays on the outputs until the next edge, so the
+sends a pair or a close                     FFT engine captures it. No bare out_sweep_end follows the
+                                            reset if that cycle carried the sweep's end, and one does
+                                            if it carried a pair without the end
+rst_n in the cycle of the bare              The bare end is sent once, whichever half of the cycle
+out_sweep_end after a core reset            rst_n falls in, and none follows the second reset
+Closes of sweeps in consecutive cycles      Each sets its flags
+rst_n while a close crosses to hclk         The close sets its flags
 rst_n and hresetn together                  Power-on. The mux moves to OCT without a short phase
 Sweep start in the first 32 samples after   Ignored
 a reset, switch or enable
@@ -275,10 +291,11 @@ AHB access in the first cycle after         Registers work. A coefficient access
 rst_n rises                                 CORE_RESET reads 0, two clk_core and at most three hclk
                                             cycles after the core's synchronizer releases
 REVISION read cut by hresetn in its data    hrdata reads zero while hresetn is low. A REVISION read
-phase (release 5.1)                         in the first cycle after hresetn rises reads 0x0000_0501
-REVISION read during a core reset or a      Reads 0x0000_0501 with no wait state
+phase (release 5.1)                         in the first cycle after hresetn rises reads the release
+                                            number
+REVISION read during a core reset or a      Reads the release number with no wait state
 mode switch (release 5.1)
 REVISION written (release 5.1)              Ignored, OKAY with no wait state
-REVISION read right after a coefficient     Reads 0x0000_0501. The coefficient read's data carries
+REVISION read right after a coefficient     Reads the release number. The coefficient read's data carries
 read, or the reverse (release 5.1)          no REVISION bit
 ==========================================  ===========================================================

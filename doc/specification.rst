@@ -363,15 +363,22 @@ from the port. In scan mode each domain's reset comes from its pin through
 a mux after the synchronizer, so shifting never resets a domain.
 
 A core reset alone keeps the register file and the applied settings.
-During it the ADC inputs are ignored, ``out_valid`` and ``out_sweep_end``
-stay low, and a coefficient access gets ERROR. After it, the settings last
-applied are reloaded before any sweep start is accepted. A sweep-open flag
-in the output stage, which only power-on clears, records whether a sweep
-had sent at least one pair without its end. A sweep that was accepted and
-had sent no pair when the reset came sends nothing, and the FFT engine
-never saw it begin. If it is set when the core reset ends, the
-output stage sends one bare ``out_sweep_end`` in the first cycle after the
-reset.
+During it the ADC inputs are ignored and a coefficient access gets
+ERROR. After it, the settings last applied are reloaded before any sweep
+start is accepted.
+
+The output registers take the core reset at an ``out_clk`` edge, so the
+FFT engine always captures a cycle whole. ``out_valid`` and
+``out_sweep_end`` are low from the first ``out_clk`` edge after
+``rst_n`` falls until the reset ends. A sweep-open flag in the output
+stage, which only power-on clears, follows the output registers one edge
+later and so records whether the FFT engine has received a pair of a
+sweep without its end. A sweep that had sent no pair when the reset came
+sends nothing, and the FFT engine never saw it begin. If the flag is set
+when the core reset ends, the output stage sends one bare
+``out_sweep_end`` in the first cycle after the reset, and that cycle
+clears the flag at the next edge, even if another core reset follows.
+Power-on, both resets low together, clears the output registers at once.
 
 An AHB reset alone returns CTRL and the other registers to their reset
 values, which stops the resampler and requests OCT mode. The core side of
@@ -1746,3 +1753,123 @@ its 45 um branch delay that leaf's clock pins by about 13 ps, so the
 path from the port, whose minimum input delay is 0 ns, lost as much.
 It is the worst hold of the block in every mode, +0.036 ns at ff in
 shift and capture, and needed no repair.
+
+15. Close events and core reset
+===============================
+
+15.1 Purpose
+------------
+
+Release 5.2, the level ``antigua_rsmp_events``, is release 5.1's
+function with the crossing of the close events and the output stage's
+handling of a core reset made to keep every event. OVERRUN and SHORT are
+set for every close, however close together the closes come and whichever
+reset follows them, and the FFT engine sees exactly one end for every
+sweep whose pairs it captured. REVISION reads 0x0000_0502. Every other
+register, port, mode, latency and target is release 5.1's, and the level
+includes release 5.0's locked limits unchanged.
+
+The change adds and changes registers, so release 5.2 is laid out afresh
+by release 5.0's scripts on release 5.0's floorplan, outline and pins. A
+chip that holds release 5.0 or 5.1 takes it in the same slot. The change
+is the sixth patch, ``eco/events.patch``, applied after
+``eco/revision.patch`` to a copy of the sources (``build/events/src``).
+
+15.2 Close events
+-----------------
+
+The search marks each close of a sweep with a one-cycle pulse, OVERRUN
+for an overrun's close and SHORT for every short close, and the output
+stage adds SHORT for the bare end after a core reset. On clk_core the
+pulses set two pending bits. When no handshake is under way, the pending
+bits and the pulses of that cycle are loaded into two event bits, the
+pending bits clear, and a request rises. hclk sees the request through a
+two-stage synchronizer, sets OVERRUN and SHORT from the event bits in the
+cycle after, and raises its acknowledge. The core drops the request once
+it sees the acknowledge, and starts the next handshake only after the
+acknowledge has fallen again. The event bits hold while the request is
+up, and hclk reads them only after the request has passed its
+synchronizer. Closes that come during a handshake wait in the pending
+bits, so none is lost at any rate of closes or ratio of the clocks. A
+flag is set about three hclk cycles after its close leaves the search,
+or after the handshake under way ends.
+
+The table gives every register on the path with its clock and reset.
+
+===================================  ========  ==========  ====================================
+Register                             Clock     Reset       Function
+===================================  ========  ==========  ====================================
+u_ahb.u_core.overrun_pending         clk_core  power-on    OVERRUN close waiting
+u_ahb.u_core.short_pending           clk_core  power-on    SHORT close waiting
+u_ahb.u_core.event_req               clk_core  power-on    Request to hclk
+u_ahb.u_core.event_overrun           clk_core  power-on    OVERRUN bit, held with the request
+u_ahb.u_core.event_short             clk_core  power-on    SHORT bit, held with the request
+u_ahb.u_core.u_event_ack_sync, 2     clk_core  power-on    Acknowledge synchronizer
+u_ahb.u_event_sync, 2                hclk      hresetn     Request synchronizer
+u_ahb.event_ack                      hclk      hresetn     Acknowledge, the request seen before
+u_ahb.status_overrun                 hclk      hresetn     STATUS.OVERRUN
+u_ahb.status_short                   hclk      hresetn     STATUS.SHORT
+===================================  ========  ==========  ====================================
+
+Power-on is the synchronized AND of both resets on clk_core, so a core
+reset alone leaves the clk_core side of the path running, and a close
+that is crossing when ``rst_n`` falls still sets its flag. No register
+on hclk takes the core reset, so no register that feeds a flag is
+cleared at a moment unrelated to hclk, and a flag is never set by a
+reset. A flag is taken from the synchronized request and the
+acknowledge, both on hclk and both reset by hresetn, which also clears
+the flags. An AHB reset alone clears the hclk side and the flags, and
+the core's side completes its handshake with the cleared acknowledge, so
+a close that was crossing when hresetn fell sets its flag after hresetn
+rises.
+
+A core reset in the cycle of a close's pulse clears the search's event
+register and the pipeline behind it together, so that close neither
+sets a flag nor reaches the pins. The bare end after the reset then
+closes the sweep and sets SHORT.
+
+15.3 Output stage
+-----------------
+
+The output registers (``out_valid``, ``out_sweep_end``, ``out_data``, the
+bare-end marker and the running flag) take the core reset synchronously,
+at a rising edge of clk_core, and power-on asynchronously. The core reset
+reaches them through the core reset synchronizer, whose output falls
+with ``rst_n`` and rises on the second clk_core edge after ``rst_n``
+rises, so the registers are held low for at least two edges. A cycle
+that has been launched therefore stays on the east outputs until the
+next edge, the FFT engine captures it whole on the falling edge, and the
+east outputs change only at an ``out_clk`` edge.
+
+The sweep-open flag is taken from the output registers at the next edge:
+it sets when they hold a pair without the end and clears when they hold
+an end. It counts exactly the cycles that left the block, so a reset
+after a sweep's last pair or after a close sends no bare end, and a
+reset after a sweep's first pair is followed by one. The bare end after
+a reset clears the flag at the next edge whether or not another core
+reset has begun, so it is never sent twice. The bare-end marker is a
+register of its own, which holds for the whole cycle and is taken into
+the close events at the next edge by the power-on-reset pending bit, so
+its SHORT survives a reset in either half of that cycle.
+
+A core reset that falls within the setup window of an edge can be taken
+at that edge or the next, and the output registers can then disagree for
+that one cycle. The sweep-open flag follows what they hold.
+
+15.4 Timing and test
+--------------------
+
+The constraints are release 5.0's, unchanged. The core reset's path to
+the output registers' data inputs starts at the reset synchronizer's
+second stage and is timed as an ordinary clk_core path in oct and lidar.
+The two handshake synchronizers replace the two toggle synchronizers in
+the existing bounds between clk_core and hclk.
+
+Every new register is a scan flop in one of the six chains, and so is
+the REVISION select, which release 5.1 built from a spare cell outside
+the chains. The bench keeps its twelve runs. The closes in consecutive
+cycles are checked in the overrun run, at clk_oct 12.5 ns and 10 ns
+against hclk 25 ns, and the core resets around the bare end, a close, a
+sweep's last pair and a sweep's first pair in the core_reset run.
+``make events-bench-released`` runs the level's bench on release 5.1's
+RTL, where each of these four checks must fail.
