@@ -73,7 +73,10 @@ and the block's glitch-free mux drives clk_core from one of them, chosen
 by CTRL.MODE. ``out_clk`` leaves on the east edge and is clk_core
 forwarded. ``hclk`` is independent of both, and ``scan_clk`` is used
 only in scan mode. Both source clocks must run while a mode switch is
-in progress. During scan they must be held low.
+in progress and at power-on, and at other times the idle one may stop,
+high or low. In both test modes ``clk_oct`` and ``clk_lid`` must be held
+low, so that the clock mux's own flops stand still and no functional leg
+holds clk_core high.
 
 The forwarded clock's timing from the hand-off views is given below, in
 ns, with the SDC's buf_4 drivers and 10 fF loads (run R16). out_clk's
@@ -141,7 +144,9 @@ Scan mode (``scan_mode`` = 1) clocks every register from ``scan_clk`` at
 up to 25 MHz through six chains of 843 flops, ``scan_in[k]`` to
 ``scan_out[k]``. ``scan_en`` = 1 shifts and ``scan_en`` = 0 captures.
 Both resets must be held high in both test modes, because in scan mode
-each domain's reset comes straight from its pin. The clock mux's own
+each domain's reset comes straight from its pin. The asynchronous reset
+network, the reset synchronizers and their scan-mode bypass are therefore
+not tested by scan, and the bypass is timed in no mode. The clock mux's own
 flops, the synchronizers' first stages and the spare flops are outside
 the chains, and the memories are not tested by scan.
 

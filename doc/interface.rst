@@ -56,9 +56,11 @@ scan_out           out    6      scan_clk  Chain outputs, low until chains are s
 the AHB side sees every core reset. At power-on both resets must stay low
 together for at least 100 ns with both source clocks running, so that the
 clock mux's flops, which have no reset, settle before the core's reset
-synchronizer is released. In scan mode ``clk_oct`` and
-``clk_lid`` must be held low or keep running, because a functional leg
-stopped high would hold clk_core high.
+synchronizer is released. Until then ``out_clk`` may have short phases.
+Both source clocks must also run during a mode switch. At other times
+the idle source clock may stop, high or low. In both test modes
+``clk_oct`` and ``clk_lid`` must be held low, so that the clock mux's own
+flops stand still and no functional leg holds clk_core high.
 
 1.2 Port timing
 ---------------
@@ -171,13 +173,18 @@ Bits    Name            Access  Description
 
 A switch is in progress while MODE_REQ and MODE_ACT differ. STOPPED,
 CORE_RESET and MODE_ACT come through synchronizers and read zero for two
-hclk cycles after hresetn rises.
+hclk cycles after hresetn rises. A read shows STATUS as it stands in the
+read's data phase.
 
 OVERRUN and SHORT are set for every close of their kind, however close
 together the closes come, and stay set until a write of 1 to bit 8 or 9
-clears them. A close reaches STATUS through a handshake about three hclk
+clears them. They are set when the close leaves the search, ahead of the
+interpolator, so a core reset before the close reaches the pins may leave
+them set. A close reaches STATUS through a handshake about three hclk
 cycles after it leaves the search, or after the close ahead of it has
-crossed. A core reset does not stop a close that is crossing.
+crossed. A core reset does not stop a close that is crossing. hresetn
+clears OVERRUN and SHORT, as it clears SWITCHED, and rst_n alone does
+not.
 
 SWITCHED (from release 1.1) is sticky, so that firmware that polls
 STATUS sees a switch that ended between two reads, even if another
@@ -243,8 +250,11 @@ Case                                        Outcome
 ==========================================  ===========================================================
 Coefficient access while STOPPED is clear   ERROR, nothing read or written
 Coefficient access during a core reset      ERROR, until STATUS.CORE_RESET reads 0
-Core reset while a coefficient access       The access ends with ERROR. Both sides of the handshake
-waits                                       return to idle before another access is accepted
+Core reset while a coefficient access       The access ends with ERROR, unless the core answered it
+waits                                       before the slave saw the reset, in which case it completes
+                                            OKAY. A write that ends with ERROR may or may not have
+                                            reached the RAM. Both sides of the handshake return to
+                                            idle before another access is accepted
 AHB reset while a coefficient access        The access is dropped. A write in flight may or may not
 waits                                       reach the RAM. The core side returns to idle
 CTRL.EN = 0 while a sweep is open           The sweep is closed by a bare out_sweep_end, then STOPPED
@@ -286,7 +296,9 @@ Sweep start while a sweep is open           The open sweep is closed in that cyc
                                             opens
 Two targets in one sample interval          The first is sent, the sweep is closed and OVERRUN is set
 AHB access in the first cycle after         Accepted and completed normally for registers. A
-hresetn rises                               coefficient access follows the rows above
+hresetn rises                               coefficient access waits until the slave sees the core
+                                            side, then gets OKAY if the core has stopped and ERROR
+                                            otherwise
 AHB access in the first cycle after         Registers work. A coefficient access gets ERROR until
 rst_n rises                                 CORE_RESET reads 0, two clk_core and at most three hclk
                                             cycles after the core's synchronizer releases

@@ -57,6 +57,9 @@ sample therefore reaches the ``out_data`` pins as part of an output pair
 after at most 2 + 18 + 18 + 10 + 9 + 1 = 58 cycles, against the
 specification's limit of 64. The Hilbert latency of 18 holds 15 cycles
 of look-ahead, since the analytic signal of sample s needs sample s + 15.
+The pair of a crossing found at sample n (index n - 1), and the close
+made by a start at sample n, leave in the cycle after the 57th clk_core
+edge after the edge that captured sample n.
 
 2.2 Sample numbering
 --------------------
@@ -197,11 +200,13 @@ search:
 * the core holds settings, or a settings transfer is pending (section 5.2).
 
 Otherwise the flag is ignored. The 32 samples fill the FIR's delay line
-and the history window with data of the current mode. After a rising
-enable the event itself passes a synchronizer, so the boundary can fall
-up to two samples either way as seen at the pins. In hardware the
+and the history window with data of the current mode. In hardware the
 search counts cycles since the event and accepts a flag once 70 cycles
-(2 of capture, 36 of phase latency and 32 samples) have passed.
+(2 of capture, 36 of phase latency and 32 samples) have passed. Counted
+at the pins, the first flag that can be accepted is on the 37th clk_core
+edge after ``rst_n`` rises, on the 36th edge of the new leg after a mode
+switch, and on the 33rd to 35th sample after CTRL takes EN = 1, since
+the enable passes a synchronizer.
 
 2.9 Interpolation
 -----------------
@@ -316,7 +321,7 @@ switch is in progress, and a switch runs in this order:
 No high or low phase at the mux output is therefore shorter than 6.25 ns.
 Both source clocks must run during a switch. A request that reverses a
 switch in progress waits for it to end, then starts a switch of its own.
-A newly opened leg stays open for four of its edges before it acts on
+A newly opened leg stays open for four rising edges before it acts on
 another request, so that the core always sees the switch. Once that is
 past, at most three edges of the open leg's clock reach the mux output
 after a request arrives at the leg (two synchronizer stages and the edge
@@ -364,8 +369,7 @@ a mux after the synchronizer, so shifting never resets a domain.
 
 A core reset alone keeps the register file and the applied settings.
 During it the ADC inputs are ignored and a coefficient access gets
-ERROR. After it, the settings last applied are reloaded before any sweep
-start is accepted.
+ERROR. The settings last applied are reloaded as section 5.2 describes.
 
 The output registers take the core reset at an ``out_clk`` edge, so the
 FFT engine always captures a cycle whole. ``out_valid`` and
@@ -407,13 +411,16 @@ core has taken it. The core takes it at the next accepted sweep start, and
 that sweep and every later one use the new settings, so two writes can
 never straddle a sweep start. STATUS.APPLY_PENDING shows the request.
 
-After a core reset the hclk side raises the request again with the applied
-set, so the core never runs on settings that software cannot read back.
-An AHB reset alone clears the registers but leaves the core's settings
-and the applied set as they were. A core reset after it reloads nothing
-until the next APPLY, so the core then accepts no sweep start.
-Until the first APPLY after power-on the core holds no settings and accepts
-no sweep start.
+After a core reset the hclk side raises the request again with the
+applied set, so the core never runs on settings that software cannot
+read back. APPLY_PENDING then reads 1 until the first accepted sweep
+start takes the reloaded set, and an APPLY in that time gets ERROR. An
+AHB reset in that time drops the reload, and the core then accepts no
+sweep start until the next APPLY. An AHB reset alone clears the
+registers but leaves the core's settings and the applied set as they
+were, and a core reset after it reloads nothing until the next APPLY.
+Until the first APPLY after power-on the core holds no settings and
+accepts no sweep start.
 
 5.3 Mode switch
 ---------------
