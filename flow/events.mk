@@ -15,5 +15,5 @@ include $(dir $(lastword $(MAKEFILE_LIST)))altmem.mk
 # 123 um inside the first north history macro, in the channel beside it,
 # with no free point for a spare cluster within the 100 um aim, and the
 # spare step stopped. Cells over a macro are moved out of the blocked area
-# before the chains are stitched.
+# before the chains are stitched, each to the side nearest its nets.
 export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/place_events.tcl

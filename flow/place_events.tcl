@@ -18,8 +18,10 @@ set core  [$block getCoreArea]
 # legalizer ignores soft blockages and would put some of them in the
 # channels between macros, away from the spare lattice. Each cell whose
 # centre lies within a macro's halo is moved, before the chains are
-# stitched, to the nearest point straight below, above, left or right of
-# it that lies outside every blockage.
+# stitched, to one of the first points straight below, above, left or
+# right of it that lie outside every blockage: the one nearest the cells
+# it connects to. Taken by distance alone, cells over the last south macro
+# went into the east channel and their nets overflowed its mouth.
 set halo [expr {round(10.0 * $dbu)}]
 set step [expr {round(1.0 * $dbu)}]
 
@@ -61,6 +63,23 @@ proc escape_blocked {boxes core x y dx dy step} {
   return [list $x $y]
 }
 
+# Centres of the cells that share a net with a cell, clock, reset and
+# other nets of more than 20 pins left out
+proc neighbours {inst} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 20} continue
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} continue
+      set box [$other_inst getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return $points
+}
+
 set moved    0
 set farthest 0
 foreach inst [$block getInsts] {
@@ -71,15 +90,21 @@ foreach inst [$block getInsts] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   if {[in_blocked $macro_boxes $x $y] eq {}} continue
 
+  set others [neighbours $inst]
   set best {}
-  set best_distance 0
+  set best_cost 0
   foreach direction {{0 -1} {0 1} {-1 0} {1 0}} {
     set point [escape_blocked $blocked $core $x $y {*}$direction $step]
     if {$point eq {}} continue
-    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-    if {$best eq {} || $distance < $best_distance} {
+    lassign $point point_x point_y
+    set cost [expr {abs($point_x - $x) + abs($point_y - $y)}]
+    foreach other $others {
+      set cost [expr {$cost + abs($point_x - [lindex $other 0]) + abs($point_y - [lindex $other 1])}]
+    }
+    if {$best eq {} || $cost < $best_cost} {
       set best $point
-      set best_distance $distance
+      set best_cost $cost
+      set best_distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
     }
   }
   if {$best eq {}} {
