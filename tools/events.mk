@@ -86,10 +86,11 @@ events-bench: $(EVENTS_BENCH)/Vtb
 	done; exit $$fail
 
 # The level's bench on release 5.1's RTL: each of the four close and reset
-# checks must fail there with its own message
+# checks must fail there, each with its own message
 EVENTS_RELEASED       := $(EVENTS_DIR)/released
 EVENTS_RELEASED_RTL    = $(patsubst $(EVENTS_SRC)/%,$(EVENTS_RELEASED)/%,$(EVENTS_RTL))
-EVENTS_RELEASED_CHECKS = close_burst reset_crossing reset_bare_end reset_whole_cycle
+EVENTS_RELEASED_CHECKS = closes in consecutive cycles;cycles after the bare end after a core reset: STATUS;\
+                         into the bare end after a core reset;of a cycle after the edge of
 
 $(EVENTS_RELEASED)/Vtb: $(EVENTS_SRC)/applied $(call content,events_released,$(EVENTS_DESIGN))
 	rm -rf $(EVENTS_RELEASED)
@@ -105,10 +106,13 @@ events-bench-released: $(EVENTS_RELEASED)/Vtb
 	@for t in $(EVENTS_TESTS); do \
 	  $(EVENTS_RELEASED)/Vtb +test=$$t +period_ns=10 +verilator+quiet > $(EVENTS_RELEASED)/$$t.log 2>&1; \
 	done; \
-	status=0; for check in $(EVENTS_RELEASED_CHECKS); do \
-	  count=$$(cat $(EVENTS_RELEASED)/*.log | grep -c "BENCH FAIL .*$$check:"); \
-	  if [ $$count -gt 0 ]; then echo "fails on release 5.1  $$check ($$count lines)"; \
-	  else echo "PASSES on release 5.1  $$check"; status=1; fi; \
+	status=0; \
+	IFS=';' read -ra checks <<< "$(EVENTS_RELEASED_CHECKS)"; \
+	for check in "$${checks[@]}"; do \
+	  check=$$(echo $$check); \
+	  count=$$(cat $(EVENTS_RELEASED)/*.log | grep -c "^BENCH FAIL .*$$check"); \
+	  if [ $$count -gt 0 ]; then echo "fails on release 5.1: $$check ($$count lines)"; \
+	  else echo "PASSES on release 5.1: $$check"; status=1; fi; \
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
