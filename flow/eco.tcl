@@ -346,7 +346,10 @@ set congestion $::env(REPORTS_DIR)/eco_congestion.rpt
 file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion
 if {[file exists $congestion]} {
-  error "eco: global routes overflow, see $congestion"
+  if {![info exists ::env(ECO_OVER_RESERVE)]} {
+    error "eco: global routes overflow, see $congestion"
+  }
+  puts "eco: global routes over the reserved capacity, see $congestion; the detailed router decides"
 }
 
 set violations $::env(REPORTS_DIR)/eco_route_drc.rpt

@@ -17,3 +17,14 @@ include $(dir $(lastword $(MAKEFILE_LIST)))altmem.mk
 # spare step stopped. Cells over a macro are moved out of the blocked area
 # before the chains are stitched, each to the side nearest its nets.
 export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/place_events.tcl
+
+# ----------------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------------
+
+# The ECO swaps one hclk delay cell and routes its net again. In the first
+# run that route crossed one gcell edge west of the first north macro, at
+# its feed bars, one track over the reserved capacity with free tracks
+# left, and the stage stopped. Here the detailed router's violation count
+# decides instead, as in release 5.1's ECO.
+export ECO_OVER_RESERVE       = 1
