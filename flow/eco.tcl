@@ -222,7 +222,23 @@ if {[info exists ::env(ECO_GATE_BALANCE)]} {
 # A level that asks for it first repairs slew and load with the sign-off's
 # parasitics, for drivers that stayed small on nets that routed long
 if {[info exists ::env(ECO_REPAIR_DESIGN)]} {
+
+  # A net that a mode's case analysis holds constant carries no slew in the
+  # timer, so the repair passes it by, but sign-off judges its slew. Where
+  # ECO_REPAIR_HELD names a mode, a port and its value, the port is set free
+  # in that mode for the repair and held again after it.
+  if {[info exists ::env(ECO_REPAIR_HELD)]} {
+    lassign $::env(ECO_REPAIR_HELD) held_mode held_port held_value
+    set_mode $held_mode
+    unset_case_analysis [get_ports $held_port]
+  }
+
   repair_design -verbose
+
+  if {[info exists ::env(ECO_REPAIR_HELD)]} {
+    set_mode $held_mode
+    set_case_analysis $held_value [get_ports $held_port]
+  }
 }
 
 # Setup and hold are repaired in every scene of every mode at once

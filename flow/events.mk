@@ -28,3 +28,10 @@ export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/place_events.tcl
 # left, and the stage stopped. Here the detailed router's violation count
 # decides instead, as in release 5.1's ECO.
 export ECO_OVER_RESERVE       = 1
+
+# The first sign-off found 29 pins over the 0.75 ns slew limit at ss, on
+# three scan_en nets driven by small inverters from placement's repair
+# (1.10, 1.01 and 0.80 ns). The timer gives a net that case analysis holds
+# no slew, so the ECO's repair passed them by. It now repairs with scan_en
+# set free in oct.
+export ECO_REPAIR_HELD        = oct scan_en 0
