@@ -621,3 +621,35 @@ The figures of the change against release 5.0 (timing, clock, power,
 IR drop) are in the README's table and in the record of run R38. The
 block's own static drop, and with it the share of the 3% limit left to
 the chip grid, is release 5.0's.
+
+16. Release 5.2, close events and core reset
+============================================
+
+Release 5.2 is release 5.1's function with the crossing of the close
+events and the output stage's handling of a core reset mended (the
+specification, section 15), and reads REVISION as 0x0000_0502. It is laid
+out afresh on release 5.0's floorplan, so every mask changes, and a chip
+that holds release 5.0 or 5.1 takes it in the same slot.
+
+For the chip, the following stay as in release 5.0: the port list, each
+port's edge, layer and pin shape, the order of the pins along each edge,
+the outline, every port budget, the modes, the scan protocol, the reset
+order and the supply grid's feed points. The sign-off freezes the ports,
+pins, pin order and outline against release 5.0's final layout, and
+``make views-events`` checks the LEF's outline and pins against release
+5.0's.
+
+Two behaviours change at the ports. A core reset now clears
+``out_valid``, ``out_sweep_end`` and ``out_data`` at the first
+``out_clk`` edge after ``rst_n`` falls, not at once, so the east outputs
+change only at ``out_clk`` edges. OVERRUN and SHORT are set for every
+close, and a core reset no longer drops a close that is crossing to
+hclk. Firmware that reads REVISION can tell release 5.2 from 5.1.
+
+The GDS, netlist, SPEF and the Liberty of each mode and corner are built
+by ``make views-events`` into ``build/events/views/``, read back against
+the level's own sign-off run. The six chains, of 844 or 845 flops, hold
+the REVISION select and every register of the new path but the first
+stages of its two synchronizers. The figures against release 5.0
+(timing, clock, power, IR drop) are in the README's table and in the
+record of run R41.

@@ -1872,9 +1872,11 @@ second stage and is timed as an ordinary clk_core path in oct and lidar.
 The two handshake synchronizers replace the two toggle synchronizers in
 the existing bounds between clk_core and hclk.
 
-Every new register is a scan flop in one of the six chains, and so is
-the REVISION select, which release 5.1 built from a spare cell outside
-the chains. The bench keeps its twelve runs. The closes in consecutive
+Every new register is a scan flop in one of the six chains, except the
+first stages of the two new synchronizers, which stay outside as every
+synchronizer's first stage does. The REVISION select, which release 5.1
+built from a spare cell outside the chains, is in a chain too, and the
+chains hold 844 or 845 flops. The bench keeps its twelve runs. The closes in consecutive
 cycles are checked in the overrun run, at clk_oct 12.5 ns and 10 ns
 against hclk 25 ns, and the core resets around the bare end, a close, a
 sweep's last pair and a sweep's first pair in the core_reset run.
