@@ -11,12 +11,28 @@ one flat sky130hd block, `antigua_rsmp`, with ten
 and scan on scan_clk. Release 3.0 is a grade of the same block with a
 100 MHz OCT clock, release 4.0 the same grade with its power cut,
 release 5.0 release 4.0 on the kit's second 256 x 32 SRAM,
-`sram_1rw1r_32_256_8_sky130`, on an outline of its own, and release 5.1
-release 5.0 with a REVISION register added in metal alone.
+`sram_1rw1r_32_256_8_sky130`, on an outline of its own, release 5.1
+release 5.0 with a REVISION register added in metal alone, and release
+5.2 release 5.1's function with the crossing of the close events and the
+output stage's core reset mended, laid out afresh on release 5.0's
+floorplan.
 
-![Routed layout of release 5.1](doc/images/antigua_rsmp_revision_routed.png)
+![Routed layout of release 5.2](doc/images/antigua_rsmp_events_routed.png)
 
-**Status: release 5.1 (commit 5d9182f, tag release-5.1), the REVISION
+**Status: release 5.2, the close events and the output stage mended,
+signed off.** Release 5.2, the sign-off level
+`antigua_rsmp_events`, sets STATUS.OVERRUN and SHORT for every close
+however close together the closes come and whichever reset follows
+them, and gives the FFT engine every cycle whole and exactly one end for
+each sweep whose pairs it captured, where releases 1.0 to 5.1 could lose
+or falsely set a flag and lose or repeat a sweep's end around a core
+reset. REVISION reads 0x0000_0502. The closure run R41 gave SIGNOFF PASS
+(30 passed: setup +0.364 ns in oct at ss, hold +0.056 ns at ff, power
+108.43 mW against 110 mW, DRC, LVS, crossings, mutants, die area, grid
+and IR drop included, and ports, pins, pin order and outline frozen
+against release 5.0's final layout).
+
+**Release 5.1 (commit 5d9182f, tag release-5.1), the REVISION
 register as a metal-only ECO on release 5.0, signed off.** Release 5.1, the sign-off level
 `antigua_rsmp_revision`, adds the read-only REVISION register at 0x014
 (0x0000_0501) to release 5.0 by connecting fourteen spare cells of
@@ -32,7 +48,10 @@ SIGNOFF PASS for releases 1.0, 1.1, 2.0, 3.0, 4.0 and 5.0 with their
 released figures, and built and read back all seven view sets; release
 5.1's LEF equals release 5.0's. The change's corner, with the
 used spares filled, is
-[doc/images/antigua_rsmp_revision_change.png](doc/images/antigua_rsmp_revision_change.png).
+[doc/images/antigua_rsmp_revision_change.png](doc/images/antigua_rsmp_revision_change.png),
+and its routed layout
+[doc/images/antigua_rsmp_revision_routed.png](doc/images/antigua_rsmp_revision_routed.png).
+Its ECO recipes run at its own commit, outside release 5.2's build.
 
 **Release 5.0 (commit 4a9a697, tag release-5.0), the power grade on
 the second SRAM, signed off.** Release 5.0, the sign-off level
@@ -118,9 +137,10 @@ The table gives each target of the specification against the figures of
 release 1.0 from run R16 (commit 7fee03d), of release 1.1 from run R19,
 of release 2.0 from run R22, of release 3.0 from run R26, of release
 4.0 from run R31 (commit a64df3e), of release 5.0 from run R35
-(commit eacc230) and of release 5.1 from run R38, unless stated. The
-release runs R17, R20, R23, R27, R32, R36 and R39 gave every figure
-again, exactly (records in `runs/`).
+(commit eacc230), of release 5.1 from run R38 and of release 5.2 from
+run R41 (commit 49bad07), unless stated. The release runs R17, R20, R23,
+R27, R32, R36 and R39 gave every figure again, exactly (records in
+`runs/`).
 Timing is from the sign-off's extracted parasitics with 5% OCV and the
 specification's uncertainty. Release 3.0's own targets are marked: its
 OCT period and the OCT budgets that follow from it, its 5.0 ns
@@ -132,31 +152,33 @@ release 4.0; its die-area goal of 3,200,000 um2, its outline, and the
 scaling of the SRAM's slow view by the cells' ss to tt ratio are its
 own. Release 5.1 keeps every target of release 5.0 on release 5.0's
 layout, and its bound on the nets rerouted is its own.
+Release 5.2 keeps every target of release 5.0, laid out afresh on its
+floorplan, outline and pins.
 
-| Target | Limit | Release 1.0 (R16) | Release 1.1 (R19) | Release 2.0 (R22) | Release 3.0 (R26) | Release 4.0 (R31) | Release 5.0 (R35) | Release 5.1 (R38) |
-|---|---|---|---|---|---|---|---|---|
-| Setup at ss, oct / lidar / shift / capture | 0 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.386 / +4.664 / +15.958 / +15.958 ns | +0.172 / +5.874 / +15.822 / +15.822 ns (oct at 10 ns) | +0.208 / +5.780 / +16.531 / +16.531 ns (oct at 10 ns) | +0.303 / +4.902 / +15.795 / +15.795 ns (oct at 10 ns) | +0.303 / +4.761 / +15.795 / +15.795 ns (oct at 10 ns) |
-| Hold, oct and lidar at ff | 0 ns | +0.057 ns | +0.058 ns | +0.060 ns | +0.064 ns | +0.064 ns | +0.071 ns | +0.059 ns |
-| Hold, shift and capture at ff | 0 ns | +0.069 ns | +0.069 ns | +0.052 ns | +0.051 ns | +0.052 ns | +0.049 ns | +0.036 ns |
-| ADC inputs, from the mean clock and from the source pin | 5.0 ns oct, 8.0 ns lidar; release 3.0: 4.0 ns oct | met | met | met | met at 4.0 ns oct (own), 8.0 ns lidar | met at 4.0 ns oct, 8.0 ns lidar | met at 4.0 ns oct, 8.0 ns lidar | met at 4.0 ns oct, 8.0 ns lidar |
-| AHB inputs and outputs | 12.5 ns | met | met | met | met | met | met | met |
-| East outputs settled after the out_clk edge, ss | 5.625 ns (oct), 9.0 ns (lidar); release 3.0: 4.5 ns (oct) | 1.681 ns | 1.681 ns | 1.804 ns | 1.599 ns (limit 4.5 ns oct, own) | 1.933 ns (limit 4.5 ns oct) | 2.271 ns (limit 4.5 ns oct) | 2.271 ns (limit 4.5 ns oct) |
-| Output window, 34 bits at the pin, ss | 1.0 ns | 0.406 ns | 0.406 ns | 0.340 ns | 0.355 ns | 0.370 ns | 0.621 ns | 0.621 ns |
-| clk_core insertion from either source pin, ss | 3.5 ns | 3.247 ns oct, 3.224 ns lidar (out_clk 2.70 ns) | as release 1.0 | 3.217 ns oct, 3.192 ns lidar (out_clk 2.46 ns) | 3.209 ns oct, 3.190 ns lidar (out_clk 2.50 ns) | 3.241 ns oct, 3.221 ns lidar (out_clk 2.50 ns) | 3.154 ns oct, 3.142 ns lidar (out_clk 2.23 ns) | 3.154 ns oct, 3.142 ns lidar (out_clk 2.23 ns) |
-| Insertion legs matched | 0.3 ns | 0.023 ns | 0.023 ns | 0.026 ns | 0.019 ns | 0.020 ns | 0.012 ns | 0.012 ns |
-| clk_core skew, memory clock pins included, ss | 0.6 ns | 0.469 ns | 0.469 ns | 0.430 ns | 0.497 ns | 0.452 ns | 0.478 ns | 0.478 ns |
-| Static IR drop, 6 mW a macro, fed at the level's own core edges | 3% a rail | 0.52% | 0.52% | 0.33% | 0.37% | 0.25% | 0.15% | 0.15% |
-| Scan chains | 6, within 10% | 6 of 843 or 844 flops | as release 1.0, the 4 new flops outside | 6 of 843 or 844 flops, the 4 flag flops in | 6 of 843 or 844 flops, the 4 flag flops in | 6 of 844 flops | 6 of 844 flops | 6 of 844 flops, the REVISION select outside |
-| Utilization at the floorplan | 45% (release 2.0: 65%, its own; release 3.0: 65% to 70%) | 45.7% (47.2% placed) | as release 1.0 | 65.1% (67.2% placed) | 65.1% on release 2.0's core (67.6% placed) | 65.1% on release 2.0's core (66.7% placed) | 64.6% (66.9% placed; own bounds 63% to 68%) | as release 5.0 |
-| Core aspect ratio | about 4 to one (releases 2.0 and 3.0: their own) | 4.00 to one | as release 1.0 | 2.77 to one | 2.77 to one (release 2.0's) | 2.77 to one (release 2.0's) | 2.12 to one (own) | as release 5.0 |
-| Die area | 5,002,000 um2 (releases 2.0 and 3.0: 3,475,000 um2) | 5,001,777 um2 | 5,001,777 um2 | 3,473,169 um2 | 3,473,169 um2 (release 2.0's outline) | 3,473,169 um2 (release 2.0's outline) | 3,153,824 um2 (own goal 3,200,000 um2) | 3,153,824 um2 (release 5.0's outline) |
-| Reference to output latency | 64 cycles | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction; bench: close 57 cycles after the next start) | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction) |
-| Throughput, sustained workload | 1.0 sample a cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
-| Shortest mux-output phase, mode-switch netlist simulation | 6.25 ns (release 3.0: 5.0 ns, its own) | met | met | met | met, 5.000 ns at 10 ns | met at 5.0 ns | met at 5.0 ns | met at 5.0 ns |
-| Synthesized cells | at most 1.5 x 44,000 | 21,329 at TAPS = 8 | 21,610 at TAPS = 8 | 21,610 at TAPS = 8 | 23,597 at TAPS = 8, synthesized for 10 ns | 23,582 at TAPS = 8, synthesized for 10 ns | 24,418 at TAPS = 8, synthesized for 10 ns | 24,446 at TAPS = 8, the patched RTL; the layout is release 5.0's with 14 spares used |
-| Spare cells | about 1% | 279 (1.0%) in 31 clusters | 279, all free | 270 (1.0%) in 27 clusters, each control register within 122.6 um of one | 290 (1.0%) in 29 clusters, each control register within 129.6 um of one | 300 (0.98%) in 30 clusters, each control register within 128.1 um of one | 300 (0.97%) in 30 clusters, each control register within 103.3 um of one | 300 in 30 clusters, 14 used in clusters 4, 12 and 0, each control register within 103.3 um of a cluster with unused cells |
-| Power, sustained OCT workload at the level's period | 110 mW (release 4.0, its own) | 126.6 mW | 126.6 mW | 124.6 mW | 140.7 mW | 101.5 mW | 107.9 mW | 107.9 mW |
-| DRC, LVS | clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean |
+| Target | Limit | Release 1.0 (R16) | Release 1.1 (R19) | Release 2.0 (R22) | Release 3.0 (R26) | Release 4.0 (R31) | Release 5.0 (R35) | Release 5.1 (R38) | Release 5.2 (R41) |
+|---|---|---|---|---|---|---|---|---|---|
+| Setup at ss, oct / lidar / shift / capture | 0 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.386 / +4.664 / +15.958 / +15.958 ns | +0.172 / +5.874 / +15.822 / +15.822 ns (oct at 10 ns) | +0.208 / +5.780 / +16.531 / +16.531 ns (oct at 10 ns) | +0.303 / +4.902 / +15.795 / +15.795 ns (oct at 10 ns) | +0.303 / +4.761 / +15.795 / +15.795 ns (oct at 10 ns) | +0.364 / +6.065 / +15.774 / +15.774 ns (oct at 10 ns) |
+| Hold, oct and lidar at ff | 0 ns | +0.057 ns | +0.058 ns | +0.060 ns | +0.064 ns | +0.064 ns | +0.071 ns | +0.059 ns | +0.068 ns |
+| Hold, shift and capture at ff | 0 ns | +0.069 ns | +0.069 ns | +0.052 ns | +0.051 ns | +0.052 ns | +0.049 ns | +0.036 ns | +0.056 ns |
+| ADC inputs, from the mean clock and from the source pin | 5.0 ns oct, 8.0 ns lidar; release 3.0: 4.0 ns oct | met | met | met | met at 4.0 ns oct (own), 8.0 ns lidar | met at 4.0 ns oct, 8.0 ns lidar | met at 4.0 ns oct, 8.0 ns lidar | met at 4.0 ns oct, 8.0 ns lidar | met at 4.0 ns oct, 8.0 ns lidar |
+| AHB inputs and outputs | 12.5 ns | met | met | met | met | met | met | met | met |
+| East outputs settled after the out_clk edge, ss | 5.625 ns (oct), 9.0 ns (lidar); release 3.0: 4.5 ns (oct) | 1.681 ns | 1.681 ns | 1.804 ns | 1.599 ns (limit 4.5 ns oct, own) | 1.933 ns (limit 4.5 ns oct) | 2.271 ns (limit 4.5 ns oct) | 2.271 ns (limit 4.5 ns oct) | 1.921 ns (limit 4.5 ns oct) |
+| Output window, 34 bits at the pin, ss | 1.0 ns | 0.406 ns | 0.406 ns | 0.340 ns | 0.355 ns | 0.370 ns | 0.621 ns | 0.621 ns | 0.253 ns |
+| clk_core insertion from either source pin, ss | 3.5 ns | 3.247 ns oct, 3.224 ns lidar (out_clk 2.70 ns) | as release 1.0 | 3.217 ns oct, 3.192 ns lidar (out_clk 2.46 ns) | 3.209 ns oct, 3.190 ns lidar (out_clk 2.50 ns) | 3.241 ns oct, 3.221 ns lidar (out_clk 2.50 ns) | 3.154 ns oct, 3.142 ns lidar (out_clk 2.23 ns) | 3.154 ns oct, 3.142 ns lidar (out_clk 2.23 ns) | 3.366 ns oct, 3.362 ns lidar (out_clk 2.25 ns) |
+| Insertion legs matched | 0.3 ns | 0.023 ns | 0.023 ns | 0.026 ns | 0.019 ns | 0.020 ns | 0.012 ns | 0.012 ns | 0.005 ns |
+| clk_core skew, memory clock pins included, ss | 0.6 ns | 0.469 ns | 0.469 ns | 0.430 ns | 0.497 ns | 0.452 ns | 0.478 ns | 0.478 ns | 0.531 ns |
+| Static IR drop, 6 mW a macro, fed at the level's own core edges | 3% a rail | 0.52% | 0.52% | 0.33% | 0.37% | 0.25% | 0.15% | 0.15% | 0.16% |
+| Scan chains | 6, within 10% | 6 of 843 or 844 flops | as release 1.0, the 4 new flops outside | 6 of 843 or 844 flops, the 4 flag flops in | 6 of 843 or 844 flops, the 4 flag flops in | 6 of 844 flops | 6 of 844 flops | 6 of 844 flops, the REVISION select outside | 6 of 844 or 845 flops, the REVISION select in |
+| Utilization at the floorplan | 45% (release 2.0: 65%, its own; release 3.0: 65% to 70%) | 45.7% (47.2% placed) | as release 1.0 | 65.1% (67.2% placed) | 65.1% on release 2.0's core (67.6% placed) | 65.1% on release 2.0's core (66.7% placed) | 64.6% (66.9% placed; own bounds 63% to 68%) | as release 5.0 | 64.6% (66.2% placed; release 5.0's bounds) |
+| Core aspect ratio | about 4 to one (releases 2.0 and 3.0: their own) | 4.00 to one | as release 1.0 | 2.77 to one | 2.77 to one (release 2.0's) | 2.77 to one (release 2.0's) | 2.12 to one (own) | as release 5.0 | as release 5.0 |
+| Die area | 5,002,000 um2 (releases 2.0 and 3.0: 3,475,000 um2) | 5,001,777 um2 | 5,001,777 um2 | 3,473,169 um2 | 3,473,169 um2 (release 2.0's outline) | 3,473,169 um2 (release 2.0's outline) | 3,153,824 um2 (own goal 3,200,000 um2) | 3,153,824 um2 (release 5.0's outline) | 3,153,824 um2 (release 5.0's outline) |
+| Reference to output latency | 64 cycles | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction; bench: close 57 cycles after the next start) | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction) |
+| Throughput, sustained workload | 1.0 sample a cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
+| Shortest mux-output phase, mode-switch netlist simulation | 6.25 ns (release 3.0: 5.0 ns, its own) | met | met | met | met, 5.000 ns at 10 ns | met at 5.0 ns | met at 5.0 ns | met at 5.0 ns | met at 5.0 ns |
+| Synthesized cells | at most 1.5 x 44,000 | 21,329 at TAPS = 8 | 21,610 at TAPS = 8 | 21,610 at TAPS = 8 | 23,597 at TAPS = 8, synthesized for 10 ns | 23,582 at TAPS = 8, synthesized for 10 ns | 24,418 at TAPS = 8, synthesized for 10 ns | 24,446 at TAPS = 8, the patched RTL; the layout is release 5.0's with 14 spares used | 24,257 at TAPS = 8, synthesized for 10 ns |
+| Spare cells | about 1% | 279 (1.0%) in 31 clusters | 279, all free | 270 (1.0%) in 27 clusters, each control register within 122.6 um of one | 290 (1.0%) in 29 clusters, each control register within 129.6 um of one | 300 (0.98%) in 30 clusters, each control register within 128.1 um of one | 300 (0.97%) in 30 clusters, each control register within 103.3 um of one | 300 in 30 clusters, 14 used in clusters 4, 12 and 0, each control register within 103.3 um of a cluster with unused cells | 300 (0.97%) in 30 clusters, each control register within 101.9 um of one |
+| Power, sustained OCT workload at the level's period | 110 mW (release 4.0, its own) | 126.6 mW | 126.6 mW | 124.6 mW | 140.7 mW | 101.5 mW | 107.9 mW | 107.9 mW | 108.4 mW |
+| DRC, LVS | clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean |
 
 The synthesized cells of releases 1.1, 2.0 and 3.0 are those of the
 patched RTL, synthesized at 12.5 ns for releases 1.1 and 2.0 and at
@@ -177,7 +199,7 @@ implementation tools listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, bench, coverage and mutants under the sign-off for release 1.0, for release 1.1's sources and for releases 3.0's, 4.0's, 5.0's and 5.1's at 10 ns, synthesis and its equivalence, placement with its checks, equivalence of the placed netlist (chains and spares in, scan_en low), the early sign-off check and the floorplan check, the same for releases 2.0, 3.0, 4.0 and 5.0, release 5.0's views check and gate fault, and the floorplan checks that must fail on another level's outline |
+| `make ci` | The test command: model self-test, bench, coverage and mutants under the sign-off for release 1.0, for release 1.1's sources and for releases 3.0's, 4.0's, 5.0's and 5.2's at 10 ns, synthesis and its equivalence, placement with its checks, equivalence of the placed netlist (chains and spares in, scan_en low), the early sign-off check and the floorplan check, the same for releases 2.0, 3.0, 4.0, 5.0 and 5.2, release 5.0's views check and gate fault, release 5.2's bench on release 5.1's RTL, and the floorplan checks that must fail on another level's outline |
 | `make signoff` | Every result from the checkout to GDS: synthesis, layout, extraction of the base layout, the timing ECO, the whole sign-off of the ECO's layout, and the project's own clock report, scan shift and four-state reset simulations and floorplan check |
 | `make views` | Hand-off views of the final layout (GDS, LEF, Liberty and standalone SDC for each mode and corner, netlist, SPEF), each read back against the sign-off; after `make signoff` |
 | `make bench` | Every testbench run on the RTL |
@@ -215,10 +237,11 @@ implementation tools listed in [tools/README.rst](tools/README.rst).
 | `make altmem-src`, `make altmem-bench`, `make altmem-gate-fault`, `make altmem-synth`, `make altmem-place`, `make altmem-layout`, `make altmem-base`, `make altmem-eco` | The stages of release 5.0 alone, with the level's settings (`flow/altmem.mk`), constraints (`constraints/altmem`) and folders; the gate fault ties one port gate's test enable low and the scan run must fail |
 | `make altmem-early`, `make altmem-equivalence`, `make altmem-equivalence-placed`, `make altmem-floorplan` | The early sign-off check, the equivalence of the synthesized and the placed netlist, and the floorplan check at the level's bounds |
 | `make altmem-trial-report`, `make altmem-clock`, `make altmem-checks`, `make altmem-paths`, `make altmem-power`, `make altmem-image` | Class table, port gates, macro input hold and ADC window on the tree stage; clock report, the project's own checks, classes and gate report of the final layout at each corner, the power table, and the routed picture of release 5.0 |
-| `make signoff-revision` | Release 5.1: release 5.0's final layout where it is missing or older than its routed base, the REVISION patch on release 5.0's sources, their synthesis, the sign-off's parasitics of release 5.0's final layout, the metal-only ECO on it, the whole sign-off of `antigua_rsmp_revision`, its clock report, its scan shift, four-state reset and floorplan checks, the equivalence of release 5.0's netlist against the patched RTL, and its power table |
-| `make views-revision` | Hand-off views of release 5.1, read back against its own sign-off with a view of the macro for each corner, and its LEF compared byte for byte with release 5.0's; after `make views-altmem` or with release 5.0's LEF written from its final layout |
-| `make revision-src`, `make revision-bench`, `make revision-synth`, `make revision-taps`, `make revision-start`, `make revision` | The patched sources in `build/revision/src`, their testbench at 10 ns, their synthesis, the tap table of release 5.0's final layout, the sign-off's parasitics of that layout, and the ECO stage alone (`flow/revision.tcl`) |
-| `make revision-clock`, `make revision-checks`, `make revision-released-equivalence`, `make revision-ahb-paths`, `make revision-power`, `make revision-image` | Clock report, the project's own checks, release 5.0's netlist against the patched RTL, the AHB port paths and hclk tree at ss and ff (`REVISION_PATHS_SIGNOFF=` another sign-off run), the power table, and the pictures of release 5.1 |
+| `make signoff-events` | Release 5.2: release 5.0's final layout where it is missing or older than its routed base, the REVISION and close-event patches on release 5.0's sources, their synthesis, layout on release 5.0's floorplan, outline and pins, extraction, the timing ECO, the whole sign-off of `antigua_rsmp_events`, its clock report, its scan shift, four-state reset and floorplan checks, the level's bench on release 5.1's RTL, and its power table |
+| `make views-events` | Hand-off views of release 5.2, read back against its own sign-off with a view of the macro for each corner, and its LEF outline and pins compared with release 5.0's |
+| `make events-src`, `make events-bench`, `make events-bench-released`, `make events-synth`, `make events-place`, `make events-layout`, `make events-base`, `make events-eco` | The patched sources in `build/events/src`, their testbench at 10 ns, the same bench on release 5.1's RTL (each of the four close and reset checks must fail there), and the stages of release 5.2 alone, with the level's settings (`flow/events.mk`) and folders |
+| `make events-early`, `make events-equivalence`, `make events-equivalence-placed`, `make events-floorplan` | The early sign-off check, the equivalence of the synthesized and the placed netlist, and the floorplan check at release 5.0's bounds |
+| `make events-clock`, `make events-checks`, `make events-paths`, `make events-ahb-paths`, `make events-power`, `make events-image` | Clock report, the project's own checks, classes and gate report, the AHB port paths, hclk tree and lockup latch, the power table, and the routed picture of release 5.2 |
 
 `make ci` took 13 min 48 s on a clean clone of commit d746796 with an
 empty HOME (45 passed), with release 5.1's bench, coverage and mutants
@@ -230,11 +253,58 @@ stage is redone when the content of its inputs changes.
 
 ## Documents
 
-- `doc/specification.rst`: function, memories, clocks, modes, resets, floorplan, spare cells, clock tree and timing closure, the derivations of releases 2.0 and 3.0, release 4.0's power design, release 5.0's macro, views, outline and supply connection, and release 5.1's REVISION register and metal-only change
-- `doc/interface.rst`: ports, registers (REVISION from release 5.1) and the outcome of requests that meet
+- `doc/specification.rst`: function, memories, clocks, modes, resets, floorplan, spare cells, clock tree and timing closure, the derivations of releases 2.0 and 3.0, release 4.0's power design, release 5.0's macro, views, outline and supply connection, release 5.1's REVISION register and metal-only change, and release 5.2's close events and output stage
+- `doc/interface.rst`: ports, registers (REVISION from release 5.1) and the outcome of requests that meet, as in release 5.2
 - `doc/design_review.rst`: review findings, their fixes and the runs that cover them, with those of releases 1.1, 2.0, 3.0, 4.0, 5.0 and 5.1
 - `doc/integration.rst`: outline, pins, power, clocks, resets, port timing, test, spares, hand-off views, the release 1.1 change, the release 2.0 outline, the release 3.0 grade, the release 4.0 power grade, release 5.0 on the second SRAM and release 5.1's masks for the chip
 - `runs/runs.rst`: the table of runs and a record of each run that decided something
+
+## Release 5.2
+
+Release 5.2 builds from release 5.1's sources with a sixth patch,
+`eco/events.patch`, applied after `eco/revision.patch` to a copy in
+`build/events/src`. In the RTL, the closes of sweeps cross to hclk by a
+four-phase handshake that carries an OVERRUN and a SHORT bit, with
+pending bits for closes that come while one crosses. The clk_core side
+of that path takes only the power-on reset and the hclk side only
+hresetn, so no flag is taken from flops that a reset unrelated to hclk
+clears. The output registers take the core reset at an out_clk edge,
+and the sweep-open flag follows them one edge later, so the FFT engine
+sees every cycle whole and exactly one end for each sweep whose pairs it
+captured. REVISION reads 0x0000_0502. Every other function, register,
+port and target is release 5.1's. The bench keeps its twelve runs: the
+closes in consecutive cycles are checked in the overrun run and the core
+resets around the output stage in the core_reset run, and
+`make events-bench-released` shows each of the four checks failing on
+release 5.1's RTL (R40).
+
+The layout is built afresh by release 5.0's scripts on release 5.0's
+floorplan, outline and pins, with the settings of `flow/events.mk`.
+Cells that global placement leaves over a macro are moved out of the
+blocked area, each to the side nearest the cells it connects to, before
+the chains are stitched (`flow/place_events.tcl`), because the
+legalizer put a control register in a channel beside a macro, beyond
+the spare lattice's reach. The timing ECO lets the detailed router
+judge a route over the global router's reserve, and repairs slew with
+scan_en set free in oct, since the timer gives a net held by case
+analysis no slew (R40, R41).
+
+Its sign-off configuration, `signoff/antigua_rsmp_events.toml`,
+includes release 5.0's locked limits unchanged, names the handshake in
+its crossings, and freezes ports, pins, pin order and outline against
+release 5.0's final layout, so a chip that holds release 5.0 or 5.1
+takes release 5.2 in the same slot. The specification, section 15,
+gives the scheme with the clock and reset of every register on the
+path, the output stage, timing and test, and the interface document,
+sections 3.3 and 4, the flags and the outcomes of closes in consecutive
+cycles and of core resets around the output stage.
+
+Release 5.1's metal-only ECO (`tools/revision.mk`, `flow/revision.tcl`,
+`flow/revision_netlist.tcl`, `scripts/revision_taps.py`,
+`tools/eqcheck/released_differences.py` and
+`signoff/antigua_rsmp_revision.toml`) stays in the tree outside the
+build and CI, since release 5.2's layout does not need it. It runs at
+commit 5d9182f (tag release-5.1), with `make signoff-revision`.
 
 ## Release 5.1
 
@@ -612,6 +682,32 @@ weaknesses below are known and written down in the records named.
   violation count (0) is its gate (R37).
 - Mutants 104 and 108 survive in release 5.1 as in every release; no
   mutant of the sign-off's draw fell on the new select (R38).
+
+- Releases 1.0 to 5.1 carry the four faults that release 5.2 mends
+  (R40): OVERRUN and SHORT can be lost when two closes come within an
+  hclk period; a core reset can drop a close that is still crossing to
+  hclk, or set a flag falsely through the reset-domain crossing of the
+  flag's toggle path; a core reset in the second half of the bare end's
+  cycle makes the block send that end again; and a core reset just after
+  an out_clk edge clears that cycle before the FFT engine captures it.
+  Their RTL and layouts stay as released.
+- Release 5.2's mend of the reset-domain crossing has no simulation. It
+  rests on the scheme, in which no hclk register on the path takes the
+  core reset and the flags come from two hclk registers reset by hresetn
+  alone (the specification, section 15.2), and on the sign-off's
+  crossings check (R41).
+- Checks 2 to 4 of release 5.2's bench look at the pins just after the
+  out_clk edge, which holds for RTL and zero-delay netlists only. The
+  EN = 0 and overrun forms of the second check, the first-half resets of
+  the third and the late-overrun form of the first pass on release 5.1
+  too and guard the mended path alone; the pair positions of the first
+  check are counted, not judged (R40).
+- A core reset that falls within the setup window of an out_clk edge can
+  be taken at that edge or the next, and the output registers can then
+  disagree for that one cycle (the specification, section 15.3). A close
+  that is crossing when hresetn falls sets its flag after hresetn rises.
+- Mutant 109 of release 5.2's draw, the OCT leg's hand-back count, is
+  its one survivor; it changes no output (R06, R40).
 
 This design is one flat level, so flat timing across a hierarchy and a
 split of the IR-drop limit between levels do not arise. The integration
