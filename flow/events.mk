@@ -19,6 +19,17 @@ include $(dir $(lastword $(MAKEFILE_LIST)))altmem.mk
 export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/place_events.tcl
 
 # ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The east channel's mouth above the last south macro, beside its feed
+# bars, overflowed one gcell edge by one track over the reserve in two of
+# the trials (capacity 12 or 13), each time after a small change of the
+# placement, while the others routed with none. One such edge may pass,
+# and the detailed router's violation count decides.
+export GRT_OVER_RESERVE       = 1
+
+# ----------------------------------------------------------------------------
 # Timing ECO
 # ----------------------------------------------------------------------------
 

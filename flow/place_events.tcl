@@ -119,3 +119,65 @@ foreach inst [$block getInsts] {
 puts [format "place_events: %d cells moved off the macros, farthest %.1f um" $moved [expr {$farthest / double($dbu)}]]
 
 source [file join [file dirname [info script]] place_altmem.tcl]
+
+# ----------------------------------------------------------------------------
+# scan_en fanout
+# ----------------------------------------------------------------------------
+
+# Rebuffering in timing-driven placement left one scan_en inverter driving
+# 73 SCE pins, and the timer, which holds scan_en by case analysis, sees no
+# reason to split it. A net of the scan_en tree with more than 64 loads is
+# split here into groups of neighbouring loads, each behind a buffer at
+# the group's centre.
+set scan_limit   64
+set scan_group   48
+set split_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set scan_nets    [list [[$block findBTerm scan_en] getNet]]
+set split        0
+for {set index 0} {$index < [llength $scan_nets]} {incr index} {
+  set net [lindex $scan_nets $index]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {__(buf|inv|clkbuf|clkinv)_} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend scan_nets [$output getNet]
+        }
+      }
+    }
+    set box [$inst getBBox]
+    lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+  if {[llength $loads] <= $scan_limit} continue
+
+  set groups    [expr {int(ceil([llength $loads] / double($scan_group)))}]
+  set per_group [expr {int(ceil([llength $loads] / double($groups)))}]
+  set loads     [lsort -integer -index 0 $loads]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 0]
+      incr sum_y [lindex $member 1]
+    }
+    set buffer  [odb::dbInst_create $block $split_master scan_en_split_$split]
+    set new_net [odb::dbNet_create $block scan_en_split_${split}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+  puts "place_events: scan_en net [$net getName] of [llength $loads] loads split into $groups"
+}
+if {$split > 0} {
+  global_connect
+}

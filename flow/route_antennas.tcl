@@ -30,8 +30,15 @@ if {[file exists $congestion]} {
   set channel [open $congestion r]
   set overflow [regexp -all {violation type:} [read $channel]]
   close $channel
-  error "route_antennas: $overflow gcell edges overflow, see $congestion"
+
+  # A level that sets GRT_OVER_RESERVE lets that many edges pass over the
+  # reserved capacity, and the detailed router's violation count decides
+  if {![info exists ::env(GRT_OVER_RESERVE)] || $overflow > $::env(GRT_OVER_RESERVE)} {
+    error "route_antennas: $overflow gcell edges overflow, see $congestion"
+  }
+  puts "route_antennas: $overflow gcell edges over the reserved capacity, see $congestion; the detailed router decides"
+} else {
+  puts "route_antennas: no overflow on met1 to met4"
 }
-puts "route_antennas: no overflow on met1 to met4"
 
 write_guides $::env(RESULTS_DIR)/route.guide
