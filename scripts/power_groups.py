@@ -28,7 +28,7 @@ PHYSICAL = re.compile(r"(fill|tapvpwrvgnd|tapvgnd|tap|decap|diode|fakediode)$")
 # Top-level names that synthesis and the layout flow give
 TOP_LOGIC = re.compile(r"_\d+_(_\d+)?$|remap\d+$")
 TOP_REPAIR = re.compile(r"(rebuffer|load_slew|max_cap|hold|antbuf|antload|split|input|output)\d+$"
-                        r"|scan_(in|out)_buffer(_\d+)?$|scan_en_port\d+$")
+                        r"|scan_(in|out)_buffer(_\d+)?$|scan_en_port\d+$|scan_en_split_\d+$")
 TOP_INPUT_DELAY = re.compile(r"\w+_pad\d+(_\d+)?$")
 TOP_SPARE = re.compile(r"spare_\d+_\w+$")
 TOP_REGISTER = re.compile(r"spare_\d+_sdffr?(_\d+)?$|scan_lockup(_\d+)*$")
