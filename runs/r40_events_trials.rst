@@ -97,6 +97,8 @@ No  Change                                       Result
                                                  (2511.6 to 2518.5, 496.8 to 503.7 um)
 5   each moved cell to the free side nearest     no overflow, routed with no violation; tree
     its nets                                     stage: oct ss +0.241 ns, ff hold +0.057 ns
+6   scan_en nets of more than 64 loads split     one edge one track over the reserve, routed
+                                                 with no violation (``GRT_OVER_RESERVE``)
 ==  ===========================================  ==============================================
 
 In trial 4 the cells over the last south macro had gone into the east
@@ -119,6 +121,22 @@ the same result, and the ECO ended at::
     eco: final      oct_ff       setup   3.512 ns  hold   0.068 ns
     eco: final      shift_ff     setup  17.712 ns  hold   0.059 ns
 
-Trials 1 to 5 ran in the working tree; the files of trials 4 and 5 are
-those of commits a390c0d and 2d8d199, and the ECO setting that of commit
-32300ee.
+CI's floorplan check of the placed DEF then failed on trial 5's
+placement: one scan_en net, driven by an inverter that timing-driven
+placement's rebuffering had left, reached 73 SCE pins against the
+check's 64 (the routed layout had split it later, to a largest fanout of
+24). In trial 6 ``flow/place_events.tcl`` splits every net of the
+scan_en tree with more than 64 loads behind a buf_4 for each group of
+neighbouring loads (two groups). The placed check passed (88 of 88), and
+the east channel's mouth then went one track over the reserve on one
+gcell edge again (capacity 12, usage 13), beside the last south macro's
+feed bars. With ``GRT_OVER_RESERVE`` at 1 the detailed router decided,
+with no violation, and the ECO ended at::
+
+    eco: final      oct_ss       setup   0.360 ns  hold   0.417 ns
+    eco: final      oct_ff       setup   3.504 ns  hold   0.074 ns
+    eco: final      shift_ff     setup  17.783 ns  hold   0.074 ns
+
+Trials 1 to 6 ran in the working tree; the files of trials 4, 5 and 6 are
+those of commits a390c0d, 2d8d199 and d373d8d, and the ECO settings
+those of commits 32300ee and 49bad07.

@@ -53,7 +53,7 @@ R36    4a9a697    release 5.0     +0.303     0         +0.049     0          0  
 R37    92ca276*   ECO, spares     +0.379 est 0         +0.047 est 0          0      3,153,824   r37_revision_taps
 R38    f675f0b*   sign-off 5.1    +0.303     0         +0.036     0          0      3,153,824   r38_revision_signoff
 R39    5d9182f    release 5.1     +0.303     0         +0.036     0          0      3,153,824   r39_release_5_1
-R40    2d8d199*   trials 5.2      +0.241 est 0         +0.057 est 1 to 0     0      3,153,824   r40_events_trials
+R40    d373d8d*   trials 5.2      +0.241 est 0         +0.057 est 1 to 0     0      3,153,824   r40_events_trials
 R41    49bad07    sign-off 5.2    +0.364     0         +0.056     0          0      3,153,824   r41_events_signoff
 =====  =========  ==============  =========  ========  =========  =========  =====  ==========  =====================
 
@@ -125,8 +125,8 @@ and 5.0.
 
 R40 and R41 are release 5.2 runs, laid out afresh on release 5.0's
 floorplan in the working tree. R40 holds the bench checks on release
-5.1's and the patched RTL and five layout trials, the first three of
+5.1's and the patched RTL and six layout trials, the first three of
 which stopped at the spare step; its timing is the tree stage's estimate
 of trial 5, and its overflow that of trials 4 and 5. R41 is the sign-off
-of the layout of commit 49bad07's files; its hold is that of shift and
-capture at ff, +0.068 ns in oct and lidar.
+of the layout of commit d373d8d's files; its hold is the smallest over
+the modes at ff.

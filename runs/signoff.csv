@@ -49,20 +49,20 @@ antigua_rsmp_compact,timed_endpoints,45240
 antigua_rsmp_compact,wire_length_um,1.7548e+06
 antigua_rsmp_events,bench_cycles,9333
 antigua_rsmp_events,bench_samples_per_cycle,1
-antigua_rsmp_events,cell_area_um2,349632
+antigua_rsmp_events,cell_area_um2,351271
 antigua_rsmp_events,core_area_um2,3.07349e+06
 antigua_rsmp_events,die_area_um2,3.15382e+06
 antigua_rsmp_events,excepted_endpoints,1464
 antigua_rsmp_events,exceptions,29
-antigua_rsmp_events,hold_slack_ns,0.056078
+antigua_rsmp_events,hold_slack_ns,0.075772
 antigua_rsmp_events,max_delays_ns,85
 antigua_rsmp_events,multicycles,-1
 antigua_rsmp_events,period_ns,10
-antigua_rsmp_events,power_mw,108.431
-antigua_rsmp_events,setup_slack_ns,0.364182
+antigua_rsmp_events,power_mw,108.603
+antigua_rsmp_events,setup_slack_ns,0.356408
 antigua_rsmp_events,synth_cells,24257
 antigua_rsmp_events,timed_endpoints,45290
-antigua_rsmp_events,wire_length_um,1.80279e+06
+antigua_rsmp_events,wire_length_um,1.79922e+06
 antigua_rsmp_fast,bench_cycles,9333
 antigua_rsmp_fast,bench_samples_per_cycle,1
 antigua_rsmp_fast,cell_area_um2,358664
