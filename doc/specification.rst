@@ -1894,26 +1894,24 @@ and release 5.1's (R38). Memory figures are estimates, as in section
 Figure                                          Release 5.0      Release 5.1      Release 5.2
 ==============================================  ===============  ===============  ===============
 Synthesized cells                               24,418           24,446           24,257
-Setup at ss, oct                                +0.303 ns        +0.303 ns        +0.364 ns
-Setup at ss, lidar                              +4.902 ns        +4.761 ns        +6.065 ns
-Setup at ss, shift and capture                  +15.795 ns       +15.795 ns       +15.774 ns
-Hold at ff, oct and lidar                       +0.071 ns        +0.059 ns        +0.068 ns
-Hold at ff, shift and capture                   +0.049 ns        +0.036 ns        +0.056 ns
-clk_core insertion at ss, oct and lidar         3.154, 3.142 ns  unchanged        3.366, 3.362 ns
-Insertion legs matched                          0.012 ns         unchanged        0.005 ns
-clk_core skew at ss                             0.478 ns         unchanged        0.531 ns
-East outputs, last change and window at ss      2.271, 0.621 ns  unchanged        1.921, 0.253 ns
-hclk insertion at ss, earliest to latest        3.72 to 4.20 ns  3.72 to 4.20 ns  3.70 to 4.16 ns
-Power, sustained OCT workload (limit 110 mW)    107.862 mW       107.867 mW       108.431 mW
+Setup at ss, oct                                +0.303 ns        +0.303 ns        +0.356 ns
+Setup at ss, lidar                              +4.902 ns        +4.761 ns        +6.057 ns
+Setup at ss, shift and capture                  +15.795 ns       +15.795 ns       +15.952 ns
+Hold at ff, oct and lidar                       +0.071 ns        +0.059 ns        +0.076 ns
+Hold at ff, shift and capture                   +0.049 ns        +0.036 ns        +0.076 ns
+clk_core insertion at ss, oct and lidar         3.154, 3.142 ns  unchanged        3.288, 3.281 ns
+Insertion legs matched                          0.012 ns         unchanged        0.007 ns
+clk_core skew at ss                             0.478 ns         unchanged        0.367 ns
+East outputs, last change and window at ss      2.271, 0.621 ns  unchanged        1.938, 0.277 ns
+hclk insertion at ss, earliest to latest        3.72 to 4.20 ns  3.72 to 4.20 ns  3.71 to 4.17 ns
+Power, sustained OCT workload (limit 110 mW)    107.862 mW       107.867 mW       108.603 mW
 Static IR drop (limit 3%)                       0.15%            0.15%            0.16%
-Spares, farthest control register               103.3 um         103.3 um         101.9 um
+Spares, farthest control register               103.3 um         103.3 um         100.1 um
 Scan chains                                     6 of 844         6 of 844         6 of 844 or 845
 DRC, LVS                                        0, clean         0, clean         0, clean
 ==============================================  ===============  ===============  ===============
 
-The worst setup in oct at ss is a path of the interpolator's pair tree,
-and the worst hold is that of scan_in[5] into the first flop of chain 5
-in shift and capture at ff. The skew grows by 0.053 ns, within the
-0.6 ns limit. Its latest sinks are the coefficient RAMs' port-0 clock
-pins (3.366 ns at ss), and release 5.0's clock report was not run again
-beside it, so the cause of the change was not traced.
+The worst setup in oct at ss is the ADC input adc_ref[8] into its
+capture register, and the worst hold, the same path in every mode at
+ff, runs from a history read register into the scan input of the next
+flop of its chain, an interpolator register.

@@ -54,7 +54,7 @@ R37    92ca276*   ECO, spares     +0.379 est 0         +0.047 est 0          0  
 R38    f675f0b*   sign-off 5.1    +0.303     0         +0.036     0          0      3,153,824   r38_revision_signoff
 R39    5d9182f    release 5.1     +0.303     0         +0.036     0          0      3,153,824   r39_release_5_1
 R40    d373d8d*   trials 5.2      +0.241 est 0         +0.057 est 1 to 0     0      3,153,824   r40_events_trials
-R41    49bad07    sign-off 5.2    +0.364     0         +0.056     0          0      3,153,824   r41_events_signoff
+R41    d373d8d    sign-off 5.2    +0.356     0         +0.076     0          0      3,153,824   r41_events_signoff
 =====  =========  ==============  =========  ========  =========  =========  =====  ==========  =====================
 
 The area of R01 is the synthesized cell and macro area, and that of R05

@@ -27,8 +27,8 @@ them, and gives the FFT engine every cycle whole and exactly one end for
 each sweep whose pairs it captured, where releases 1.0 to 5.1 could lose
 or falsely set a flag and lose or repeat a sweep's end around a core
 reset. REVISION reads 0x0000_0502. The closure run R41 gave SIGNOFF PASS
-(30 passed: setup +0.364 ns in oct at ss, hold +0.056 ns at ff, power
-108.43 mW against 110 mW, DRC, LVS, crossings, mutants, die area, grid
+(30 passed: setup +0.356 ns in oct at ss, hold +0.076 ns at ff, power
+108.60 mW against 110 mW, DRC, LVS, crossings, mutants, die area, grid
 and IR drop included, and ports, pins, pin order and outline frozen
 against release 5.0's final layout).
 
@@ -138,7 +138,7 @@ release 1.0 from run R16 (commit 7fee03d), of release 1.1 from run R19,
 of release 2.0 from run R22, of release 3.0 from run R26, of release
 4.0 from run R31 (commit a64df3e), of release 5.0 from run R35
 (commit eacc230), of release 5.1 from run R38 and of release 5.2 from
-run R41 (commit 49bad07), unless stated. The release runs R17, R20, R23,
+run R41 (commit d373d8d), unless stated. The release runs R17, R20, R23,
 R27, R32, R36 and R39 gave every figure again, exactly (records in
 `runs/`).
 Timing is from the sign-off's extracted parasitics with 5% OCV and the
@@ -157,27 +157,27 @@ floorplan, outline and pins.
 
 | Target | Limit | Release 1.0 (R16) | Release 1.1 (R19) | Release 2.0 (R22) | Release 3.0 (R26) | Release 4.0 (R31) | Release 5.0 (R35) | Release 5.1 (R38) | Release 5.2 (R41) |
 |---|---|---|---|---|---|---|---|---|---|
-| Setup at ss, oct / lidar / shift / capture | 0 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.386 / +4.664 / +15.958 / +15.958 ns | +0.172 / +5.874 / +15.822 / +15.822 ns (oct at 10 ns) | +0.208 / +5.780 / +16.531 / +16.531 ns (oct at 10 ns) | +0.303 / +4.902 / +15.795 / +15.795 ns (oct at 10 ns) | +0.303 / +4.761 / +15.795 / +15.795 ns (oct at 10 ns) | +0.364 / +6.065 / +15.774 / +15.774 ns (oct at 10 ns) |
-| Hold, oct and lidar at ff | 0 ns | +0.057 ns | +0.058 ns | +0.060 ns | +0.064 ns | +0.064 ns | +0.071 ns | +0.059 ns | +0.068 ns |
-| Hold, shift and capture at ff | 0 ns | +0.069 ns | +0.069 ns | +0.052 ns | +0.051 ns | +0.052 ns | +0.049 ns | +0.036 ns | +0.056 ns |
+| Setup at ss, oct / lidar / shift / capture | 0 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.491 / +4.900 / +16.175 / +16.175 ns | +0.386 / +4.664 / +15.958 / +15.958 ns | +0.172 / +5.874 / +15.822 / +15.822 ns (oct at 10 ns) | +0.208 / +5.780 / +16.531 / +16.531 ns (oct at 10 ns) | +0.303 / +4.902 / +15.795 / +15.795 ns (oct at 10 ns) | +0.303 / +4.761 / +15.795 / +15.795 ns (oct at 10 ns) | +0.356 / +6.057 / +15.952 / +15.952 ns (oct at 10 ns) |
+| Hold, oct and lidar at ff | 0 ns | +0.057 ns | +0.058 ns | +0.060 ns | +0.064 ns | +0.064 ns | +0.071 ns | +0.059 ns | +0.076 ns |
+| Hold, shift and capture at ff | 0 ns | +0.069 ns | +0.069 ns | +0.052 ns | +0.051 ns | +0.052 ns | +0.049 ns | +0.036 ns | +0.076 ns |
 | ADC inputs, from the mean clock and from the source pin | 5.0 ns oct, 8.0 ns lidar; release 3.0: 4.0 ns oct | met | met | met | met at 4.0 ns oct (own), 8.0 ns lidar | met at 4.0 ns oct, 8.0 ns lidar | met at 4.0 ns oct, 8.0 ns lidar | met at 4.0 ns oct, 8.0 ns lidar | met at 4.0 ns oct, 8.0 ns lidar |
 | AHB inputs and outputs | 12.5 ns | met | met | met | met | met | met | met | met |
-| East outputs settled after the out_clk edge, ss | 5.625 ns (oct), 9.0 ns (lidar); release 3.0: 4.5 ns (oct) | 1.681 ns | 1.681 ns | 1.804 ns | 1.599 ns (limit 4.5 ns oct, own) | 1.933 ns (limit 4.5 ns oct) | 2.271 ns (limit 4.5 ns oct) | 2.271 ns (limit 4.5 ns oct) | 1.921 ns (limit 4.5 ns oct) |
-| Output window, 34 bits at the pin, ss | 1.0 ns | 0.406 ns | 0.406 ns | 0.340 ns | 0.355 ns | 0.370 ns | 0.621 ns | 0.621 ns | 0.253 ns |
-| clk_core insertion from either source pin, ss | 3.5 ns | 3.247 ns oct, 3.224 ns lidar (out_clk 2.70 ns) | as release 1.0 | 3.217 ns oct, 3.192 ns lidar (out_clk 2.46 ns) | 3.209 ns oct, 3.190 ns lidar (out_clk 2.50 ns) | 3.241 ns oct, 3.221 ns lidar (out_clk 2.50 ns) | 3.154 ns oct, 3.142 ns lidar (out_clk 2.23 ns) | 3.154 ns oct, 3.142 ns lidar (out_clk 2.23 ns) | 3.366 ns oct, 3.362 ns lidar (out_clk 2.25 ns) |
-| Insertion legs matched | 0.3 ns | 0.023 ns | 0.023 ns | 0.026 ns | 0.019 ns | 0.020 ns | 0.012 ns | 0.012 ns | 0.005 ns |
-| clk_core skew, memory clock pins included, ss | 0.6 ns | 0.469 ns | 0.469 ns | 0.430 ns | 0.497 ns | 0.452 ns | 0.478 ns | 0.478 ns | 0.531 ns |
+| East outputs settled after the out_clk edge, ss | 5.625 ns (oct), 9.0 ns (lidar); release 3.0: 4.5 ns (oct) | 1.681 ns | 1.681 ns | 1.804 ns | 1.599 ns (limit 4.5 ns oct, own) | 1.933 ns (limit 4.5 ns oct) | 2.271 ns (limit 4.5 ns oct) | 2.271 ns (limit 4.5 ns oct) | 1.938 ns (limit 4.5 ns oct) |
+| Output window, 34 bits at the pin, ss | 1.0 ns | 0.406 ns | 0.406 ns | 0.340 ns | 0.355 ns | 0.370 ns | 0.621 ns | 0.621 ns | 0.277 ns |
+| clk_core insertion from either source pin, ss | 3.5 ns | 3.247 ns oct, 3.224 ns lidar (out_clk 2.70 ns) | as release 1.0 | 3.217 ns oct, 3.192 ns lidar (out_clk 2.46 ns) | 3.209 ns oct, 3.190 ns lidar (out_clk 2.50 ns) | 3.241 ns oct, 3.221 ns lidar (out_clk 2.50 ns) | 3.154 ns oct, 3.142 ns lidar (out_clk 2.23 ns) | 3.154 ns oct, 3.142 ns lidar (out_clk 2.23 ns) | 3.288 ns oct, 3.281 ns lidar (out_clk 2.25 ns) |
+| Insertion legs matched | 0.3 ns | 0.023 ns | 0.023 ns | 0.026 ns | 0.019 ns | 0.020 ns | 0.012 ns | 0.012 ns | 0.007 ns |
+| clk_core skew, memory clock pins included, ss | 0.6 ns | 0.469 ns | 0.469 ns | 0.430 ns | 0.497 ns | 0.452 ns | 0.478 ns | 0.478 ns | 0.367 ns |
 | Static IR drop, 6 mW a macro, fed at the level's own core edges | 3% a rail | 0.52% | 0.52% | 0.33% | 0.37% | 0.25% | 0.15% | 0.15% | 0.16% |
 | Scan chains | 6, within 10% | 6 of 843 or 844 flops | as release 1.0, the 4 new flops outside | 6 of 843 or 844 flops, the 4 flag flops in | 6 of 843 or 844 flops, the 4 flag flops in | 6 of 844 flops | 6 of 844 flops | 6 of 844 flops, the REVISION select outside | 6 of 844 or 845 flops, the REVISION select in |
-| Utilization at the floorplan | 45% (release 2.0: 65%, its own; release 3.0: 65% to 70%) | 45.7% (47.2% placed) | as release 1.0 | 65.1% (67.2% placed) | 65.1% on release 2.0's core (67.6% placed) | 65.1% on release 2.0's core (66.7% placed) | 64.6% (66.9% placed; own bounds 63% to 68%) | as release 5.0 | 64.6% (66.2% placed; release 5.0's bounds) |
+| Utilization at the floorplan | 45% (release 2.0: 65%, its own; release 3.0: 65% to 70%) | 45.7% (47.2% placed) | as release 1.0 | 65.1% (67.2% placed) | 65.1% on release 2.0's core (67.6% placed) | 65.1% on release 2.0's core (66.7% placed) | 64.6% (66.9% placed; own bounds 63% to 68%) | as release 5.0 | 64.7% (66.3% placed; release 5.0's bounds) |
 | Core aspect ratio | about 4 to one (releases 2.0 and 3.0: their own) | 4.00 to one | as release 1.0 | 2.77 to one | 2.77 to one (release 2.0's) | 2.77 to one (release 2.0's) | 2.12 to one (own) | as release 5.0 | as release 5.0 |
 | Die area | 5,002,000 um2 (releases 2.0 and 3.0: 3,475,000 um2) | 5,001,777 um2 | 5,001,777 um2 | 3,473,169 um2 | 3,473,169 um2 (release 2.0's outline) | 3,473,169 um2 (release 2.0's outline) | 3,153,824 um2 (own goal 3,200,000 um2) | 3,153,824 um2 (release 5.0's outline) | 3,153,824 um2 (release 5.0's outline) |
 | Reference to output latency | 64 cycles | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction; bench: close 57 cycles after the next start) | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction) | 58 cycles (by construction) |
 | Throughput, sustained workload | 1.0 sample a cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
 | Shortest mux-output phase, mode-switch netlist simulation | 6.25 ns (release 3.0: 5.0 ns, its own) | met | met | met | met, 5.000 ns at 10 ns | met at 5.0 ns | met at 5.0 ns | met at 5.0 ns | met at 5.0 ns |
 | Synthesized cells | at most 1.5 x 44,000 | 21,329 at TAPS = 8 | 21,610 at TAPS = 8 | 21,610 at TAPS = 8 | 23,597 at TAPS = 8, synthesized for 10 ns | 23,582 at TAPS = 8, synthesized for 10 ns | 24,418 at TAPS = 8, synthesized for 10 ns | 24,446 at TAPS = 8, the patched RTL; the layout is release 5.0's with 14 spares used | 24,257 at TAPS = 8, synthesized for 10 ns |
-| Spare cells | about 1% | 279 (1.0%) in 31 clusters | 279, all free | 270 (1.0%) in 27 clusters, each control register within 122.6 um of one | 290 (1.0%) in 29 clusters, each control register within 129.6 um of one | 300 (0.98%) in 30 clusters, each control register within 128.1 um of one | 300 (0.97%) in 30 clusters, each control register within 103.3 um of one | 300 in 30 clusters, 14 used in clusters 4, 12 and 0, each control register within 103.3 um of a cluster with unused cells | 300 (0.97%) in 30 clusters, each control register within 101.9 um of one |
-| Power, sustained OCT workload at the level's period | 110 mW (release 4.0, its own) | 126.6 mW | 126.6 mW | 124.6 mW | 140.7 mW | 101.5 mW | 107.9 mW | 107.9 mW | 108.4 mW |
+| Spare cells | about 1% | 279 (1.0%) in 31 clusters | 279, all free | 270 (1.0%) in 27 clusters, each control register within 122.6 um of one | 290 (1.0%) in 29 clusters, each control register within 129.6 um of one | 300 (0.98%) in 30 clusters, each control register within 128.1 um of one | 300 (0.97%) in 30 clusters, each control register within 103.3 um of one | 300 in 30 clusters, 14 used in clusters 4, 12 and 0, each control register within 103.3 um of a cluster with unused cells | 300 (0.98%) in 30 clusters, each control register within 100.1 um of one |
+| Power, sustained OCT workload at the level's period | 110 mW (release 4.0, its own) | 126.6 mW | 126.6 mW | 124.6 mW | 140.7 mW | 101.5 mW | 107.9 mW | 107.9 mW | 108.6 mW |
 | DRC, LVS | clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean |
 
 The synthesized cells of releases 1.1, 2.0 and 3.0 are those of the
@@ -284,10 +284,12 @@ Cells that global placement leaves over a macro are moved out of the
 blocked area, each to the side nearest the cells it connects to, before
 the chains are stitched (`flow/place_events.tcl`), because the
 legalizer put a control register in a channel beside a macro, beyond
-the spare lattice's reach. The timing ECO lets the detailed router
-judge a route over the global router's reserve, and repairs slew with
-scan_en set free in oct, since the timer gives a net held by case
-analysis no slew (R40, R41).
+the spare lattice's reach, and scan_en nets of more than 64 loads are
+split there. One gcell edge at the east channel's mouth may go one
+track over the global router's reserve, in routing and in the timing
+ECO, and the detailed router's violation count decides. The ECO repairs
+slew with scan_en set free in oct, since the timer gives a net held by
+case analysis no slew (R40, R41).
 
 Its sign-off configuration, `signoff/antigua_rsmp_events.toml`,
 includes release 5.0's locked limits unchanged, names the handshake in
@@ -708,6 +710,13 @@ weaknesses below are known and written down in the records named.
   that is crossing when hresetn falls sets its flag after hresetn rises.
 - Mutant 109 of release 5.2's draw, the OCT leg's hand-back count, is
   its one survivor; it changes no output (R06, R40).
+- Release 5.2's global routes pass one gcell edge one track over the
+  reserve, at the east channel's mouth in routing and at the first north
+  macro's west feed bars in the ECO; both routed with no violation, and
+  the mouth's margin is thin for this netlist (R40).
+- The layout tool's timer gives no slew to nets that case analysis holds
+  constant, so the flow's repairs before the ECO leave the scan_en tree's
+  slew to the ECO's repair with scan_en set free in oct (R41).
 
 This design is one flat level, so flat timing across a hierarchy and a
 split of the IR-drop limit between levels do not arise. The integration
