@@ -302,8 +302,8 @@ sections 3.3 and 4, the flags and the outcomes of closes in consecutive
 cycles and of core resets around the output stage.
 
 Release 5.1's metal-only ECO (`tools/revision.mk`, `flow/revision.tcl`,
-`flow/revision_netlist.tcl`, `scripts/revision_taps.py`,
-`tools/eqcheck/released_differences.py` and
+`flow/revision_netlist.tcl`, `scripts/revision_taps.py`, the
+equivalence script of its finding V7 under `tools/` and
 `signoff/antigua_rsmp_revision.toml`) stays in the tree outside the
 build and CI, since release 5.2's layout does not need it. It runs at
 commit 5d9182f (tag release-5.1), with `make signoff-revision`.
