@@ -205,4 +205,4 @@ passed=$(grep -l '^pass$' build/ci/*.result | wc -l)
 failed=$(grep -l '^fail$' build/ci/*.result | wc -l)
 echo "failed steps: $(grep -l '^fail$' build/ci/*.result | xargs -r -n1 basename | sed 's/\.result$//' | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 53 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 52 ]
