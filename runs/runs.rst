@@ -55,6 +55,7 @@ R38    f675f0b*   sign-off 5.1    +0.303     0         +0.036     0          0  
 R39    5d9182f    release 5.1     +0.303     0         +0.036     0          0      3,153,824   r39_release_5_1
 R40    d373d8d*   trials 5.2      +0.241 est 0         +0.057 est 1 to 0     0      3,153,824   r40_events_trials
 R41    d373d8d    sign-off 5.2    +0.356     0         +0.076     0          0      3,153,824   r41_events_signoff
+R42    bd9a7c3    release 5.2     +0.356     0         +0.076     0          0      3,153,824   r42_release_5_2
 =====  =========  ==============  =========  ========  =========  =========  =====  ==========  =====================
 
 The area of R01 is the synthesized cell and macro area, and that of R05
@@ -129,4 +130,7 @@ floorplan in the working tree. R40 holds the bench checks on release
 which stopped at the spare step; its timing is the tree stage's estimate
 of trial 5, and its overflow that of trials 4 and 5. R41 is the sign-off
 of the layout of commit d373d8d's files; its hold is the smallest over
-the modes at ff.
+the modes at ff. R42 ran in three clean
+clones of commit bd9a7c3 and also rebuilt and signed off releases 1.0,
+1.1, 2.0, 3.0, 4.0 and 5.0; release 5.1's metal-only ECO is outside the
+build from that commit on.

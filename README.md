@@ -19,8 +19,8 @@ floorplan.
 
 ![Routed layout of release 5.2](doc/images/antigua_rsmp_events_routed.png)
 
-**Status: release 5.2, the close events and the output stage mended,
-signed off.** Release 5.2, the sign-off level
+**Status: release 5.2 (commit bd9a7c3, tag release-5.2), the close
+events and the output stage mended, signed off.** Release 5.2, the sign-off level
 `antigua_rsmp_events`, sets STATUS.OVERRUN and SHORT for every close
 however close together the closes come and whichever reset follows
 them, and gives the FFT engine every cycle whole and exactly one end for
@@ -30,7 +30,12 @@ reset. REVISION reads 0x0000_0502. The closure run R41 gave SIGNOFF PASS
 (30 passed: setup +0.356 ns in oct at ss, hold +0.076 ns at ff, power
 108.60 mW against 110 mW, DRC, LVS, crossings, mutants, die area, grid
 and IR drop included, and ports, pins, pin order and outline frozen
-against release 5.0's final layout).
+against release 5.0's final layout). Its release run R42, from clean
+checkouts with `--release`, gave SIGNOFF PASS (31 passed, the record
+included) with the same figures, and SIGNOFF PASS for releases 1.0, 1.1,
+2.0, 3.0, 4.0 and 5.0 with their released figures, and built and read
+back all seven view sets; release 5.2's LEF has release 5.0's outline
+and pins.
 
 **Release 5.1 (commit 5d9182f, tag release-5.1), the REVISION
 register as a metal-only ECO on release 5.0, signed off.** Release 5.1, the sign-off level
@@ -139,7 +144,7 @@ of release 2.0 from run R22, of release 3.0 from run R26, of release
 4.0 from run R31 (commit a64df3e), of release 5.0 from run R35
 (commit eacc230), of release 5.1 from run R38 and of release 5.2 from
 run R41 (commit d373d8d), unless stated. The release runs R17, R20, R23,
-R27, R32, R36 and R39 gave every figure again, exactly (records in
+R27, R32, R36, R39 and R42 gave every figure again, exactly (records in
 `runs/`).
 Timing is from the sign-off's extracted parasitics with 5% OCV and the
 specification's uncertainty. Release 3.0's own targets are marked: its
@@ -243,10 +248,10 @@ implementation tools listed in [tools/README.rst](tools/README.rst).
 | `make events-early`, `make events-equivalence`, `make events-equivalence-placed`, `make events-floorplan` | The early sign-off check, the equivalence of the synthesized and the placed netlist, and the floorplan check at release 5.0's bounds |
 | `make events-clock`, `make events-checks`, `make events-paths`, `make events-ahb-paths`, `make events-power`, `make events-image` | Clock report, the project's own checks, classes and gate report, the AHB port paths, hclk tree and lockup latch, the power table, and the routed picture of release 5.2 |
 
-`make ci` took 13 min 48 s on a clean clone of commit d746796 with an
-empty HOME (45 passed), with release 5.1's bench, coverage and mutants
-(519 s) beside those of releases 3.0, 4.0 and 5.0 (501 to 512 s); it
-took 20 min 26 s for 43 steps in R36 (R38).
+`make ci` took 16 min 47 s on a clean clone of commit 41c05fa with an
+empty HOME, with 52 steps passed (release 5.2's group of nine among
+them); that run failed only its final count, then set to 53, which
+commit 56b588a corrects to 52.
 
 `build/` holds every result and may be a link to a folder elsewhere. A
 stage is redone when the content of its inputs changes.
