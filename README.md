@@ -248,10 +248,9 @@ implementation tools listed in [tools/README.rst](tools/README.rst).
 | `make events-early`, `make events-equivalence`, `make events-equivalence-placed`, `make events-floorplan` | The early sign-off check, the equivalence of the synthesized and the placed netlist, and the floorplan check at release 5.0's bounds |
 | `make events-clock`, `make events-checks`, `make events-paths`, `make events-ahb-paths`, `make events-power`, `make events-image` | Clock report, the project's own checks, classes and gate report, the AHB port paths, hclk tree and lockup latch, the power table, and the routed picture of release 5.2 |
 
-`make ci` took 16 min 47 s on a clean clone of commit 41c05fa with an
-empty HOME, with 52 steps passed (release 5.2's group of nine among
-them); that run failed only its final count, then set to 53, which
-commit 56b588a corrects to 52.
+`make ci` took 15 min 14 s on a clean clone of commit 045489e with an
+empty HOME (52 passed, 0 failed), with release 5.2's group of nine steps
+beside those of releases 1.0 to 5.0.
 
 `build/` holds every result and may be a link to a folder elsewhere. A
 stage is redone when the content of its inputs changes.
