@@ -639,12 +639,18 @@ pins, pin order and outline against release 5.0's final layout, and
 ``make views-events`` checks the LEF's outline and pins against release
 5.0's.
 
-Two behaviours change at the ports. A core reset now clears
-``out_valid``, ``out_sweep_end`` and ``out_data`` at the first
-``out_clk`` edge after ``rst_n`` falls, not at once, so the east outputs
-change only at ``out_clk`` edges. OVERRUN and SHORT are set for every
-close, and a core reset no longer drops a close that is crossing to
-hclk. Firmware that reads REVISION can tell release 5.2 from 5.1.
+Three behaviours change at the ports. A core reset now clears
+``out_valid``, ``out_sweep_end`` and ``out_data`` at the first or the
+second ``out_clk`` edge after ``rst_n`` falls, not at once, so the east
+outputs change only at ``out_clk`` edges; the interface document,
+section 4, row "rst_n alone in any mode", gives which edge and the one
+cycle that the reset can leave mixed. OVERRUN and SHORT are set for
+every close, and a core reset no longer drops a close that is crossing
+to hclk. An AHB reset with a sweep open now leaves SHORT set: the close
+that its stop makes, and a close that is crossing when hresetn falls,
+set their flags once hresetn has risen (the interface document, section
+3.3), where release 5.1 could leave SHORT clear after such a reset.
+Firmware that reads REVISION can tell release 5.2 from 5.1.
 
 The GDS, netlist, SPEF and the Liberty of each mode and corner are built
 by ``make views-events`` into ``build/events/views/``, read back against

@@ -101,11 +101,13 @@ out_valid  out_sweep_end  Meaning
 0          1              A sweep closed short, with no pair in this cycle
 =========  =============  ===============================================
 
-``out_data`` is zero in every cycle without a pair. Pairs of a sweep
-appear in the order of their targets. Gaps between pairs
-are normal, since one pair is sent for each target crossed. Every sweep
-that sent a pair ends with exactly one ``out_sweep_end``. A sweep that was
-accepted and sent no pair is closed the same way.
+``out_data`` is zero in every cycle without a pair, except in the one
+cycle that a core reset can leave mixed (section 4, row "rst_n alone in
+any mode"). Pairs of a sweep appear in the order of their targets. Gaps
+between pairs are normal, since one pair is sent for each target
+crossed. Every sweep that sent a pair ends with exactly one
+``out_sweep_end``. A sweep that was accepted and sent no pair is closed
+the same way.
 
 3. Registers
 ============
@@ -179,12 +181,14 @@ read's data phase.
 OVERRUN and SHORT are set for every close of their kind, however close
 together the closes come, and stay set until a write of 1 to bit 8 or 9
 clears them. They are set when the close leaves the search, ahead of the
-interpolator, so a core reset before the close reaches the pins may leave
-them set. A close reaches STATUS through a handshake about three hclk
-cycles after it leaves the search, or after the close ahead of it has
-crossed. A core reset does not stop a close that is crossing. hresetn
-clears OVERRUN and SHORT, as it clears SWITCHED, and rst_n alone does
-not.
+interpolator, so a core reset before the close reaches the pins may
+leave them set. A close reaches STATUS through a handshake about three
+hclk cycles after it leaves the search, or after the close ahead of it
+has crossed. A core reset does not stop a close that is crossing.
+hresetn clears OVERRUN and SHORT, as it clears SWITCHED, and rst_n alone
+does not. A close that is crossing when hresetn falls, or that the AHB
+reset's stop makes, sets its flag once hresetn has risen, so an AHB
+reset with a sweep open leaves SHORT set after it.
 
 SWITCHED (from release 1.1) is sticky, so that firmware that polls
 STATUS sees a switch that ended between two reads, even if another
@@ -277,10 +281,23 @@ hresetn during a switch                     MODE returns to OCT, which waits lik
                                             (release 1.1) SWITCHED is cleared; the return to OCT sets
                                             it if it ends in cycle 3 or later after hresetn rises, and
                                             not if it ends earlier or during hresetn
-rst_n alone in any mode                     The clock mux is not touched. The outputs are low from the
-                                            first out_clk edge after rst_n falls, and a bare
-                                            out_sweep_end follows the reset if a sweep had sent pairs
-                                            without its end
+rst_n alone in any mode                     The clock mux is not touched. The output registers take the
+                                            core reset at out_clk edges, so the outputs change only at
+                                            an edge, and they are low from the first or the second
+                                            out_clk edge after rst_n falls until the reset ends. The
+                                            fall reaches the output registers through the reset
+                                            synchronizer's asynchronous clear, with no timed relation
+                                            to out_clk: its delay is bounded only by rst_n's maximum
+                                            delay, one clk_core period. A fall that arrives before the
+                                            setup window of an edge is taken at that edge. One that
+                                            arrives within it is taken by each output register at that
+                                            edge or at the next, so in the one cycle after that edge
+                                            out_valid, out_sweep_end and each bit of out_data can show
+                                            either the cycle's value or the reset's. A bare
+                                            out_sweep_end follows the reset if the outputs had sent
+                                            pairs of a sweep without its end. The count of ends (the
+                                            specification, section 2.7) holds in either case, since the
+                                            sweep-open flag follows the registers
 rst_n just after an out_clk edge that       The cycle stays on the outputs until the next edge, so the
 sends a pair or a close                     FFT engine captures it. No bare out_sweep_end follows the
                                             reset if that cycle carried the sweep's end, and one does

@@ -204,9 +204,14 @@ and the history window with data of the current mode. In hardware the
 search counts cycles since the event and accepts a flag once 70 cycles
 (2 of capture, 36 of phase latency and 32 samples) have passed. Counted
 at the pins, the first flag that can be accepted is on the 37th clk_core
-edge after ``rst_n`` rises, on the 36th edge of the new leg after a mode
-switch, and on the 33rd to 35th sample after CTRL takes EN = 1, since
-the enable passes a synchronizer.
+edge after ``rst_n`` rises, and on the 33rd to 35th sample after CTRL
+takes EN = 1, since the enable passes a synchronizer. After a mode
+switch it is on the 36th edge of the new leg after a switch to lidar and
+on the 35th after a switch to OCT, counting the new leg's edges at
+``out_clk`` from its first. The active mode rises with the lidar leg's
+first edge but falls at the ``clk_oct`` edge before the OCT leg's first
+edge, so the core sees a switch to OCT one edge sooner. Both directions
+keep more than the 32 samples of the new mode.
 
 2.9 Interpolation
 -----------------
@@ -372,17 +377,21 @@ During it the ADC inputs are ignored and a coefficient access gets
 ERROR. The settings last applied are reloaded as section 5.2 describes.
 
 The output registers take the core reset at an ``out_clk`` edge, so the
-FFT engine always captures a cycle whole. ``out_valid`` and
-``out_sweep_end`` are low from the first ``out_clk`` edge after
-``rst_n`` falls until the reset ends. A sweep-open flag in the output
-stage, which only power-on clears, follows the output registers one edge
-later and so records whether the FFT engine has received a pair of a
-sweep without its end. A sweep that had sent no pair when the reset came
-sends nothing, and the FFT engine never saw it begin. If the flag is set
-when the core reset ends, the output stage sends one bare
-``out_sweep_end`` in the first cycle after the reset, and that cycle
-clears the flag at the next edge, even if another core reset follows.
-Power-on, both resets low together, clears the output registers at once.
+east outputs change only at ``out_clk`` edges and a cycle that has been
+launched stays on them until the next edge. ``out_valid`` and
+``out_sweep_end`` are low from the first or the second ``out_clk`` edge
+after ``rst_n`` falls until the reset ends. The interface document,
+section 4, row "rst_n alone in any mode", gives which edge takes the
+reset and what the outputs can show in the one cycle in which the
+registers can disagree. A sweep-open flag in the output stage, which
+only power-on clears, follows the output registers one edge later and so
+records whether the FFT engine has received a pair of a sweep without
+its end. A sweep that had sent no pair when the reset came sends
+nothing, and the FFT engine never saw it begin. If the flag is set when
+the core reset ends, the output stage sends one bare ``out_sweep_end``
+in the first cycle after the reset, and that cycle clears the flag at
+the next edge, even if another core reset follows. Power-on, both resets
+low together, clears the output registers at once.
 
 An AHB reset alone returns CTRL and the other registers to their reset
 values, which stops the resampler and requests OCT mode. The core side of
@@ -1859,16 +1868,22 @@ register of its own, which holds for the whole cycle and is taken into
 the close events at the next edge by the power-on-reset pending bit, so
 its SHORT survives a reset in either half of that cycle.
 
-A core reset that falls within the setup window of an edge can be taken
-at that edge or the next, and the output registers can then disagree for
-that one cycle. The sweep-open flag follows what they hold.
+A core reset whose fall reaches the output registers within the setup
+window of an edge can be taken at that edge or the next, and the output
+registers can then disagree for that one cycle (the interface document,
+section 4, row "rst_n alone in any mode"). The sweep-open flag follows
+what they hold.
 
 15.4 Timing and test
 --------------------
 
-The constraints are release 5.0's, unchanged. The core reset's path to
-the output registers' data inputs starts at the reset synchronizer's
-second stage and is timed as an ordinary clk_core path in oct and lidar.
+The constraints are release 5.0's, unchanged. The core reset reaches
+the output registers' data inputs from the reset synchronizer's second
+stage. Its rise starts at a clk_core edge and is timed as an ordinary
+clk_core path in oct and lidar. Its fall comes from ``rst_n`` through
+the synchronizer's asynchronous clear, and its timing is bounded only by
+the maximum delay on ``rst_n``, one clk_core period, which gives the
+window of section 15.3.
 The two handshake synchronizers replace the two toggle synchronizers in
 the existing bounds between clk_core and hclk.
 

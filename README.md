@@ -20,22 +20,22 @@ floorplan.
 ![Routed layout of release 5.2](doc/images/antigua_rsmp_events_routed.png)
 
 **Status: release 5.2 (commit bd9a7c3, tag release-5.2), the close
-events and the output stage mended, signed off.** Release 5.2, the sign-off level
-`antigua_rsmp_events`, sets STATUS.OVERRUN and SHORT for every close
-however close together the closes come and whichever reset follows
-them, and gives the FFT engine every cycle whole and exactly one end for
-each sweep whose pairs it captured, where releases 1.0 to 5.1 could lose
-or falsely set a flag and lose or repeat a sweep's end around a core
-reset. REVISION reads 0x0000_0502. The closure run R41 gave SIGNOFF PASS
-(30 passed: setup +0.356 ns in oct at ss, hold +0.076 ns at ff, power
-108.60 mW against 110 mW, DRC, LVS, crossings, mutants, die area, grid
-and IR drop included, and ports, pins, pin order and outline frozen
-against release 5.0's final layout). Its release run R42, from clean
-checkouts with `--release`, gave SIGNOFF PASS (31 passed, the record
-included) with the same figures, and SIGNOFF PASS for releases 1.0, 1.1,
-2.0, 3.0, 4.0 and 5.0 with their released figures, and built and read
-back all seven view sets; release 5.2's LEF has release 5.0's outline
-and pins.
+events and the output stage mended, signed off.** Release 5.2, the
+sign-off level `antigua_rsmp_events`, sets STATUS.OVERRUN and SHORT for
+every close however close together the closes come and whichever reset
+follows them, changes the east outputs only at out_clk edges, and gives
+the FFT engine exactly one end for each sweep whose pairs it captured,
+where releases 1.0 to 5.1 could lose or falsely set a flag and lose or
+repeat a sweep's end around a core reset. REVISION reads 0x0000_0502.
+The closure run R41 gave SIGNOFF PASS (30 passed: setup +0.356 ns in oct
+at ss, hold +0.076 ns at ff, power 108.60 mW against 110 mW, DRC, LVS,
+crossings, mutants, die area, grid and IR drop included, and ports,
+pins, pin order and outline frozen against release 5.0's final layout).
+Its release run R42, from clean checkouts with `--release`, gave SIGNOFF
+PASS (31 passed, the record included) with the same figures, and SIGNOFF
+PASS for releases 1.0, 1.1, 2.0, 3.0, 4.0 and 5.0 with their released
+figures, and built and read back all seven view sets; release 5.2's LEF
+has release 5.0's outline and pins.
 
 **Release 5.1 (commit 5d9182f, tag release-5.1), the REVISION
 register as a metal-only ECO on release 5.0, signed off.** Release 5.1, the sign-off level
@@ -272,15 +272,17 @@ four-phase handshake that carries an OVERRUN and a SHORT bit, with
 pending bits for closes that come while one crosses. The clk_core side
 of that path takes only the power-on reset and the hclk side only
 hresetn, so no flag is taken from flops that a reset unrelated to hclk
-clears. The output registers take the core reset at an out_clk edge,
-and the sweep-open flag follows them one edge later, so the FFT engine
-sees every cycle whole and exactly one end for each sweep whose pairs it
-captured. REVISION reads 0x0000_0502. Every other function, register,
-port and target is release 5.1's. The bench keeps its twelve runs: the
-closes in consecutive cycles are checked in the overrun run and the core
-resets around the output stage in the core_reset run, and
-`make events-bench-released` shows each of the four checks failing on
-release 5.1's RTL (R40).
+clears. The output registers take the core reset at an out_clk edge, and
+the sweep-open flag follows them one edge later, so the east outputs
+change only at out_clk edges and the FFT engine sees exactly one end for
+each sweep whose pairs it captured; a core reset whose fall reaches the
+output registers within an edge's setup window can leave that one cycle
+mixed (the interface document, section 4). REVISION reads 0x0000_0502.
+Every other function, register, port and target is release 5.1's. The
+bench keeps its twelve runs: the closes in consecutive cycles are
+checked in the overrun run and the core resets around the output stage
+in the core_reset run, and `make events-bench-released` shows each of
+the four checks failing on release 5.1's RTL (R40).
 
 The layout is built afresh by release 5.0's scripts on release 5.0's
 floorplan, outline and pins, with the settings of `flow/events.mk`.
@@ -708,10 +710,12 @@ weaknesses below are known and written down in the records named.
   the third and the late-overrun form of the first pass on release 5.1
   too and guard the mended path alone; the pair positions of the first
   check are counted, not judged (R40).
-- A core reset that falls within the setup window of an out_clk edge can
-  be taken at that edge or the next, and the output registers can then
-  disagree for that one cycle (the specification, section 15.3). A close
-  that is crossing when hresetn falls sets its flag after hresetn rises.
+- A core reset that falls within the setup window of an out_clk edge
+  can be taken at that edge or the next, and the output registers can
+  then disagree for that one cycle (the interface document, section 4,
+  and the specification, section 15.3). A close that is crossing when
+  hresetn falls, or that the AHB reset's stop makes, sets its flag after
+  hresetn rises (the interface document, section 3.3).
 - Mutant 109 of release 5.2's draw, the OCT leg's hand-back count, is
   its one survivor; it changes no output (R06, R40).
 - Release 5.2's global routes pass one gcell edge one track over the
